@@ -1,0 +1,407 @@
+Dumai-ATS interface specification
+=================================
+
+Dumai-ATS (top module ``dumai_ats``) batches address translation misses from the SmartNIC's translation cache
+into multi-page ATS Translation Requests, tracks their completions, fills the cache and keeps all of this
+consistent with the host's Invalidate Requests. This document gives what is seen at the ports and registers,
+closely enough to verify the block from it. Bit fields are little-endian bit ranges of the port vectors. Bits
+that a table does not name are ignored on inputs and driven 0 on outputs.
+
+Normal operation
+----------------
+
+The cache hands over misses on two ports. Misses with the same function, PASID, privilege and page group (page
+number bits 51:3, eight consecutive 4 KB pages) are collected in an open window. A closed window gets a tag and
+goes out as one Translation Request for the span from its lowest to its highest requested page. The controller
+returns one or more completion TLPs for the tag. When all bytes are in, the block fills the cache with one
+128-bit entry for each requested page that was translated, two entries a cycle, and then wakes the sources that
+missed on each page. Invalidate Requests from the host are matched against open windows and outstanding tags,
+stale work is discarded and requested again, and the Invalidate Completion goes back once the cache has applied
+the invalidation and nothing older can still reach it.
+
+Parameter ``NUM_TAGS`` sets the number of tags, 64 in this build (accepted 48 to 64). Tags are ``0`` to
+``NUM_TAGS-1``.
+
+Clocks and resets
+-----------------
+
+========== ========= =====================================================================================
+port       period    notes
+========== ========= =====================================================================================
+clk        1.111 ns  core clock, 900 MHz
+reg_clk    2.222 ns  divided by two from ``clk`` outside the block, rising on every other rising edge of
+                     ``clk``, 0 to 60 ps after it at the ports
+rst_n      sync      core reset, active low, synchronous to ``clk``
+reg_rst_n  sync      register reset, active low, synchronous to ``reg_clk``
+========== ========= =====================================================================================
+
+The two clocks are one timing domain. The AXI4-Lite port and the configuration registers are on ``reg_clk``,
+everything else on ``clk``. There is no asynchronous input and no synchronizer.
+
+Each reset input is registered once at its port and then clears the control state of its own domain. Every ready
+and valid output is a register that is held low while the raw reset input or its registered copy is low, so no
+port accepts or offers a transfer while the logic behind it is in reset. Data outputs are not cleared and must be
+ignored while their valid is low.
+
+Minimum reset length is 16 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for ``reg_rst_n``. Either reset
+may be asserted alone or both together, in any cycle.
+
+Core reset alone (``rst_n``):
+
+- All windows, tags, invalidation slots, the Invalidate Request queue and the event counters are cleared. Tags
+  return to FREE.
+- ``rst_n`` may be asserted only together with the controller's reset of the ``ctl_`` interface, which discards
+  every outstanding Translation Request, its completions and every Invalidate Request not yet delivered.
+  Invalidate Requests that the block had accepted are lost, and the host's invalidation time-out covers them.
+- After ``rst_n`` is released, the block first sends one invalidate-all on ``cache_inv`` (``all`` set, slot 0).
+  The cache removes every entry and cancels every miss that it had handed over and that was not woken. The cache
+  must present those misses again. The block accepts no miss until the invalidate-all has been accepted and the
+  done pulse for slot 0 has returned.
+- The register domain is unaffected. Register reads during core reset return the counters as cleared.
+
+Register reset alone (``reg_rst_n``):
+
+- The AXI4-Lite port and the configuration registers return to their reset values. A transfer in progress on the
+  port is lost, so the AXI4-Lite master must be reset with ``reg_rst_n``.
+- The core keeps running, with the reset values of the configuration from the first ``clk`` cycle in which the
+  registered ``reg_rst_n`` is low. A command in flight is either carried out once or not at all.
+
+Ports
+-----
+
+Every input goes straight into a register and every output comes straight from one. All handshakes are AXI-style
+valid/ready: a transfer happens on a rising edge of its clock at which both are high. Once valid is high, the
+sender holds valid and data until the transfer. Fill and wake outputs and the cache's done pulse have no ready.
+
+Controller ports (north edge, ``clk``)
+
+================ === ===== ========================================================
+port             dir width meaning
+================ === ===== ========================================================
+ctl_tr_valid     out 1     Translation Request offered
+ctl_tr_ready     in  1     controller takes it
+ctl_tr_header    out 128   TLP header, see Translation Request
+ctl_tr_ohc       out 32    OHC-A, see Translation Request
+ctl_cpl_valid    in  1     completion beat offered
+ctl_cpl_ready    out 1     block takes it
+ctl_cpl_header   in  128   completion TLP header, the same on every beat of a TLP
+ctl_cpl_data     in  256   payload beat, four 64-bit translation entries
+ctl_cpl_last     in  1     last beat of this TLP
+ctl_inv_valid    in  1     Invalidate Request offered
+ctl_inv_ready    out 1     block takes it
+ctl_inv_header   in  128   Invalidate Request header
+ctl_inv_data     in  64    Invalidate Request payload (untranslated range)
+ctl_inv_ohc      in  32    Invalidate Request OHC-A (PASID)
+ctl_ic_valid     out 1     Invalidate Completion offered
+ctl_ic_ready     in  1     controller takes it
+ctl_ic_header    out 128   Invalidate Completion header
+================ === ===== ========================================================
+
+Cache ports (south edge, ``clk``)
+
+======================= === ===== ============================================================
+port                    dir width meaning
+======================= === ===== ============================================================
+cache_miss_valid        in  2     bit p: miss offered on port p
+cache_miss_ready        out 2     bit p: block takes it
+cache_miss_data         in  192   port p's miss record in bits 96p+95 to 96p
+cache_fill_valid        out 2     bit p: fill entry p valid (p = 0 even page, 1 odd page)
+cache_fill_data         out 256   fill entry p in bits 128p+127 to 128p
+cache_wake_valid        out 2     bit p: wake p valid
+cache_wake_source       out 96    wake p, waiter w: source ID in bits 48p+12w+11 to 48p+12w
+cache_wake_source_valid out 8     bit 4p+w: waiter w of wake p present
+cache_wake_error        out 2     bit p: wake p reports a failed translation
+cache_inv_valid         out 1     cache invalidation offered
+cache_inv_ready         in  1     cache takes it
+cache_inv_data          out 88    range, see Cache invalidation
+cache_inv_slot          out 2     invalidation slot that sends it
+cache_inv_done_valid    in  1     one-cycle pulse: the cache has finished with an invalidation
+cache_inv_done_slot     in  2     slot of that invalidation
+======================= === ===== ============================================================
+
+Register port (west edge, ``reg_clk``): AXI4-Lite with ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
+``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``,
+``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rdata[31:0]`` and ``axi_rresp[1:0]``.
+
+Scan port (east edge): ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional operation
+``scan_en`` is 0. The RTL ties ``scan_out`` low, and the layout stitches 16 chains between the ports.
+
+Record formats
+--------------
+
+Miss record (``cache_miss_data``, 96 bits per port)
+
+========= ============================================================
+bits      field
+========= ============================================================
+51:0      page number (virtual address bits 63:12)
+71:52     PASID
+79:72     function number
+91:80     source ID
+92        read access
+93        write access
+94        execute access
+95        privileged access
+========= ============================================================
+
+Translation Request (``ctl_tr_header`` and ``ctl_tr_ohc``)
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+9:0       length in DW, 2 x (highest requested page - lowest + 1)
+11:10     AT, 2'b01 (Translation Request)
+31:29     Fmt, 3'b001 (4 DW header, no data)
+39:32     tag
+47:40     byte enables, 8'hFF
+55:48     function number
+63:56     bus number (register CTRL)
+64        No Write: 1 when no miss of the window asked for write
+127:76    page number of the lowest requested page
+========= ==================================================================
+
+OHC-A: bits 19:0 PASID, bit 20 privileged mode requested (the window's privilege), bit 21 execute requested (some
+miss of the window asked for execute).
+
+Completion header (``ctl_cpl_header``)
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+9:0       length in DW of this TLP's payload (0 with an error status)
+43:32     byte count: bytes still to come for the tag, this TLP included
+50:48     completion status: 3'b000 success, 3'b100 Completer Abort, any other Unsupported Request
+79:72     tag
+========= ==================================================================
+
+A TLP of length L carries L/2 translation entries in ceil(L/8) beats, four entries a beat, entry k of a beat in
+``ctl_cpl_data`` bits 64k+63 to 64k, in address order. A TLP with an error status has one beat, with
+``ctl_cpl_last`` set. A tag's response may be split into several TLPs.
+
+Translation entry (64 bits)
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+0         R
+1         W
+2         U (untranslated access only)
+3         Exe
+4         Global
+5         N (non-snooped)
+11        S (size): 0 for 4 KB, 1 for a larger page
+63:12     translated address bits 63:12
+========= ==================================================================
+
+With S = 1 the entry covers 2^(t+1) pages, where t is the number of consecutive 1 bits of the address from bit 12
+upwards, and those t bits are not part of the address. The same rule gives the size of an Invalidate Request.
+
+Fill entry (``cache_fill_data``, 128 bits per port)
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+51:0      page number (the key)
+71:52     PASID
+79:72     function number
+80        privileged
+120:81    physical page number (physical address bits 51:12)
+121       R
+122       W
+123       Exe
+124       U
+125       N
+126       Global
+127       S, always 0
+========= ==================================================================
+
+Every fill covers exactly one 4 KB page. For an entry that covers 2^k pages, the fill's physical page number is
+the entry's address bits 51:12 with its low k bits taken from the key's page number. Host physical addresses are
+52 bits, so an entry with any of bits 63:52 set is a failed translation for the pages it covers.
+
+Invalidate Request (``ctl_inv_header``, ``ctl_inv_data``, ``ctl_inv_ohc``)
+
+========================= ==================================================================
+field                     bits
+========================= ==================================================================
+requester ID of the host  header 63:48
+function number           header 71:64
+ITag                      header 84:80
+Global                    data 0
+S                         data 11
+untranslated address      data 63:12
+PASID                     OHC-A 19:0
+PASID present             OHC-A 22
+========================= ==================================================================
+
+The range is the naturally aligned block of 2^k pages that holds the address, with k = 0 for S = 0 and k = t+1
+for S = 1 as for translation entries. A request without a PASID, or with Global set, covers every PASID of the
+function.
+
+Cache invalidation (``cache_inv_data``, 88 bits)
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+51:0      first page of the range (low k bits 0)
+57:52     k: the range is 2^k pages (52 for every page)
+77:58     PASID
+78        every PASID of the function
+86:79     function number
+87        all: every entry of every function (sent after core reset)
+========= ==================================================================
+
+The cache removes every entry that the range covers and applies the invalidation after any fill that it took in
+the same cycle. It returns ``cache_inv_done_valid`` with the slot once every DMA read that used the range has
+finished and every DMA write that used it has entered the controller ahead of the Invalidate Completion.
+
+Invalidate Completion (``ctl_ic_header``)
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+31:0      ITag vector, the request's ITag bit set
+34:32     completion count, 1
+55:48     function number
+63:56     bus number (register CTRL)
+79:64     destination: the requester ID of the Invalidate Request
+========= ==================================================================
+
+Coalescer
+---------
+
+A window is keyed by function, PASID, privilege and page group. It holds a page mask, the union of the access bits
+of its misses, an age and up to four waiters (source IDs) for each page. There are 16 windows.
+
+- A miss whose key matches an open window joins it as a waiter of its page.
+- A miss that matches no open window opens one. Two misses of one cycle that open the same new key share one
+  window.
+- Two misses of one cycle for the same page both join it if there is room, port 0 first.
+- A window closes when all eight pages have a waiter (full), when its age reaches register AGE_LIMIT cycles, when
+  a miss finds its page's four waiters taken (the miss then opens a new window), when a new key needs a window and
+  all 16 are open (the oldest closes), when an invalidation matches it, or on the flush command.
+- A window that closes in the cycle that a miss matches it does not take the miss, which opens a new window.
+- Every accepted miss is a waiter of exactly one Translation Request, and is woken exactly once.
+
+``cache_miss_ready`` falls when the coalescer cannot take more misses (windows closing and the request builder's
+queue full, or all tags busy), while CTRL.enable is 0, and after core reset until the invalidate-all is done.
+
+Request builder
+---------------
+
+A closed window waits in a queue of four for a free tag. The builder allocates a tag, writes its request context
+and waiter records, loads the invalidation reconciler's copy of the tag's range, and sends one Translation Request
+for the span from the lowest to the highest requested page. Tags are allocated at close, so the tags count only
+requests in flight. Which free tag is taken is free, and so is the order of requests from different windows.
+
+Tag states are FREE, BUILD, SENT, DONE, DISPATCH and FREE again, with a STALE flag and four pair-done bits (one
+for each slot pair 0-1, 2-3, 4-5, 6-7).
+
+Fragment tracker
+----------------
+
+The tracker takes at most one completion beat every two cycles, so ``ctl_cpl_ready`` is low in the cycle after
+each beat it takes.
+
+- A TLP whose tag is not SENT (FREE, BUILD, DONE, DISPATCH, or ``NUM_TAGS`` and above) is dropped with all its
+  beats and counted in DROPPED_COUNT.
+- A TLP with an error status ends the tag. Every requested page fails, and it is counted in ABORT_COUNT or
+  UNSUPPORTED_COUNT.
+- A successful TLP's entries are taken in order. The first entry starts at the lowest requested page. An entry
+  that covers 2^k pages covers the requested pages from its start up to its next 2^k-page boundary, and the next
+  entry starts there. Entries past the highest requested page are ignored.
+- The bytes owed become the TLP's byte count less its length in bytes. When they reach 0 the tag is DONE.
+- A requested page that no entry covers, or whose entry has R and W both 0, or whose entry has any of address bits
+  63:52 set, fails. A tag that ends with a failed page and a success status is counted in PARTIAL_COUNT, and each
+  entry with high address bits in ADDRESS_ERROR_COUNT.
+
+Completion to fill
+------------------
+
+With no other traffic, the first fill entry of a tag is valid at ``cache_fill_valid`` at most 8 ``clk`` edges
+after the edge at which the tag's last completion beat was taken. The wake of a slot pair leaves one cycle after
+its fill, and never before it. The bench measures the bound at the ports on the RTL and on both netlists.
+
+Dispatcher
+----------
+
+DONE tags are dispatched in the order in which they became DONE. For each slot pair that holds a requested page,
+in the order 0-1, 2-3, 4-5, 6-7, one cycle puts the even page's fill on port 0 and the odd page's on port 1, each
+valid only for a requested page that was translated. The next cycle puts the pair's wakes on ``cache_wake`` with
+the same port numbering. A wake is valid for every requested page, with every waiter of that page, and
+``cache_wake_error`` set when the page failed. Pages of the span that no miss asked for are neither filled nor
+woken. After its last pair the tag returns to FREE.
+
+Invalidation
+------------
+
+The block holds up to eight Invalidate Requests: four in a queue and four in slots. ``ctl_inv_ready`` is low only
+while eight are held. The endpoint's functions together advertise an Invalidate Queue Depth of at most 8, so a
+compliant host never waits on ``ctl_inv`` for a Translation Completion.
+
+A request moves from the queue to a free slot in order of arrival. On entry to a slot it takes a snapshot of every
+tag that is SENT, DONE or DISPATCH. A snapshot bit clears when its tag returns to FREE. The request is compared
+against every tag's range and every open window. At the end of the compare:
+
+- STALE is set on every matching tag whose snapshot bit is still set. Tags outside the snapshot were not yet sent
+  and get fresh translations.
+- Every matching open window closes, and its request goes out with fresh translations.
+- The slot waits for every fill that passed the stale check before this point to leave the port, then offers the
+  range on ``cache_inv``.
+- The slot sends the Invalidate Completion once ``cache_inv`` was taken, the done pulse for the slot has returned,
+  and every matching snapshot tag that was SENT has received its whole outstanding completion. Completions to
+  several slots may leave in any order.
+
+A STALE tag in SENT keeps its tag until its completion has fully arrived, then drops the entries and is requested
+again with the same tag from its context, keeping its waiters. A STALE tag in DONE or DISPATCH drops its remaining
+entries at the dispatcher's output stage and is requested again. Pairs whose fill passed the stale check before
+that are done and keep their wakes. After the new completion only pairs not done are filled and woken, so each
+source is woken once for each miss. The new request covers the whole span again. Each reissue is counted in
+REISSUE_COUNT.
+
+Registers
+---------
+
+Byte addresses on ``axi_awaddr`` and ``axi_araddr``, 32-bit registers. ``axi_wstrb`` selects the bytes written. An
+address that the table does not list reads 0 and answers SLVERR (2'b10), and a write there is ignored with SLVERR.
+Every other access answers OKAY. Counters count in the core domain, wrap at 2^32, are cleared by core reset and by
+the clear command, and read the value of the ``clk`` cycle before the ``reg_clk`` edge that samples them.
+
+======= ==================== ==== ========== ==========================================================
+address name                 kind reset      fields
+======= ==================== ==== ========== ==========================================================
+0x000   ID                   RO   0x41545331 fixed
+0x004   CTRL                 RW   0x00000001 bit 0 enable (misses accepted), bits 15:8 bus number
+0x008   AGE_LIMIT            RW   0x00000040 bits 15:0 window age limit in ``clk`` cycles (0 acts as 1)
+0x00C   COMMAND              WO   0          bit 0 clear counters, bit 1 flush windows; reads 0
+0x010   STATUS               RO   0          bits 6:0 tags in use, 12:8 open windows, 19:16 busy slots
+0x020   MISS_COUNT           RO   0          misses accepted
+0x024   REQUEST_COUNT        RO   0          Translation Requests sent, reissues included
+0x028   COMPLETION_COUNT     RO   0          completion TLPs taken for SENT tags
+0x02C   FILL_COUNT           RO   0          fill entries sent
+0x030   PARTIAL_COUNT        RO   0          tags ended with a failed page and a success status
+0x034   ABORT_COUNT          RO   0          Completer Abort TLPs
+0x038   UNSUPPORTED_COUNT    RO   0          Unsupported Request TLPs
+0x03C   DROPPED_COUNT        RO   0          completion TLPs dropped
+0x040   INVALIDATE_COUNT     RO   0          Invalidate Requests taken
+0x044   REISSUE_COUNT        RO   0          stale tags requested again
+0x048   ADDRESS_ERROR_COUNT  RO   0          entries with address bits 63:52 set
+0x04C   WAKE_COUNT           RO   0          wakes sent (valid wake ports)
+======= ==================== ==== ========== ==========================================================
+
+A command written on ``reg_clk`` acts in the core exactly once. A write and a read may be in progress together,
+and the read returns either the old or the new value. A write to a read-only register is ignored with OKAY.
+
+Integration requirements
+------------------------
+
+- The controller gives every Translation Request exactly one terminal response, and on a completion time-out it
+  returns a completion with an error status.
+- The controller presents ``ctl_cpl`` independently of back-pressure on ``ctl_inv`` (separate receive queues for
+  completions and posted requests).
+- The functions served advertise Invalidate Queue Depths that sum to at most 8.
+- ``rst_n`` is asserted only with the controller's reset of the ``ctl_`` interface.
+- The cache takes every fill and wake (no ready), applies ``cache_inv`` after fills of the same cycle, returns the
+  done pulse, and presents again the misses cancelled by the invalidate-all.
+- ``reg_clk`` rises 0 to 60 ps after the ``clk`` edge at the ports.

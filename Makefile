@@ -1,0 +1,194 @@
+include tools/tools.mk
+
+DESIGN := dumai_ats
+RESULTS := build/$(DESIGN)
+LOGS := $(RESULTS)/logs
+REPORTS := $(RESULTS)/reports
+STAMPS := $(RESULTS)/stamps
+KIT := build/kit/asap7
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETTINGS := flow/setup.tcl constraints/dumai_ats.sdc $(KIT).manifest
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: kit synth floorplan place cts route final gds views signoff ci ci-flow equiv equiv-place early model \
+	test-kit-check FORCE
+
+FORCE:
+
+# CONTENT STAMPS
+# A stage runs again when the checksum of its inputs or of its tool's version changes, whatever the files' dates.
+# The stamp is rewritten only when the checksum differs, and its date then stands for the inputs' content.
+# $(1) input files, $(2) tool version
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# RUN-TIME KIT
+kit: $(KIT).manifest
+
+$(KIT).sum: flow/kit.tcl FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/kit.tcl; cd $(KIT_SOURCE) && find . \( -type f -o -type l \) | LC_ALL=C sort | xargs sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(KIT).manifest: $(KIT).sum
+	tclsh flow/kit.tcl $(KIT)
+	cd $(KIT) && find . -type f | LC_ALL=C sort | xargs sha256sum > $(CURDIR)/$@
+
+# SYNTHESIS
+SYNTH_INPUTS := design.json $(RTL) tools/synth.tcl $(SETTINGS)
+
+synth: $(RESULTS)/1_synth.v
+
+$(STAMPS)/1_synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION))
+
+$(RESULTS)/1_synth.v: $(STAMPS)/1_synth.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(RESULTS)/1_synth_stages $@.new
+	$(call synthesize,$@.new,$(RESULTS)/1_synth_stages,$(REPORTS),$(RTL),$(LOGS)/1_synth.log)
+	tclsh scripts/check_no_256x64.tcl $@.new
+	cp constraints/dumai_ats.sdc $(RESULTS)/1_synth.sdc
+	mv -f $@.new $@
+
+# LAYOUT
+# Each stage reads the previous stage's database and writes its own database and DEF.
+# $(1) stage file name, $(2) input files, $(3) stage script
+define layout_stage_rule
+$(1)_INPUTS := $(2) $(3) $(SETTINGS)
+
+$(STAMPS)/$(1).sum: $$($(1)_INPUTS) FORCE
+	$$(call write_stamp,$$($(1)_INPUTS),$$(LAYOUT_VERSION))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(LOGS)
+	$$(call layout_stage,$(firstword $(3))) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+	test -s $(RESULTS)/$(1).def
+endef
+
+$(eval $(call layout_stage_rule,2_floorplan,$(RESULTS)/1_synth.v,flow/floorplan.tcl $(wildcard flow/pdn.tcl)))
+$(eval $(call layout_stage_rule,3_place,$(RESULTS)/2_floorplan.odb,flow/place.tcl $(wildcard flow/scan.tcl)))
+$(eval $(call layout_stage_rule,4_cts,$(RESULTS)/3_place.odb,flow/cts.tcl))
+$(eval $(call layout_stage_rule,5_route,$(RESULTS)/4_cts.odb,flow/route.tcl))
+$(eval $(call layout_stage_rule,6_final,$(RESULTS)/5_route.odb,flow/finish.tcl $(wildcard flow/eco.tcl)))
+
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+
+final: $(RESULTS)/6_final.odb
+	tclsh scripts/check_no_256x64.tcl $(RESULTS)/6_final.v $(RESULTS)/6_final.def
+
+# GDS
+# The cells' GDS are merged into the routed DEF with the platform's layer map
+GDS_INPUTS := $(RESULTS)/6_final.def flow/gds.py $(KIT).manifest
+
+gds: $(RESULTS)/6_final.gds
+
+$(STAMPS)/6_final_gds.sum: $(GDS_INPUTS) FORCE
+	$(call write_stamp,$(GDS_INPUTS),)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/6_final_gds.sum
+	@mkdir -p $(LOGS)
+	klayout -zz -rd def=$(RESULTS)/6_final.def -rd out=$@ -r flow/gds.py > $(LOGS)/6_final_gds.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/6_final_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Timing views are written one corner a session, from constraints without the drivers' slow-corner cells
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := slow typical fast
+VIEWS_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds flow/views.tcl $(SETTINGS)
+
+views: $(VIEWS)/$(DESIGN).lef
+
+$(STAMPS)/views.sum: $(VIEWS_INPUTS) FORCE
+	$(call write_stamp,$(VIEWS_INPUTS),$(LAYOUT_VERSION))
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS) $(LOGS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	grep -v set_driving_cell constraints/dumai_ats.sdc > $(VIEWS)/$(DESIGN).sdc
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(call layout_stage,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
+			|| { tail -n 30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	test -s $@
+
+# EQUIVALENCE
+# The synthesized netlist, and the placed netlist of the CI flow with scan_en held low, against the RTL
+EQUIV_INPUTS := $(RTL) $(RESULTS)/1_synth.v tools/equiv.tcl $(SETTINGS)
+EQUIV_PLACE_INPUTS := $(RTL) $(RESULTS)/1_synth.v $(RESULTS)/3_place.v tools/equiv.tcl $(SETTINGS)
+
+equiv: $(RESULTS)/equiv_synth/passed
+equiv-place: $(RESULTS)/equiv_place/passed
+
+$(STAMPS)/equiv_synth.sum: $(EQUIV_INPUTS) FORCE
+	$(call write_stamp,$(EQUIV_INPUTS),$(EQUIVALENCE_VERSION))
+
+$(RESULTS)/equiv_synth/passed: $(STAMPS)/equiv_synth.sum
+	@mkdir -p $(LOGS)
+	rm -f $@
+	$(call prove_equal,$(@D),$(RESULTS)/1_synth.v,$(RESULTS)/1_synth_stages,0,$(RTL)) > $(LOGS)/equiv_synth.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/equiv_synth.log; exit 1; }
+	tail -n 2 $(LOGS)/equiv_synth.log
+	touch $@
+
+$(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
+	test -s $@
+
+$(STAMPS)/equiv_place.sum: $(EQUIV_PLACE_INPUTS) FORCE
+	$(call write_stamp,$(EQUIV_PLACE_INPUTS),$(EQUIVALENCE_VERSION))
+
+$(RESULTS)/equiv_place/passed: $(STAMPS)/equiv_place.sum
+	@mkdir -p $(LOGS)
+	rm -f $@
+	$(call prove_equal,$(@D),$(RESULTS)/3_place.v,$(RESULTS)/1_synth_stages,1,$(RTL)) > $(LOGS)/equiv_place.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/equiv_place.log; exit 1; }
+	tail -n 2 $(LOGS)/equiv_place.log
+	touch $@
+
+# CI FLOW
+# Through global placement and its early check, then the placed design against the floorplan and scan targets, and
+# the placed netlist against the RTL
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+ci-flow: early equiv-place
+	$(call layout_stage,scripts/check_floorplan.tcl) > $(LOGS)/check_floorplan.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/check_floorplan.log; exit 1; }
+	tail -n 5 $(LOGS)/check_floorplan.log
+
+# CI
+# The sign-off groups that CI runs on every landing; mutants join once the bench passes
+CI_CHECKS := lock,design,bench
+
+ci: test-kit-check
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	$(MAKE) equiv ci-flow
+
+# SIGN-OFF
+signoff: final gds views
+	signoff run signoff/$(DESIGN).toml
+	tclsh scripts/check_no_256x64.tcl $(RESULTS)/6_final.v $(RESULTS)/6_final.def
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model
+
+# OWN TESTS
+# The netlist check must reject each case that holds the 256x64 shape, with its instance named, and pass the other
+test-kit-check:
+	tclsh scripts/check_no_256x64.tcl tests/cases/fragment_bank_128x64.v
+	@mkdir -p build/tests
+	for case in tests/cases/fragment_bank_256x64.v tests/cases/fragment_bank_256x64.def; do \
+		tclsh scripts/check_no_256x64.tcl $$case > build/tests/kit_check.log; status=$$?; \
+		cat build/tests/kit_check.log; \
+		test $$status -eq 1 && grep -q 'FS0 (fakeram_256x64)' build/tests/kit_check.log || exit 1; \
+	done
+	@echo "test-kit-check: the check rejected both netlists that hold the 256x64 shape"

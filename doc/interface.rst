@@ -217,7 +217,7 @@ bits      field
 ========= ==================================================================
 
 Every fill covers exactly one 4 KB page. For an entry that covers 2^k pages, the fill's physical page number is
-the entry's address bits 51:12 with its low k bits taken from the key's page number. Host physical addresses are
+the entry's address bits 51:12 with its low min(k, 40) bits taken from the key's page number. Host physical addresses are
 52 bits, so an entry with any of bits 63:52 set is a failed translation for the pages it covers.
 
 Invalidate Request (``ctl_inv_header``, ``ctl_inv_data``, ``ctl_inv_ohc``)
@@ -301,8 +301,8 @@ for each slot pair 0-1, 2-3, 4-5, 6-7).
 Fragment tracker
 ----------------
 
-The tracker takes at most one completion beat every two cycles, so ``ctl_cpl_ready`` is low in the cycle after
-each beat it takes.
+The tracker takes at most one completion beat every two cycles. Out of reset ``ctl_cpl_ready`` is high in every
+other cycle, whatever ``ctl_cpl_valid`` does, and a beat offered while it is low waits one cycle.
 
 - A TLP whose tag is not SENT (FREE, BUILD, DONE, DISPATCH, or ``NUM_TAGS`` and above) is dropped with all its
   beats and counted in DROPPED_COUNT.
@@ -311,10 +311,14 @@ each beat it takes.
 - A successful TLP's entries are taken in order. The first entry starts at the lowest requested page. An entry
   that covers 2^k pages covers the requested pages from its start up to its next 2^k-page boundary, and the next
   entry starts there. Entries past the highest requested page are ignored.
-- The bytes owed become the TLP's byte count less its length in bytes. When they reach 0 the tag is DONE.
+- A tag ends on the last beat of a TLP whose byte count equals four times its length, or on an error status. An
+  error TLP after successful ones fails every requested page of the tag.
 - A requested page that no entry covers, or whose entry has R and W both 0, or whose entry has any of address bits
   63:52 set, fails. A tag that ends with a failed page and a success status is counted in PARTIAL_COUNT, and each
-  entry with high address bits in ADDRESS_ERROR_COUNT.
+  entry taken with high address bits in ADDRESS_ERROR_COUNT (an entry is taken when it starts at or below the
+  highest requested page).
+- COMPLETION_COUNT counts every TLP taken for a SENT tag, error TLPs included. ABORT_COUNT and UNSUPPORTED_COUNT
+  count only TLPs for SENT tags. A dropped TLP counts once, in DROPPED_COUNT alone.
 
 Completion to fill
 ------------------
@@ -331,7 +335,11 @@ in the order 0-1, 2-3, 4-5, 6-7, one cycle puts the even page's fill on port 0 a
 valid only for a requested page that was translated. The next cycle puts the pair's wakes on ``cache_wake`` with
 the same port numbering. A wake is valid for every requested page, with every waiter of that page, and
 ``cache_wake_error`` set when the page failed. Pages of the span that no miss asked for are neither filled nor
-woken. After its last pair the tag returns to FREE.
+woken. After its last pair the tag returns to FREE. ``cache_wake_source_valid`` is 0 while its wake is not
+valid. Fill data, wake source IDs and ``cache_wake_error`` keep their last value while not valid.
+
+The completion-to-fill bound holds when the tag's lowest requested pair holds a translated page. Each fully
+failed pair ahead of the first translated one adds a cycle.
 
 Invalidation
 ------------

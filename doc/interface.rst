@@ -69,7 +69,9 @@ Register reset alone (``reg_rst_n``):
 Ports
 -----
 
-Every input goes straight into a register and every output comes straight from one. All handshakes are AXI-style
+Every input goes straight into a register and every output comes straight from one. The one exception is a ready
+input, which reaches its own valid register through one gate, so that valid falls at the edge of the transfer.
+All handshakes are AXI-style
 valid/ready: a transfer happens on a rising edge of its clock at which both are high. Once valid is high, the
 sender holds valid and data until the transfer. Fill and wake outputs and the cache's done pulse have no ready.
 
@@ -284,8 +286,16 @@ of its misses, an age and up to four waiters (source IDs) for each page. There a
 - A window that closes in the cycle that a miss matches it does not take the miss, which opens a new window.
 - Every accepted miss is a waiter of exactly one Translation Request, and is woken exactly once.
 
-``cache_miss_ready`` falls when the coalescer cannot take more misses (windows closing and the request builder's
-queue full, or all tags busy), while CTRL.enable is 0, and after core reset until the invalidate-all is done.
+The coalescer places one miss a cycle, port 0 first, through a queue of six. Both ready bits are always equal
+and are decided a cycle ahead, so under two misses every cycle they alternate. ``cache_miss_ready`` is also low
+while CTRL.enable is 0, and after core reset until the invalidate-all is done.
+
+- A window stays open exactly max(AGE_LIMIT, 1) cycles. A new limit applies to windows already open.
+- Under window pressure the oldest window by opening order closes. While any closed window still waits for the
+  request builder, no further window is closed for pressure and the miss waits.
+- Closed windows go to the request builder one a cycle, oldest first. Reissues go ahead of new windows.
+- ``ctl_tr_header`` and ``ctl_tr_ohc`` keep their last value while ``ctl_tr_valid`` is low.
+- The read-access bit of a miss record is not used, since every access needs a read translation.
 
 Request builder
 ---------------

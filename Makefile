@@ -12,8 +12,8 @@ SETTINGS := flow/setup.tcl constraints/dumai_ats.sdc $(KIT).manifest
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: kit synth floorplan place cts route final gds views signoff ci ci-flow equiv equiv-place early model \
-	test-kit-check FORCE
+.PHONY: kit synth floorplan place cts route final gds views image signoff ci ci-flow equiv equiv-place early \
+	check-placed check-final test-placed-checks test-final-checks model test-kit-check FORCE
 
 FORCE:
 
@@ -159,10 +159,51 @@ $(RESULTS)/equiv_place/passed: $(STAMPS)/equiv_place.sum
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
 
-ci-flow: early equiv-place
-	$(call layout_stage,scripts/check_floorplan.tcl) > $(LOGS)/check_floorplan.log 2>&1 \
-		|| { tail -n 30 $(LOGS)/check_floorplan.log; exit 1; }
-	tail -n 5 $(LOGS)/check_floorplan.log
+check-placed: $(RESULTS)/3_place.odb
+	$(call run_check,check_floorplan_placed,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
+
+ci-flow: early check-placed equiv-place
+
+# LAYOUT CHECKS
+# $(1) log name, $(2) command
+define run_check
+	@mkdir -p $(LOGS)
+	$(2) > $(LOGS)/$(1).log 2>&1 || { cat $(LOGS)/$(1).log; exit 1; }
+	grep -E '^check_[a-z_0-9]+: ' $(LOGS)/$(1).log
+endef
+
+# A check must reject its case: exit 1 with a failed item, never a crash
+# $(1) log name, $(2) case script, $(3) command
+define expect_reject
+	@mkdir -p $(LOGS)
+	CHECK_CASE=$(2) $(3) > $(LOGS)/$(1).log 2>&1; status=$$?; grep -E '^check_[a-z_0-9]+: ' $(LOGS)/$(1).log; \
+		test $$status -eq 1 && grep -q -E '^check_[a-z_0-9]+: .*FAIL' $(LOGS)/$(1).log \
+		|| { echo "$(1): the check did not reject $(2)"; exit 1; }
+endef
+
+check-final: final
+	$(call run_check,check_floorplan_final,CHECK_STAGE=final $(call layout_stage,scripts/check_floorplan.tcl))
+	$(call run_check,check_vt_share,$(call layout_stage,scripts/check_vt_share.tcl))
+	$(call run_check,check_clock_tree,$(call layout_stage,scripts/check_clock_tree.tcl))
+
+test-placed-checks: $(RESULTS)/3_place.odb
+	$(call expect_reject,case_floorplan_flipped_bank,tests/cases/floorplan_flipped_bank.tcl,\
+		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
+	$(call expect_reject,case_floorplan_mixed_chain,tests/cases/floorplan_mixed_chain.tcl,\
+		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
+
+test-final-checks: final
+	$(call expect_reject,case_vt_share_slvt,tests/cases/vt_share_slvt.tcl,$(call layout_stage,scripts/check_vt_share.tcl))
+	$(call expect_reject,case_clock_tree_late_register_clock,tests/cases/clock_tree_late_register_clock.tcl,\
+		$(call layout_stage,scripts/check_clock_tree.tcl))
+
+# LAYOUT PICTURE
+# The viewer reads the final DEF, since it can't read the router's database
+image: $(RESULTS)/6_final.png
+
+$(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=$@ openroad -exit flow/image.tcl \
+		> $(LOGS)/6_final_image.log 2>&1 || { tail -n 30 $(LOGS)/6_final_image.log; exit 1; }
 
 # CI
 # The sign-off groups that CI runs on every landing; mutants join once the bench passes
@@ -170,12 +211,16 @@ CI_CHECKS := lock,design,bench
 
 ci: test-kit-check
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
-	$(MAKE) equiv ci-flow
+	$(MAKE) equiv ci-flow test-placed-checks
 
 # SIGN-OFF
-signoff: final gds views
-	signoff run signoff/$(DESIGN).toml
+# Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The
+# command's verdict does not stop the own checks, and either failing fails the target.
+signoff: gds views image
+	signoff run signoff/$(DESIGN).toml; echo $$? > $(LOGS)/signoff_status
+	$(MAKE) check-final test-final-checks
 	tclsh scripts/check_no_256x64.tcl $(RESULTS)/6_final.v $(RESULTS)/6_final.def
+	test "$$(cat $(LOGS)/signoff_status)" -eq 0
 
 # PROTOCOL MODELS
 model:

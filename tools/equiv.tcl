@@ -54,11 +54,12 @@ file copy $stages_dir $input_dir/stages
 # JOB
 # Values that the RTL leaves open (x, undriven nets, full or parallel cases) may take any value in the netlist
 set golden_x free
-set open_values [regexp -all -line -inline {^(x|undriven|full_case|parallel_case)\M.*$} [read_file $input_dir/ref.findings]]
+set open_values [lsearch -all -inline -regexp [split [read_file $input_dir/ref.findings] \n] \
+    {^(x|undriven|full_case|parallel_case)\M}]
 if {[llength $open_values]} {
     set golden_x dont_care
     puts "equiv: golden_x dont_care for [llength $open_values] finding(s):"
-    foreach line $open_values {
+    foreach line [concat $open_values [lsearch -all -inline -glob [split [read_file $input_dir/ref.findings] \n] warning*]] {
         puts "  $line"
     }
 }

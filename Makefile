@@ -12,7 +12,7 @@ SETTINGS := flow/setup.tcl constraints/dumai_ats.sdc $(KIT).manifest
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: kit synth floorplan place cts route final gds views image signoff ci ci-flow equiv equiv-place early \
+.PHONY: kit synth floorplan place cts route final gds views image signoff ci ci-checks ci-flow equiv equiv-place early \
 	check-placed check-final test-placed-checks test-final-checks model test-kit-check FORCE
 
 FORCE:
@@ -172,12 +172,13 @@ define run_check
 	grep -E '^check_[a-z_0-9]+: ' $(LOGS)/$(1).log
 endef
 
-# A check must reject its case: exit 1 with a failed item, never a crash
-# $(1) log name, $(2) case script, $(3) command
+# A check must reject its case with exit 1 and the failed item that the case breaks, never with a crash. The item
+# is named because the design itself may fail other items of the same check.
+# $(1) log name, $(2) case script, $(3) pattern of the failed item, $(4) command
 define expect_reject
 	@mkdir -p $(LOGS)
-	CHECK_CASE=$(2) $(3) > $(LOGS)/$(1).log 2>&1; status=$$?; grep -E '^check_[a-z_0-9]+: ' $(LOGS)/$(1).log; \
-		test $$status -eq 1 && grep -q -E '^check_[a-z_0-9]+: .*FAIL' $(LOGS)/$(1).log \
+	CHECK_CASE=$(2) $(4) > $(LOGS)/$(1).log 2>&1; status=$$?; grep -E '^check_[a-z_0-9]+: ' $(LOGS)/$(1).log; \
+		test $$status -eq 1 && grep -q -E '$(strip $(3))' $(LOGS)/$(1).log \
 		|| { echo "$(1): the check did not reject $(2)"; exit 1; }
 endef
 
@@ -188,14 +189,15 @@ check-final: final
 
 test-placed-checks: $(RESULTS)/3_place.odb
 	$(call expect_reject,case_floorplan_flipped_bank,tests/cases/floorplan_flipped_bank.tcl,\
-		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
+		^check_floorplan: macro_orientation +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_mixed_chain,tests/cases/floorplan_mixed_chain.tcl,\
-		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
+		^check_floorplan: scan_chains +FAIL.*mixes,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 
 test-final-checks: final
-	$(call expect_reject,case_vt_share_slvt,tests/cases/vt_share_slvt.tcl,$(call layout_stage,scripts/check_vt_share.tcl))
+	$(call expect_reject,case_vt_share_slvt,tests/cases/vt_share_slvt.tcl,^check_vt_share: FAIL,\
+		$(call layout_stage,scripts/check_vt_share.tcl))
 	$(call expect_reject,case_clock_tree_late_register_clock,tests/cases/clock_tree_late_register_clock.tcl,\
-		$(call layout_stage,scripts/check_clock_tree.tcl))
+		^check_clock_tree: FAIL,$(call layout_stage,scripts/check_clock_tree.tcl))
 
 # LAYOUT PICTURE
 # The viewer reads the final DEF, since it can't read the router's database
@@ -209,9 +211,12 @@ $(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.tcl
 # The sign-off groups that CI runs on every landing; mutants join once the bench passes
 CI_CHECKS := lock,design,bench
 
-ci: test-kit-check
+# Every part runs even after another has failed, so one landing shows all that fails
+ci:
+	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check
+
+ci-checks:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
-	$(MAKE) equiv ci-flow test-placed-checks
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The

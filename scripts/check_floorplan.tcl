@@ -259,8 +259,7 @@ foreach inst [$block getInsts] {
     }
 }
 set chain_faults {}
-set lengths {}
-set clocks_of_chains {}
+set lengths_by_clock {}
 for {set chain 0} {$chain < 16} {incr chain} {
     set port [$block findBTerm scan_in\[$chain\]]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -297,30 +296,35 @@ for {set chain 0} {$chain < 16} {incr chain} {
         incr length
         set net [[$inst findITerm QN] getNet]
     }
-    lappend lengths $length
     if {[dict size $clocks] > 1} {
         lappend chain_faults "chain $chain mixes [dict keys $clocks]"
     }
-    lappend clocks_of_chains [dict keys $clocks]
+    dict lappend lengths_by_clock [dict keys $clocks] $length
 }
 set unchained [llength [lmap {name on} $scan_flops { if {$on} continue; set name }]]
 set plain [llength [lmap inst [$block getInsts] {
     if {![string match DFF* [[$inst getMaster] getName]]} continue
     set inst
 }]]
-set longest [tcl::mathfunc::max 0 {*}$lengths]
-set shortest [tcl::mathfunc::min {*}[concat $lengths $longest]]
 if {$unchained} {
     lappend chain_faults "$unchained scan flops on no chain"
 }
 if {$plain} {
     lappend chain_faults "$plain flops without scan"
 }
-if {$longest > 1.25 * $shortest + 8} {
-    lappend chain_faults "lengths from $shortest to $longest"
+
+# Chains of one clock share its flops evenly; the smaller clock's chains are shorter
+dict for {clocks chain_lengths} $lengths_by_clock {
+    set low [tcl::mathfunc::min {*}$chain_lengths]
+    set high [tcl::mathfunc::max {*}$chain_lengths]
+    if {$high > 1.01 * $low + 2} {
+        lappend chain_faults "$clocks chains from $low to $high flops"
+    }
 }
-result scan_chains [expr {![llength $chain_faults]}] \
-    "[llength $lengths] chains of $shortest to $longest flops, clocks [lsort -unique $clocks_of_chains] [lrange $chain_faults 0 4]"
+set summary [lmap {clocks chain_lengths} $lengths_by_clock {
+    string cat "[llength $chain_lengths] on $clocks of [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] flops"
+}]
+result scan_chains [expr {![llength $chain_faults]}] "[join $summary {, }] [lrange $chain_faults 0 4]"
 
 # scan_en reaches every scan flop and clock gate
 set enabled 0

@@ -254,8 +254,10 @@ bits      field
 87        all: every entry of every function (sent after core reset)
 ========= ==================================================================
 
-The cache removes every entry that the range covers and applies the invalidation after any fill that it took in
-the same cycle. It returns ``cache_inv_done_valid`` with the slot once every DMA read that used the range has
+With bit 78 or 87 set, the PASID field is not defined. The invalidate-all after core reset has every other
+field 0. The cache removes every entry that the range covers and applies the invalidation after any fill that it
+took in the same cycle. The block ignores a done pulse for a slot that is not waiting for one, and every done pulse
+while in core reset. It returns ``cache_inv_done_valid`` with the slot once every DMA read that used the range has
 finished and every DMA write that used it has entered the controller ahead of the Invalidate Completion.
 
 Invalidate Completion (``ctl_ic_header``)
@@ -306,7 +308,7 @@ for the span from the lowest to the highest requested page. Tags are allocated a
 requests in flight. Which free tag is taken is free, and so is the order of requests from different windows.
 
 Tag states are FREE, BUILD, SENT, DONE, DISPATCH and FREE again, with a STALE flag and four pair-done bits (one
-for each slot pair 0-1, 2-3, 4-5, 6-7).
+for each slot pair 0-1, 2-3, 4-5, 6-7). A tag is SENT from the edge at which its Translation Request is taken.
 
 Fragment tracker
 ----------------
@@ -346,9 +348,11 @@ valid only for a requested page that was translated. The next cycle puts the pai
 the same port numbering. A wake is valid for every requested page, with every waiter of that page, and
 ``cache_wake_error`` set when the page failed. Pages of the span that no miss asked for are neither filled nor
 woken. After its last pair the tag returns to FREE. ``cache_wake_source_valid`` is 0 while its wake is not
-valid. Fill data, wake source IDs and ``cache_wake_error`` keep their last value while not valid.
+valid. Each port's fill data, wake source IDs and ``cache_wake_error`` keep their last value while that port
+is not valid.
 
-The completion-to-fill bound holds when the tag's lowest requested pair holds a translated page. Each fully
+The completion-to-fill bound holds for a tag's first response, when the tag's lowest requested pair holds a
+translated page. After a reissue, pairs already done take a dispatch cycle each. Each fully
 failed pair ahead of the first translated one adds a cycle.
 
 Invalidation
@@ -358,7 +362,9 @@ The block holds up to eight Invalidate Requests: four in a queue and four in slo
 while eight are held. The endpoint's functions together advertise an Invalidate Queue Depth of at most 8, so a
 compliant host never waits on ``ctl_inv`` for a Translation Completion.
 
-A request moves from the queue to a free slot in order of arrival. On entry to a slot it takes a snapshot of every
+A request moves from the queue to a free slot in order of arrival. A tag matches when the range overlaps its
+page group (all eight pages, not only the span) with equal function and, unless every PASID is covered, equal
+PASID. A window matches in the same way. On entry to a slot it takes a snapshot of every
 tag that is SENT, DONE or DISPATCH. A snapshot bit clears when its tag returns to FREE. The request is compared
 against every tag's range and every open window. At the end of the compare:
 
@@ -383,6 +389,7 @@ Registers
 
 Byte addresses on ``axi_awaddr`` and ``axi_araddr``, 32-bit registers. ``axi_wstrb`` selects the bytes written. An
 address that the table does not list reads 0 and answers SLVERR (2'b10), and a write there is ignored with SLVERR.
+Address bits 1:0 are ignored. A COMMAND bit acts only when its byte is written (``axi_wstrb[0]``).
 Every other access answers OKAY. Counters count in the core domain, wrap at 2^32, are cleared by core reset and by
 the clear command, and read the value of the ``clk`` cycle before the ``reg_clk`` edge that samples them.
 
@@ -393,7 +400,7 @@ address name                 kind reset      fields
 0x004   CTRL                 RW   0x00000001 bit 0 enable (misses accepted), bits 15:8 bus number
 0x008   AGE_LIMIT            RW   0x00000040 bits 15:0 window age limit in ``clk`` cycles (0 acts as 1)
 0x00C   COMMAND              WO   0          bit 0 clear counters, bit 1 flush windows; reads 0
-0x010   STATUS               RO   0          bits 6:0 tags in use, 12:8 open windows, 19:16 busy slots
+0x010   STATUS               RO   0          bits 6:0 tags in use, 12:8 open windows, 19:16 slot busy (a bit each)
 0x020   MISS_COUNT           RO   0          misses accepted
 0x024   REQUEST_COUNT        RO   0          Translation Requests sent, reissues included
 0x028   COMPLETION_COUNT     RO   0          completion TLPs taken for SENT tags

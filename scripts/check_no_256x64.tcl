@@ -26,12 +26,16 @@ proc verilog_instances {text} {
 }
 
 proc def_instances {text} {
-    if {![regexp {\nCOMPONENTS\s+\d+\s*;(.*?)\nEND COMPONENTS} $text -> body]} {
+    set start [string first "\nCOMPONENTS " $text]
+    set end [string first "\nEND COMPONENTS" $text]
+    if {$start < 0 || $end < $start} {
         error "no COMPONENTS section"
     }
     set found {}
-    foreach {-> name master} [regexp -all -inline {\n\s*-\s+(\S+)\s+(\S+)} $body] {
-        lappend found $name $master
+    foreach line [split [string range $text $start $end] \n] {
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+            lappend found $name $master
+        }
     }
     return $found
 }

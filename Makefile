@@ -2,6 +2,7 @@ include tools/tools.mk
 
 DESIGN := dumai_ats
 RESULTS := build/$(DESIGN)
+export RESULTS_DIR := $(RESULTS)
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 STAMPS := $(RESULTS)/stamps
@@ -76,6 +77,10 @@ $(eval $(call layout_stage_rule,4_cts,$(RESULTS)/3_place.odb,flow/cts.tcl))
 $(eval $(call layout_stage_rule,5_route,$(RESULTS)/4_cts.odb,flow/route.tcl))
 $(eval $(call layout_stage_rule,6_final,$(RESULTS)/5_route.odb,flow/finish.tcl $(wildcard flow/eco.tcl)))
 
+# Each stage's DEF, and the netlists of placement and the final stage, come with its database
+$(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb
+	test -s $@
+
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
@@ -138,9 +143,6 @@ $(RESULTS)/equiv_synth/passed: $(STAMPS)/equiv_synth.sum
 		|| { tail -n 30 $(LOGS)/equiv_synth.log; exit 1; }
 	tail -n 2 $(LOGS)/equiv_synth.log
 	touch $@
-
-$(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
-	test -s $@
 
 $(STAMPS)/equiv_place.sum: $(EQUIV_PLACE_INPUTS) FORCE
 	$(call write_stamp,$(EQUIV_PLACE_INPUTS),$(EQUIVALENCE_VERSION))

@@ -206,6 +206,7 @@ test-final-checks: final
 image: $(RESULTS)/6_final.png
 
 $(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.tcl
+	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=$@ openroad -exit flow/image.tcl \
 		> $(LOGS)/6_final_image.log 2>&1 || { tail -n 30 $(LOGS)/6_final_image.log; exit 1; }
 

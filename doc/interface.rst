@@ -19,7 +19,7 @@ missed on each page. Invalidate Requests from the host are matched against open 
 stale work is discarded and requested again, and the Invalidate Completion goes back once the cache has applied
 the invalidation and nothing older can still reach it.
 
-Parameter ``NUM_TAGS`` sets the number of tags, 64 in this build (accepted 48 to 64). Tags are ``0`` to
+Parameter ``NUM_TAGS`` sets the number of tags, 48 in this build (accepted 48 to 64). Tags are ``0`` to
 ``NUM_TAGS-1``.
 
 Clocks and resets

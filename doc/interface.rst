@@ -54,6 +54,9 @@ Core reset alone (``rst_n``):
   every outstanding Translation Request, its completions and every Invalidate Request not yet delivered.
   Invalidate Requests that the block had accepted are lost, and the host's invalidation time-out covers them.
 - After ``rst_n`` is released, the block first sends one invalidate-all on ``cache_inv`` (``all`` set, slot 0).
+  Invalidate Requests are taken and compared meanwhile, but no slot offers ``cache_inv`` until the done pulse of
+  the invalidate-all has returned, and done pulses are ignored until the cache has taken it. The cache must
+  return the done pulses it still owes before it takes the invalidate-all.
   The cache removes every entry and cancels every miss that it had handed over and that was not woken. The cache
   must present those misses again. The block accepts no miss until the invalidate-all has been accepted and the
   done pulse for slot 0 has returned.
@@ -69,8 +72,10 @@ Register reset alone (``reg_rst_n``):
 Ports
 -----
 
-Every input goes straight into a register and every output comes straight from one. The one exception is a ready
-input, which reaches its own valid register through one gate, so that valid falls at the edge of the transfer.
+Every input goes straight into a register and every output comes straight from one. The exceptions are the
+handshakes of a registered valid or ready: a ready input reaches its own valid register through one gate, so that
+valid falls at the edge of the transfer, and ``ctl_inv_valid`` and ``ctl_ic_ready`` reach the ``ctl_inv_ready``
+register through two gates, so that ready is low exactly while eight requests are held.
 All handshakes are AXI-style
 valid/ready: a transfer happens on a rising edge of its clock at which both are high. Once valid is high, the
 sender holds valid and data until the transfer. Fill and wake outputs and the cache's done pulse have no ready.
@@ -238,7 +243,7 @@ PASID present             OHC-A 22
 ========================= ==================================================================
 
 The range is the naturally aligned block of 2^k pages that holds the address, with k = 0 for S = 0 and k = t+1
-for S = 1 as for translation entries. A request without a PASID, or with Global set, covers every PASID of the
+for S = 1 as for translation entries. A run of 51 or more ones gives k = 52, every page. A request without a PASID, or with Global set, covers every PASID of the
 function.
 
 Cache invalidation (``cache_inv_data``, 88 bits)
@@ -365,14 +370,18 @@ compliant host never waits on ``ctl_inv`` for a Translation Completion.
 A request moves from the queue to a free slot in order of arrival. A tag matches when the range overlaps its
 page group (all eight pages, not only the span) with equal function and, unless every PASID is covered, equal
 PASID. A window matches in the same way. On entry to a slot it takes a snapshot of every
-tag that is SENT, DONE or DISPATCH. A snapshot bit clears when its tag returns to FREE. The request is compared
+tag that is SENT, DONE or DISPATCH. A snapshot bit clears when its tag returns to FREE, or to BUILD for a
+reissue, since that request is sent after the invalidation. The compare ends two cycles after a request enters
+its slot. The request is compared
 against every tag's range and every open window. At the end of the compare:
 
 - STALE is set on every matching tag whose snapshot bit is still set. Tags outside the snapshot were not yet sent
   and get fresh translations.
 - Every matching open window closes, and its request goes out with fresh translations.
 - The slot waits for every fill that passed the stale check before this point to leave the port, then offers the
-  range on ``cache_inv``.
+  range on ``cache_inv``, no earlier than three cycles after the compare ends and only after a cycle with no fill
+  valid at the port. ``cache_inv`` and ``ctl_ic`` take a new entry only while their port register is empty, lowest
+  slot first, so their transfers are at least a cycle apart.
 - The slot sends the Invalidate Completion once ``cache_inv`` was taken, the done pulse for the slot has returned,
   and every matching snapshot tag that was SENT has received its whole outstanding completion. Completions to
   several slots may leave in any order.
@@ -382,7 +391,7 @@ again with the same tag from its context, keeping its waiters. A STALE tag in DO
 entries at the dispatcher's output stage and is requested again. Pairs whose fill passed the stale check before
 that are done and keep their wakes. After the new completion only pairs not done are filled and woken, so each
 source is woken once for each miss. The new request covers the whole span again. Each reissue is counted in
-REISSUE_COUNT.
+REISSUE_COUNT when the tag goes back to BUILD.
 
 Registers
 ---------
@@ -415,7 +424,10 @@ address name                 kind reset      fields
 0x04C   WAKE_COUNT           RO   0          wakes sent (valid wake ports)
 ======= ==================== ==== ========== ==========================================================
 
-A command written on ``reg_clk`` acts in the core exactly once. A write and a read may be in progress together,
+A command written on ``reg_clk`` acts in the core exactly once, in the ``clk`` cycle before the ``reg_clk`` edge
+that ends the ``reg_clk`` cycle after the write. A clear or reset wins over counter events of the same cycle, and
+events reach the counters one cycle after they happen. Each AXI ready is high for one cycle and low the next, and
+one write and one read may be in progress at a time. A write and a read may be in progress together,
 and the read returns either the old or the new value. A write to a read-only register is ignored with OKAY.
 
 Integration requirements

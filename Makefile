@@ -249,3 +249,56 @@ test-kit-check:
 		test $$status -eq 1 && grep -q 'FS0 (fakeram_256x64)' build/tests/kit_check.log || exit 1; \
 	done
 	@echo "test-kit-check: the check rejected both netlists that hold the 256x64 shape"
+
+# SIMULATION CHECKS
+# Scan shift through every chain of the final netlist, and the valid and ready outputs from an unknown start on
+# the RTL and the synthesized netlist. SCAN_NETLIST may name the placed netlist before the final one exists.
+CHECKS := build/checks
+SCAN_NETLIST := $(RESULTS)/6_final.v
+SCAN_CHAINS := $(RESULTS)/scan_chains.txt
+simulation_check = SIMULATOR=$(SIMULATOR) tclsh scripts/$(1).tcl
+
+.PHONY: scan-shift reset-unknown test-scan-shift test-reset-unknown
+
+scan-shift: $(SCAN_NETLIST)
+	$(call simulation_check,sim_scan_shift) $(CHECKS)/scan $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+reset-unknown: $(RTL) $(RESULTS)/1_synth.v
+	$(call simulation_check,sim_reset_unknown) $(CHECKS)/reset_rtl $(RTL)
+	$(call simulation_check,sim_reset_unknown) $(CHECKS)/reset_synth $(RESULTS)/1_synth.v
+
+# A case must make its check exit 1 with a verdict that names what the case breaks
+# $(1) case name, $(2) pattern of the verdict, $(3) command
+define expect_failure
+	@mkdir -p $(CHECKS)/cases
+	$(3) > $(CHECKS)/cases/$(1).log 2>&1; status=$$?; tail -n 1 $(CHECKS)/cases/$(1).log; \
+		test $$status -eq 1 && tail -n 1 $(CHECKS)/cases/$(1).log | grep -q -E '$(strip $(2))' \
+		|| { echo "$(1): the check did not reject its case"; exit 1; }
+endef
+
+test-scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS)/cases
+	tclsh tests/cases/scan_bypassed_flop.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS)/cases/scan_bypassed_flop.v
+	$(call expect_failure,scan_bypassed_flop,^scan_shift: FAIL chain 7 ,\
+		$(call simulation_check,sim_scan_shift) $(CHECKS)/cases/scan_bypassed_flop $(CHECKS)/cases/scan_bypassed_flop.v $(SCAN_CHAINS))
+	tclsh tests/cases/scan_gate_closed.tcl $(SCAN_NETLIST) $(CHECKS)/cases/scan_gate_closed.v
+	$(call expect_failure,scan_gate_closed,^scan_shift: FAIL [0-9]+ of [0-9]+ clock gate samples wrong. such as u_dispatcher.u_wake_gate.u_cell,\
+		$(call simulation_check,sim_scan_shift) $(CHECKS)/cases/scan_gate_closed $(CHECKS)/cases/scan_gate_closed.v $(SCAN_CHAINS))
+	tclsh tests/cases/scan_empty_chain.tcl $(SCAN_CHAINS) $(CHECKS)/cases/scan_empty_chain.txt
+	$(call expect_failure,scan_empty_chain,^scan_shift: FAIL chain 15 has length 0$$,\
+		$(call simulation_check,sim_scan_shift) $(CHECKS)/cases/scan_empty_chain $(SCAN_NETLIST) $(CHECKS)/cases/scan_empty_chain.txt)
+	$(call expect_failure,scan_no_chain_file,^scan_shift: FAIL no file ,\
+		$(call simulation_check,sim_scan_shift) $(CHECKS)/cases/scan_no_chain_file $(SCAN_NETLIST) $(CHECKS)/cases/no_chains.txt)
+
+# Each RTL case is a copy of the RTL with one file edited
+# $(1) case name
+case_rtl = $(addprefix $(CHECKS)/cases/$(1)/,$(notdir $(RTL)))
+
+test-reset-unknown: $(RTL)
+	rm -rf $(CHECKS)/cases/reset_lost_tr_valid $(CHECKS)/cases/reset_bvalid_set
+	tclsh tests/cases/reset_lost_tr_valid.tcl $(CHECKS)/cases/reset_lost_tr_valid $(RTL)
+	$(call expect_failure,reset_lost_tr_valid,^reset_unknown: FAIL readies 0: [0-9]+ samples unknown .* such as ctl_tr_valid ,\
+		$(call simulation_check,sim_reset_unknown) $(CHECKS)/cases/reset_lost_tr_valid_run $(call case_rtl,reset_lost_tr_valid))
+	tclsh tests/cases/reset_bvalid_set.tcl $(CHECKS)/cases/reset_bvalid_set $(RTL)
+	$(call expect_failure,reset_bvalid_set,^reset_unknown: FAIL readies 0: 0 samples unknown and [0-9]+ high in reset. such as axi_bvalid ,\
+		$(call simulation_check,sim_reset_unknown) $(CHECKS)/cases/reset_bvalid_set_run $(call case_rtl,reset_bvalid_set))

@@ -21,7 +21,8 @@ if {![info exists env(FLOW_HOME)]} {
 set started [clock seconds]
 
 # CHAIN FILE
-# A chain line gives its number, clock and length, and its flops follow one a line from scan_in to scan_out
+# A chain line gives its number and length among other fields, and its flops follow one a line from scan_in to
+# scan_out
 set chain_count 16
 set chains [dict create]
 set chain -1
@@ -29,12 +30,15 @@ set line_number 0
 set in [open $chain_file]
 while {[gets $in line] >= 0} {
     incr line_number
-    if {[regexp {^chain (\d+) clock (\w+) length (\d+)$} $line -> number clock length]} {
+    if {[regexp {^chain (\d+) (.*)$} $line -> number fields]} {
+        if {![regexp {(?:^| )length (\d+)(?: |$)} $fields -> length]} {
+            verdict FAIL "chain $number has no length in $chain_file line $line_number"
+        }
         if {$number != $chain + 1} {
             verdict FAIL "chain $number follows chain $chain in $chain_file line $line_number"
         }
         set chain $number
-        dict set chains $chain [dict create clock $clock length $length flops {}]
+        dict set chains $chain [dict create length $length flops {}]
     } elseif {$chain >= 0 && [regexp {^  (\S+)$} $line -> name]} {
         dict with chains $chain {
             lappend flops [string map {\\[ [ \\] ]} $name]

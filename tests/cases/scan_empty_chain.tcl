@@ -7,10 +7,9 @@ set out [open $broken_chain_file w]
 set current -1
 set found 0
 while {[gets $in line] >= 0} {
-    if {[regexp {^chain (\d+) clock (\w+) length} $line -> current clock]} {
+    if {[regexp {^chain (\d+) } $line -> current]} {
         if {$current == $chain} {
-            set line "chain $chain clock $clock length 0"
-            set found 1
+            set found [regsub {length \d+} $line {length 0} line]
         }
     } elseif {$current == $chain} {
         continue

@@ -211,15 +211,15 @@ $(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.tcl
 		> $(LOGS)/6_final_image.log 2>&1 || { tail -n 30 $(LOGS)/6_final_image.log; exit 1; }
 
 # CI
-# The sign-off groups that CI runs on every landing; mutants join once the bench passes
-CI_CHECKS := lock,design,bench
+# The sign-off groups that CI runs on every landing
+CI_CHECKS := lock,design,bench,mutants
 
 # Every part runs even after another has failed, so one landing shows all that fails
 ci:
-	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check
+	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown test-reset-unknown
 
 ci-checks:
-	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 8
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The

@@ -1,0 +1,51 @@
+RUN := ./run.sh
+MESSAGES := invalidation_messages.m
+PIPELINE := reconciler_pipeline.m
+
+# CONFIGURATIONS
+COLLIDE := TAG_COUNT=2 PAGE_COUNT=2 SOURCE_COUNT=2 SLOT_COUNT=1 QUEUE_DEPTH=1 HOST_LIMIT=2 \
+           PLAIN_REQUESTS=false RESET_COUNT=0 GROUP_MATCH=false
+RESET := TAG_COUNT=1 PAGE_COUNT=2 SOURCE_COUNT=1 SLOT_COUNT=2 QUEUE_DEPTH=1 HOST_LIMIT=3 \
+         PLAIN_REQUESTS=true RESET_COUNT=1 GROUP_MATCH=true
+DEPTH := TAG_COUNT=1 PAGE_COUNT=1 SOURCE_COUNT=1 SLOT_COUNT=4 QUEUE_DEPTH=4 HOST_LIMIT=8 \
+         PLAIN_REQUESTS=true RESET_COUNT=0 GROUP_MATCH=false
+SLOTS := TAG_COUNT=2 PAIR_COUNT=2 SLOT_COUNT=2 QUEUE_DEPTH=1 HOST_LIMIT=3 GROUP_MATCH=false
+GROUP := TAG_COUNT=2 PAIR_COUNT=2 SLOT_COUNT=1 QUEUE_DEPTH=1 HOST_LIMIT=2 GROUP_MATCH=true
+ONE_SLOT := TAG_COUNT=2 PAIR_COUNT=2 SLOT_COUNT=1 QUEUE_DEPTH=1 HOST_LIMIT=2 GROUP_MATCH=false
+
+STALE_TEXT := invariant "no outdated translation in the cache
+
+.PHONY: all messages pipeline bad alternatives clean
+
+all: messages pipeline bad
+
+messages:
+	$(RUN) $(MESSAGES) messages_collide pass $(COLLIDE) VARIANT=0
+	$(RUN) $(MESSAGES) messages_reset pass $(RESET) VARIANT=0
+	$(RUN) $(MESSAGES) messages_depth pass $(DEPTH) VARIANT=0
+
+pipeline:
+	$(RUN) $(PIPELINE) pipeline_slots pass $(SLOTS) VARIANT=0
+	$(RUN) $(PIPELINE) pipeline_group pass $(GROUP) VARIANT=0
+
+# Each of these must find its violation.
+bad:
+	$(RUN) $(MESSAGES) bad_messages_sent_only '$(STALE_TEXT)' $(COLLIDE) VARIANT=1
+	$(RUN) $(MESSAGES) bad_messages_no_queue deadlock $(DEPTH) VARIANT=2
+	$(RUN) $(MESSAGES) bad_messages_reset_pending 'done pulse for another slot' $(RESET) VARIANT=3
+	$(RUN) $(PIPELINE) bad_pipeline_sent_only '$(STALE_TEXT)' $(SLOTS) VARIANT=1
+	$(RUN) $(PIPELINE) bad_pipeline_pair_done 'second wake for one miss' $(SLOTS) VARIANT=4
+	$(RUN) $(PIPELINE) bad_pipeline_read_stage_check '$(STALE_TEXT)' $(SLOTS) VARIANT=6
+	$(RUN) $(PIPELINE) bad_pipeline_early_pulse deadlock $(SLOTS) VARIANT=7
+	$(RUN) $(PIPELINE) bad_pipeline_late_stale '$(STALE_TEXT)' $(ONE_SLOT) VARIANT=9
+
+# Other choices that the models found safe.
+alternatives:
+	$(RUN) $(MESSAGES) alternative_no_completion_wait pass $(COLLIDE) VARIANT=4
+	$(RUN) $(PIPELINE) alternative_no_bypass pass $(SLOTS) VARIANT=2
+	$(RUN) $(PIPELINE) alternative_late_snapshot pass $(SLOTS) VARIANT=3
+	$(RUN) $(PIPELINE) alternative_no_drain pass $(SLOTS) VARIANT=5
+	$(RUN) $(PIPELINE) alternative_late_stale pass $(ONE_SLOT) VARIANT=8
+
+clean:
+	rm -rf ../build/model

@@ -131,8 +131,8 @@ Results
 -------
 
 All figures come from one ``make -C model all alternatives`` run with 8 verifier threads on the development
-machine, which other jobs shared at the time. Times are the verifier's own. Generating and compiling the 18
-verifiers added about 3 minutes to the run's 18 minutes. Each run is stopped and failed at 300 s.
+machine while other jobs ran on it. Times are the verifier's own. Generating and compiling the 18 verifiers
+added about 3 minutes to the run's 18 minutes. Each run is stopped and failed at 300 s.
 
 ================== ============ ====== ==========
 run                states       time   result

@@ -120,7 +120,7 @@ var
   waiting: array[source_t] of boolean;
   miss_page: array[source_t] of page_t;
 
--- HELPERS
+-- FUNCTIONS
 function overlaps(a: pages_t; b: pages_t): boolean;
 begin
   for p: page_t do

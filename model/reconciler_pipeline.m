@@ -101,7 +101,7 @@ var
   in_cpl_kind: 0..2;
   in_cpl_tag: tag_t;
 
--- HELPERS
+-- FUNCTIONS
 function overlaps(a: pairs_t; b: pairs_t): boolean;
 begin
   for p: pair_t do

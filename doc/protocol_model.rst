@@ -151,7 +151,9 @@ Counterexamples
 ---------------
 
 Each model was run on bad variants, which the ``bad`` target keeps. Each must fail with the violation named
-below, or the target fails. Each counterexample becomes a directed bench test, named in the last column.
+below, or the target fails. Each counterexample becomes a directed bench test, named in the last column. The
+step counts are those of the recorded run. With several threads the checker stops at the first violation that
+any thread finds, so another run may report a different trace of the same violation.
 
 ============================= ===================================== ========= ===================================
 run                           change                                violation bench test

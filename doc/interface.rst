@@ -386,6 +386,18 @@ against every tag's range and every open window. At the end of the compare:
   and every matching snapshot tag that was SENT has received its whole outstanding completion. Completions to
   several slots may leave in any order.
 
+Edge rules, as the protocol models check them:
+
+- A tag released at the edge at which a request enters a slot gets no snapshot bit, and a tag released at the
+  edge at which the compare ends is not marked STALE.
+- Allocation clears STALE and the pair-done bits. Where the compare end marks a tag in the edge of its reissue,
+  STALE is set.
+- A slot's wait for a tag's completion ends when the tag leaves SENT. The done pulse may come in any cycle after
+  ``cache_inv`` was taken, before or after those completions, and the slot keeps it.
+- ``ctl_inv_ready`` is decided from the number of requests held before the edge.
+- The drain covers every fill that passed the stale check up to and including the edge at which STALE is seen
+  by the dispatcher.
+
 A STALE tag in SENT keeps its tag until its completion has fully arrived, then drops the entries and is requested
 again with the same tag from its context, keeping its waiters. A STALE tag in DONE or DISPATCH drops its remaining
 entries at the dispatcher's output stage and is requested again. Pairs whose fill passed the stale check before
@@ -440,5 +452,6 @@ Integration requirements
 - The functions served advertise Invalidate Queue Depths that sum to at most 8.
 - ``rst_n`` is asserted only with the controller's reset of the ``ctl_`` interface.
 - The cache takes every fill and wake (no ready), applies ``cache_inv`` after fills of the same cycle, returns the
-  done pulse, and presents again the misses cancelled by the invalidate-all.
+  done pulse, and presents again the misses cancelled by the invalidate-all. It takes the invalidate-all only
+  after returning the done pulse of every invalidation that it took before.
 - ``reg_clk`` rises 0 to 60 ps after the ``clk`` edge at the ports.

@@ -210,6 +210,12 @@ $(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=$@ openroad -exit flow/image.tcl \
 		> $(LOGS)/6_final_image.log 2>&1 || { tail -n 30 $(LOGS)/6_final_image.log; exit 1; }
 
+# The small picture at the head of the README, drawn from the final DEF by the same script
+doc/layout.png: $(RESULTS)/6_final.odb flow/image.tcl
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.45 openroad -exit flow/image.tcl \
+		> $(LOGS)/readme_image.log 2>&1 || { tail -n 30 $(LOGS)/readme_image.log; exit 1; }
+
 # CI
 # The sign-off groups that CI runs on every landing
 CI_CHECKS := lock,design,bench,mutants

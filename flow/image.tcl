@@ -8,5 +8,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $env(IMAGE_DEF)
 
 # Cells, macros and signal routing, without the supply mesh on M8 and M9 or the fill
-save_image -resolution 0.25 -display_option {{Layers/M8} false} -display_option {{Layers/M9} false} \
+set resolution 0.25
+if {[info exists env(IMAGE_RESOLUTION)]} {
+    set resolution $env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {{Layers/M8} false} -display_option {{Layers/M9} false} \
     -display_option {{Layers/V8} false} -display_option {{Instances/Physical/Fill cell} false} $env(IMAGE_PNG)

@@ -237,7 +237,7 @@ SIGNOFF_VERDICT := $(if $(SIGNOFF_FLAGS),(PASS|PARTIAL),PASS)
 
 signoff: gds views image
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
-	$(MAKE) -k check-final test-final-checks
+	$(MAKE) -k check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown test-kit-check
 	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) '
 
 # PROTOCOL MODELS

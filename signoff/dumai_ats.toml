@@ -98,3 +98,16 @@ names = [
     "ctl_tr_ohc[30]", "ctl_tr_ohc[31]",
 ]
 reason = "fixed fields of the Translation Request (format, AT, byte enables, reserved bits) and the reserved bits of its OHC-A"
+
+# OUTLINE
+# Fixed at RTL freeze from the first full pass: a 154.0 um core row height at 56% utilization and a 1.3:1 die
+
+[[goal]]
+figure = "die_width_um"
+min = 205.794
+max = 205.794
+
+[[goal]]
+figure = "die_height_um"
+min = 158.32
+max = 158.32

@@ -218,7 +218,7 @@ doc/layout.png: $(RESULTS)/6_final.odb flow/image.tcl
 
 # CI
 # The sign-off groups that CI runs on every landing
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 # Every part runs even after another has failed, so one landing shows all that fails
 ci:

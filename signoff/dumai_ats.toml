@@ -100,7 +100,7 @@ names = [
 reason = "fixed fields of the Translation Request (format, AT, byte enables, reserved bits) and the reserved bits of its OHC-A"
 
 # OUTLINE
-# Fixed at RTL freeze from the first full pass: a 154.0 um core row height at 56% utilization and a 1.3:1 die
+# Fixed at RTL freeze from the first full pass: a 154.0 um core height at 56% utilization and a 1.3:1 die
 
 [[goal]]
 figure = "die_width_um"

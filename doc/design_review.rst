@@ -8,8 +8,13 @@ were kept. Findings R1 to R10 came from that reading, and the plan carries each 
 amended plan raised five more cases, S1 to S5, and the interface specification carries how each was settled. No
 requirement was eased.
 
-Bench runs are named by their plusargs (``+test=NAME``). The tests and runs named below are planned. None of them
-has recorded a result yet, and a finding counts as covered only once its run does.
+Bench runs are named by their plusargs (``+test=NAME``). The whole sign-off run of the first full pass passed
+every bench run (``workload``, ``latency``, ``collisions``, ``errors``, ``invalidation``, ``inv_backpressure``,
+``resets``, ``registers``, ``wakes`` and ``random`` with seeds 1 to 3) on the RTL and on the synthesized and final
+netlists. A test marked passed below passed in that run, or on the layout or netlist of the run it names. The
+protocol models' results are those of the invalidation protocol models document, Results and Counterexamples. The
+directed bench tests for the models' counterexamples are not yet in the bench, so they are marked planned, as is
+anything else that no run has recorded.
 
 Findings on the plan
 --------------------
@@ -22,7 +27,7 @@ Findings on the plan
      - severity
      - failing case
      - fix
-     - covered by
+     - test or run that covers it
    * - R1
      - high
      - Tag T is DONE, its last beat taken two cycles earlier, when an Invalidate Request for its page is accepted.
@@ -32,8 +37,9 @@ Findings on the plan
      - The snapshot takes every SENT, DONE and DISPATCH tag, a bit clears when its tag is released, and STALE is
        set at the end of the compare on the bits that remain.
      - Bench run ``invalidation`` (invalidation 1 to 10 cycles after a last beat, and with a full dispatch queue,
-       with no stale entry reaching the cache after ``cache_inv``). The message model of the invalidation
-       protocol, with its counterexamples turned into tests.
+       with no stale entry reaching the cache after ``cache_inv``), passed. Both protocol models hold in every
+       design configuration, and their SENT-only variants find this fault. The directed tests ``inv_done_tag``
+       and ``inv_dispatch_queue`` from those counterexamples are planned.
    * - R2
      - high
      - ``rst_n`` alone with 64 tags outstanding. After release tag 0 is reused for a new window, then the old
@@ -42,7 +48,8 @@ Findings on the plan
      - ``rst_n`` is legal only with the controller's reset of the ``ctl_`` interface. After ``rst_n`` the block
        sends an invalidate-all on ``cache_inv`` before it accepts a miss.
      - Bench run ``resets`` (core reset alone in mid-traffic, with the controller obeying the rule, the
-       invalidate-all before the first accepted miss, and no fill from before the reset).
+       invalidate-all before the first accepted miss, and no fill from before the reset), passed. The message
+       model's reset run holds.
    * - R3
      - high
      - Four slots wait for the completions of tags 10 to 13 when a fifth Invalidate Request arrives and
@@ -50,23 +57,25 @@ Findings on the plan
        time-outs.
      - The controller presents ``ctl_cpl`` independently of back-pressure on ``ctl_inv``, as an integration
        requirement, and the block takes an Invalidate Request whenever it has room. S2 extends this.
-     - Bench run ``inv_backpressure``. The deadlock check of the message model.
+     - Bench run ``inv_backpressure``, passed. The message model finds no deadlock with four slots and the queue
+       of four (run messages_depth).
    * - R4
      - medium
      - A full window returns two beats on consecutive edges. At two writes a cycle the last pair is written in
        cycle 4, the read of pair 0-1 loses to it, and the fill leaves in cycle 8 with no margin.
      - The tracker takes at most one beat every two cycles, which matches its write rate. The latency table
        shows the two-beat case, with the fill in cycle 7.
-     - Bench run ``latency`` (one-beat and two-beat completions, ``FIGURE cpl_to_fill_cycles``) on the RTL and
-       both netlists. The bound is asserted in every run without contention.
+     - Bench run ``latency`` (one-beat and two-beat completions), passed on the RTL and both netlists, with
+       ``FIGURE cpl_to_fill_cycles`` 7 on the RTL. The reference model fails any run in which an uncontended tag
+       takes more than 8 cycles.
    * - R5
      - high
      - A fill entry needs the key (function, PASID, privilege and page number, 81 bits) and the translation
        (52-bit page number and attributes), 137 bits or more against 128.
      - Host physical addresses are 52 bits, so an entry is the key (81), the physical page number (40) and
        seven attributes. A completion entry with any of address bits 63:52 set is a failed translation.
-     - Fill fields checked against the reference model in every run. Bench run ``errors`` (an entry with a high
-       address bit set).
+     - Fill fields checked against the reference model in every run. Bench run ``errors`` (entries with high
+       address bits set), passed.
    * - R6
      - medium
      - A core of 160 x 123 um gives about 65% utilization before layout and 70% after (about 17,000 scan flops
@@ -74,30 +83,34 @@ Findings on the plan
      - A core estimate of 25,000 um2 (about 180 x 138 um), fixed at RTL freeze from the first full pass's routed
        area. Only control state is cleared on reset. The macros stand in two columns of four either side of a
        dispatch channel, with the context regfiles beside them.
-     - The trial placement's utilization and congestion report, and the floorplan check at RTL freeze.
+     - First full pass. The 64-tag trial reached 57.6% and failed the floorplan check, and the 48-tag netlist
+       routes at 56.07% on the 201.474 x 153.9 um core fixed at RTL freeze, with one global-route edge over by
+       one track and no router markers. The floorplan check (``make check-final``) and the sign-off placement
+       group passed on it.
    * - R7
      - medium
      - About 48,000 cells at synthesis, and layout adds about 10,000 (hold buffers on 868 macro inputs and on
        shift paths, port buffers, the clock trees). ``NUM_TAGS`` moves at most about 4,400 cells.
      - Cells are counted on the synthesized netlist, buffers and ties aside, ``NUM_TAGS`` is set there, and layout
        growth is reported separately.
-     - The first synthesis's cell report by unit, in the run records.
+     - The first synthesis's cell report by unit (First synthesis and the tag count) gave 71,146 cells at 64 tags
+       and 61,349 at 48, so ``NUM_TAGS`` is 48. The whole sign-off run reports 73,297 placed cells beside them.
    * - R8
      - medium
      - ``reg_clk`` is timed as a generated clock of ``clk`` with no delay, but the outside divider puts its edge
        tens of ps late. A transfer signed off with 15 ps of hold slack fails in the chip.
      - The integration notes give the phase window of 0 to 60 ps, and the SDC adds the window to the
        uncertainty between the clocks in the two directions that a late edge hurts.
-     - Sign-off timing in ``func`` and ``shift`` with that uncertainty in the SDC. The integration notes,
-       Clocks.
+     - Sign-off timing in ``func`` and ``shift`` with that uncertainty in the SDC, passed in the whole sign-off
+       run (setup +31.2 ps, hold +8.5 ps, ``shift`` setup +6.49 ns). The integration notes, Clocks.
    * - R9
      - medium
      - A one-cycle core event on a ``clk`` edge with no ``reg_clk`` edge is never counted by a ``reg_clk``
        counter, and a command pulse on ``reg_clk`` lasts two ``clk`` cycles and acts twice.
      - A ``reg_clk`` toggle flop sampled on ``clk`` gives the phase. Counters live in the core domain, values
        move only in the cycle before a ``reg_clk`` edge, and a command acts once.
-     - Bench run ``registers`` (events in every cycle, commands on both phases). Bench run ``resets`` (``rst_n``
-       released on both phases of ``reg_clk``).
+     - Bench run ``registers`` (events in every cycle, commands on both phases) and bench run ``resets``
+       (``rst_n`` released on both phases of ``reg_clk``), passed.
    * - R10
      - medium
      - A waiter read loses to a waiter-store write while its fragment read goes ahead, so a fill leaves with the
@@ -105,7 +118,8 @@ Findings on the plan
      - The fragment and waiter reads of a slot pair are issued and retried together. The read registers carry
        tag and slot pair, and the wake leaves on its own port one cycle after its fill, never before it.
      - Bench runs ``collisions`` and ``workload`` (window closes colliding with dispatch reads, every wake
-       checked against its fill) and ``wakes``. An assertion in the RTL on the pairing.
+       checked against its fill) and ``wakes``, passed. The dispatcher's assertion on the pairing held in every
+       run on the RTL.
 
 Cases of the second reading
 ---------------------------
@@ -118,7 +132,7 @@ Cases of the second reading
      - severity
      - failing case, as it held for the plan
      - how it is settled
-     - covered by
+     - test or run that covers it
    * - S1
      - high
      - The Invalidate Completion left once ``cache_inv`` was accepted and the matching tags' completions were
@@ -128,8 +142,9 @@ Cases of the second reading
        the range has finished and every write that used it has entered the controller ahead of the completion.
        The slot sends ``ctl_ic`` only after the compare has ended, ``cache_inv`` was accepted, the done pulse came
        back, and every matching snapshot tag that was SENT has received its whole completion.
-     - Bench run ``invalidation`` (Invalidate Completion only after all four conditions). Bench run
-       ``inv_backpressure``.
+     - Bench runs ``invalidation`` (Invalidate Completion only after all four conditions) and
+       ``inv_backpressure``, passed. The directed test ``inv_done_before_completion`` from the pipeline model's
+       early-pulse counterexample is planned.
    * - S2
      - high
      - The endpoint's two physical functions advertise an Invalidate Queue Depth of 4 each, so a compliant host
@@ -140,7 +155,8 @@ Cases of the second reading
        ``ctl_inv_ready`` falls only with eight held. The snapshot is taken on entry to a slot. The functions
        served must advertise depths that add up to at most 8.
      - Bench run ``inv_backpressure`` (eight outstanding with ``ctl_ic`` held and completions still flowing, all
-       answered, ready low only with eight held). The message model, with the host's limit of eight.
+       answered, ready low only with eight held), passed. The message model holds with the host's limit of
+       eight, and deadlocks without the queue. The directed test ``inv_eight_outstanding`` is planned.
    * - S3
      - high
      - A tag is SENT for one page, and an Invalidate Request arrives for another page of the same 2 MB range
@@ -150,8 +166,8 @@ Cases of the second reading
      - Every fill covers exactly one 4 KB page. A large-page entry is expanded to the page in the fill's key,
        whose low bits fill the physical page number, and S is cleared. Entries are taken in address order, and
        their sizes decide which requested pages each covers, through a page-to-entry map for each tag.
-     - Bench run ``errors`` (large pages, each fill covering 4 KB). Bench run ``invalidation`` (the 2 MB case
-       above).
+     - Bench runs ``errors`` (large pages, each fill covering 4 KB) and ``invalidation`` (the 2 MB case above),
+       passed. The protocol models leave large pages out.
    * - S4
      - medium
      - A STALE tag in DISPATCH has filled and woken pair 0-1 when it is dropped. It is sent again with its
@@ -160,7 +176,9 @@ Cases of the second reading
      - Each tag keeps four pair-done bits, set when a pair's fill passes the stale check, after which its wake is
        always sent. After a reissue the dispatcher skips pairs already done, and a tag whose four pairs are done
        or not requested is released.
-     - Bench run ``wakes`` (one wake per miss across the reissue of a partly dispatched tag).
+     - Bench run ``wakes`` (one wake per miss across the reissue of a partly dispatched tag), passed. The
+       pipeline model holds, and finds the second wake when a reissue clears the pair-done bits. The directed
+       test ``inv_between_pairs`` is planned.
    * - S5
      - high
      - ``rst_n`` clears the windows and tags, so every miss that the cache had handed over and that was not yet
@@ -168,4 +186,6 @@ Cases of the second reading
      - The invalidate-all after ``rst_n`` also cancels every miss that was handed over and not woken, and the
        cache presents those misses again. The block accepts no miss until the invalidate-all was accepted and its
        done pulse came back.
-     - Bench run ``resets`` (misses cancelled and presented again, no miss accepted before the done pulse).
+     - Bench run ``resets`` (misses cancelled and presented again, no miss accepted before the done pulse),
+       passed. The message model's reset run holds, and its variant finds the done pulse that the cache still
+       owes at the invalidate-all. The directed test ``reset_pending_done`` is planned.

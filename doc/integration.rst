@@ -2,10 +2,11 @@ Dumai-ATS integration notes
 ===========================
 
 Dumai-ATS (``dumai_ats``) sits between the PCIe controller of the SmartNIC's x16 host port and the translation
-cache that the DMA engines share. It is one flat block on ASAP7, with the controller's ports on the north edge, the
-cache's on the south edge and the AXI4-Lite register port on the west edge. These notes give what the chip must
-provide and may rely on. The ports and their behaviour are specified in the interface specification, and the
-block's sizes and budgets in the design specification.
+cache that the DMA engines share. It is one flat block on ASAP7, 205.794 x 158.32 um, with the controller's ports
+on the north edge, the cache's on the south edge and the AXI4-Lite register port on the west edge. It is built
+with 48 tags, so its Translation Requests carry tags 0 to 47. These notes give what the chip must provide and may
+rely on. The ports and their behaviour are specified in the interface specification, and the block's sizes and
+budgets in the design specification.
 
 Clocks
 ------
@@ -19,9 +20,13 @@ reg_clk  2.222 ns   divided by two from ``clk`` in the clock controller, rising 
 ======== ========== ==============================================================================
 
 The two clocks are one timing domain, and the block is signed off with the 0 to 60 ps window added to the
-uncertainty between them. A ``reg_clk`` edge more than 60 ps late can break hold on paths from ``clk`` and setup on
-paths into ``clk``. An edge ahead of its ``clk`` edge can break setup on paths from ``clk`` and hold on paths into
-``clk``, since no margin was kept for it. The chip's clock plan must hold the window at every corner.
+uncertainty between them, which is 68 ps for hold from ``clk`` to ``reg_clk`` and 93 ps for setup from ``reg_clk``
+to ``clk``. A ``reg_clk`` edge more than 60 ps late can break hold on paths from ``clk`` and setup on paths into
+``clk``. An edge ahead of its ``clk`` edge can break setup on paths from ``clk`` and hold on paths into ``clk``,
+since no margin was kept for it. The chip's clock plan must hold the window at every corner.
+
+The block's clock latency is 284 ps with 19.8 ps of skew (whole sign-off run of the first full pass), and the
+chip's clock tree must allow for that insertion delay behind the block's clock pins.
 
 There is no asynchronous input and no synchronizer. In scan shift both clock ports run at 100 MHz with ``scan_en``
 high. In functional operation ``scan_en`` is tied low.
@@ -69,8 +74,17 @@ Cache duties
   that was not woken. The block accepts no miss until that invalidate-all has been accepted and its done pulse has
   returned.
 
-Pins, layers and supplies
--------------------------
+Outline, pins, layers and supplies
+----------------------------------
+
+The outline was fixed at RTL freeze and does not change after it.
+
+======= ==================== =========== ====================================================
+item    size                 area        notes
+======= ==================== =========== ====================================================
+die     205.794 x 158.32 um  32,581 um2  1.2999:1, wider than tall
+core    201.474 x 153.9 um   31,007 um2  2.16 um from the die edge, 56.07% utilization
+======= ==================== =========== ====================================================
 
 ===== =========================== ====== ======== ====================================
 edge  interface                   pins   layers   timing
@@ -84,41 +98,52 @@ west  ``clk``, ``reg_clk``,       4      M4, M6   resets 500 ps outside, against
 east  scan ``scan_``              33     M4, M6   3,000 ps outside, in ``shift``
 ===== =========================== ====== ======== ====================================
 
-The outside share counts from the mean clock arrival at the block's port registers. The block assumes a BUFx4
-driver on every input and loads of 6 fF on ``ctl_`` outputs, 3 fF on ``cache_`` outputs (the cache is adjacent)
-and 5 fF on the others. The design specification, Port budgets, gives the inside shares.
+The west edge carries 110 pins in all. These are the final layout's counts (first full pass), and every pin sits
+on its edge and layers. The outside share counts from the mean clock arrival at the block's port registers, which
+lie within 12.1 ps of it. The block assumes a BUFx4 driver on every input and loads of 6 fF on ``ctl_`` outputs,
+3 fF on ``cache_`` outputs (the cache is adjacent) and 5 fF on the others. The design specification, Port budgets,
+gives the inside shares.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, and its supply pins (VDD and VSS)
 are the M9 straps.
 
 The block's limit is a static drop of 2% per rail (14 mV at the typical corner's 0.70 V), measured from its M9
 pins. The chip's grid down to those pins adds its own drop, so the chip's IR budget must leave the block its 2%.
+On the workload activity the block draws 55.7 mW and drops 1.56% (10.9 mV) from its pins (whole sign-off run).
+Both figures are estimates, since the macros' power rests on their Liberty views and 1.0 mW for each 128x64 and
+1.3 mW for each 64x64 macro.
 
 Scan
 ----
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. A chain holds flops of one clock only, and every stage
-inverts (SDFH has only an inverted output). The layout writes the chain order, with the clock and length of each
-chain, to ``build/dumai_ats/scan_chains.txt``.
+inverts (SDFH has only an inverted output). Chains 0 to 14 are on ``clk`` with 1,542 or 1,543 flops each, and
+chain 15 is on ``reg_clk`` with 144. The layout writes the order and length of each chain to
+``build/dumai_ats/scan_chains.txt``. A full load takes 1,543 shift cycles.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final layout into ``build/dumai_ats/views/``:
 
-============= ====================================================================================
-view          file and notes
-============= ====================================================================================
-GDS           ``dumai_ats.gds``, merged with the kit's cell layouts
-LEF           ``dumai_ats.lef``, the abstract with pins and obstructions
-Liberty       one file for each of the slow, typical and fast corners, each written in a session
-              with that corner alone
-netlist       ``dumai_ats.v``, the final netlist
-SPEF          the extracted parasitics of the final layout
-SDC           ``dumai_ats.sdc``, the block's constraints without the ``set_driving_cell`` lines
-============= ====================================================================================
+============= ============================================= ==================================================
+view          files                                         notes
+============= ============================================= ==================================================
+GDS           ``dumai_ats.gds``                             merged with the kit's cell layouts
+LEF           ``dumai_ats.lef``                             the abstract with pins and obstructions
+Liberty       ``dumai_ats_slow.lib``,                       one for each corner, each written in a session
+              ``dumai_ats_typical.lib``,                    with that corner alone
+              ``dumai_ats_fast.lib``
+netlist       ``dumai_ats.v``                               the final netlist, scan chains included
+SPEF          ``dumai_ats_slow.spef``,                      the final layout's parasitics, extracted in the
+              ``dumai_ats_typical.spef``,                   same session as each Liberty view, with the kit's
+              ``dumai_ats_fast.spef``                       one set of RC rules for every corner
+SDC           ``dumai_ats.sdc``                             the block's constraints without the
+                                                            ``set_driving_cell`` lines
+============= ============================================= ==================================================
 
-The kit has no layout for either macro, so all ten (FS0 to FS3, WS0 to WS3, CTX0 and CTX1) are empty cells in the
+Timing through the macros in these views is an estimate, because both macros have typical timing views only. The
+kit has no layout for either macro, so all ten (FS0 to FS3, WS0 to WS3, CTX0 and CTX1) are empty cells in the
 GDS, and the chip's merge must supply their layouts or carry them as black boxes. The kit also ships no correct
 simulation model for either macro, so chip simulation must use the project's own models of ``fakeram7_128x64``
 and ``fakeregfile_64x64`` in ``models/``. The build fails on any instance of the withdrawn 256x64 shape, so no view

@@ -3,49 +3,60 @@ Dumai-ATS design specification
 
 Dumai-ATS batches the translation misses of the SmartNIC's translation cache into multi-page ATS Translation
 Requests, tracks their completions, fills the cache and keeps all of it consistent with the host's Invalidate
-Requests. It is one flat block, ``dumai_ats``, on ASAP7 at 900 MHz, with about 50,000 cells and ten SRAM macros.
-A flat layout and one sign-off run fit this size, so there is no hardened partition and no flat timing across a
-hierarchy.
+Requests. It is one flat block, ``dumai_ats``, on ASAP7 at 900 MHz, with 48 tags, ten SRAM macros and 61,349
+cells at synthesis against a target of about 50,000. A flat layout and one sign-off run fit this size, so there
+is no hardened partition. With one level there is no flat timing across a hierarchy to check, and the sign-off
+command's level check has nothing to judge.
 
 This document gives the block's structure, sizes, clocking and floorplan, and derives the main margins. What is
 seen at the ports and registers is specified in the interface specification, which we do not repeat here. Where
 the two differ, the interface specification holds. The memory map from old banks to new and the integration
 notes are separate documents.
 
-Every figure below is derived from the requirements, the kit's LEF and Liberty views and the structure given here.
-No synthesis, layout or testbench run has recorded any of them yet. The last section names the run that will
-measure each one.
+The plan's figures were derived from the requirements, the kit's LEF and Liberty views and the structure given
+here. Each measured figure below names the run that made it, by the title of its record in the runs table. We keep
+a derived figure where it explains a margin and mark it as derived. Figures that rest on the macros' abstract or
+typical-only views are estimates, whether derived or measured.
 
 Units
 -----
 
-=========================== ============================================================ ============
-unit                        job                                                          cells (est.)
-=========================== ============================================================ ============
-coalescer                   two miss ports, 16 windows of eight pages, waiter records     20,000
-                            of open windows, closing on fill, age, waiter overflow,
-                            window pressure and invalidation
-request builder             closed-window queue of four, tag allocation, context and      3,000
-                            waiter-store writes, Translation Request with OHC-A, reissue
-fragment tracker            completion decode, bytes owed and status per tag, page-to-    3,500
-                            entry map, fragment-store writes of two entries a cycle
-dispatcher                  DONE queue, context read, slot-pair reads, stale check,       3,500
-                            fill formatting, wakes, tag release
-invalidation reconciler     Invalidate Request queue and slots, snapshot, range compare   14,000
-                            against all tags and windows, cache invalidation, Invalidate
-                            Completion
-register block              AXI4-Lite slave on ``reg_clk``, configuration, status,        3,000
-                            event counters in the core domain
-memory wrappers             macro instances, bank select, read capture                    1,000
-=========================== ============================================================ ============
+The table gives each unit's job, the plan's estimate at 64 tags and the cells of the first synthesis at both ends
+of the accepted tag range, buffers and ties aside (First synthesis and the tag count).
 
-The table's total is about 48,000 cells at 64 tags, with about 17,000 flops. The coalescer's waiter entries
-(16 x 8 x 4 of 13 bits) and the reconciler's per-tag range copies (64 x 77 bits) hold most of the flops. The
-reconciler and the tracker grow by about 270 cells a tag, so ``NUM_TAGS`` moves the count by at most about 4,300
-over its accepted range of 48 to 64.
+=========================== ================================================= ============ ========== ==========
+unit                        job                                               plan (est.)  64 tags    48 tags
+=========================== ================================================= ============ ========== ==========
+coalescer                   two miss ports, 16 windows of eight pages, waiter 20,000       21,956     21,569
+                            records of open windows, closing on fill, age,
+                            waiter overflow, window pressure and invalidation
+request builder             closed-window queue of four, tag allocation,      3,000        4,317      4,198
+                            context and waiter-store writes, Translation
+                            Request with OHC-A, reissue
+fragment tracker            completion decode, bytes owed and status per      3,500        7,423      5,850
+                            tag, page-to-entry map, fragment-store writes of
+                            two entries a cycle
+tag table                   tag states, STALE and pair-done bits, the free,   -            5,191      3,751
+                            reissue and dispatch order
+dispatcher                  DONE queue, context read, slot-pair reads, stale  3,500        4,243      3,593
+                            check, fill formatting, wakes, tag release
+invalidation reconciler     Invalidate Request queue and slots, snapshot,     14,000       22,313     17,089
+                            range compare against all tags and windows, cache
+                            invalidation, Invalidate Completion
+register block              AXI4-Lite slave on ``reg_clk``, configuration,    3,000        2,482      2,337
+                            status, event counters in the core domain
+top                         port and reset registers                          -            2,728      2,648
+memory wrappers             macro instances, bank select, read capture        1,000        about 300  about 300
+total                                                                         48,000       71,146     61,349
+registers                                                                     17,000       25,629     23,277
+=========================== ================================================= ============ ========== ==========
 
-The invalidation and wake rules of the interface specification add state that the unit estimates above leave
-out. We count it here so that the first synthesis is not a surprise.
+We set ``NUM_TAGS`` to 48, the accepted value nearest 50,000 cells, at commit 7e36eb0. The count moves by about
+610 cells a tag (derived from the two columns), more than twice the 270 that the plan assumed, because the
+reconciler, the tracker and the tag table all scale with the tag count.
+
+The invalidation and wake rules of the interface specification add state that the plan's estimates left out. We
+counted it before the first synthesis:
 
 =================================================== ==========
 added state                                          flops
@@ -58,11 +69,13 @@ decoded bits
 total                                                about 2,700
 =================================================== ==========
 
-These arrays load rarely and sit behind clock gates, so they cost between one and three cells a flop, which is
-3,500 to 7,500 cells. Synthesis at 64 tags is therefore expected at 51,000 to 56,000 cells. We count cells on the
-first synthesized netlist, buffers and ties aside, and set ``NUM_TAGS`` within 48 to 64 to come nearest 50,000.
-Layout adds about 10,000 more (hold buffers on the 868 macro inputs and on shift paths, port buffers and the clock
-trees), which we report separately.
+From this we expected 51,000 to 56,000 cells at 64 tags, and synthesis gave 71,146. The rest of the excess is state
+that the function needs and the plan did not count. The coalescer holds its waiter records in flops (6,656 flops
+alone), the request builder's queue holds four whole closed windows (about 2,000 flops), and the reconciler's
+per-tag compare covers function, PASID and a 49-bit page group under the range mask. Nothing was padded or cut.
+
+Layout adds cells for hold, the port buffers, the ``scan_en`` tree and the clock trees. The whole sign-off run
+counts 61,479 cells at synthesis and 73,297 placed, so layout added about 11,800, against the plan's 10,000.
 
 Data flow
 ---------
@@ -97,7 +110,7 @@ build fails on any instance of it. The memory map document gives the move from t
 
 A read enables only the two macros of the tag's half. The 2:1 select on tag[5] sits after the macro outputs,
 inside the read cycle, and the data is captured in the dispatcher's read register at the next edge. There is no
-multicycle exception on this path. Its budget, from the kit's typical-only macro view (an estimate):
+multicycle exception on this path. Its budget, derived from the kit's typical-only macro view (an estimate):
 
 ============================================================ =========
 item                                                          ps
@@ -110,6 +123,11 @@ read register setup and clock skew to it, allowed             -80
 left for the bank select and the wire across the channel      about 758
 ============================================================ =========
 
+The whole sign-off run passed setup at the slow corner with a worst slack of +31.2 ps, so the fragment read closes
+in one cycle with at least that slack. The worst path is a counter increment in the register block (first full
+pass). None of the 97,276 timed endpoints is under a timing exception. The slack is an estimate on every path
+that touches a macro, since the macros have typical timing views only.
+
 Each single-port bank takes both writes and dispatcher reads. Writes win and a losing read retries the next
 cycle, so a completion never stalls behind dispatch. The fragment and waiter reads of one slot pair are issued
 together and retry together. Each read register carries its tag and slot pair, and the output stage checks that a
@@ -120,7 +138,8 @@ one entry or by two consecutive ones. Consecutive entries differ in slot[0], so 
 bank.
 
 The kit ships no correct model and no layout of either macro. We write our own models and take both macros as
-black boxes in DRC and LVS.
+black boxes in DRC and LVS. With 48 tags, rows 64 to 127 of FS2, FS3, WS2 and WS3 and rows 48 to 63 of the context
+are never used. The memory map document gives the rows.
 
 Completion to fill
 ------------------
@@ -150,6 +169,10 @@ single-beat completion writes its pairs in cycles 2 and 3 too, and so does the l
 completion, because the write buffer never holds more than one beat. Two beats taken on consecutive edges, which
 would push the last write into cycle 4 and the fill into cycle 8, cannot occur.
 
+The bench's latency run measured 7 cycles on the RTL (whole sign-off run). The bench's reference model fails any
+run in which an uncontended tag takes more than 8 cycles, and in the same sign-off run every bench run passed on
+the RTL and on both netlists.
+
 The waiter store stands farther from the fill port, so its data passes one more register and each wake leaves one
 cycle after its fill. The wake is not part of the bound, and a wake never leaves before its fill.
 
@@ -166,12 +189,15 @@ tags     translations a cycle  translations per 1,000 cycles    per 1,000 cycles
 48       48 x 8 / 920 = 0.42   417                              8.7
 ======== ===================== ================================ ======================================
 
+The bench's workload run measured 419.2 translations per 1,000 cycles with 48 tags, which is 8.73 per tag (whole
+sign-off run), against the 417 and 8.7 derived here.
+
 The locked goal is 7.8 translations per 1,000 cycles and tag, which is one translation every two cycles at 64
 tags. It holds while a tag turns round in fewer than 8,000 / 7.8 = 1,026 cycles, so the block's own share may grow
 from about 20 to about 126 cycles. At 920 cycles the goal needs an average of 7.2 filled pages a request, so it is
 a statement about full windows, and the sustained workload run sends full windows.
 
-No unit comes near its limit at 64 tags, where a tag closes every 14.4 cycles:
+No unit comes near its limit at 64 tags, where a tag closes every 14.4 cycles (derived):
 
 =================================== =========================================== ==========
 unit                                 work per tag                                 busy
@@ -198,7 +224,7 @@ Translation Completion.
 
 On entry to a slot, the request snapshots every tag that is SENT, DONE or DISPATCH, since each of them holds or
 will receive translations made before the invalidation. A snapshot bit clears when its tag is released. The
-decoded range goes through a registered fan-out tree to 64 tag comparators and 16 window comparators, each a
+decoded range goes through a registered fan-out tree to 48 tag comparators and 16 window comparators, each a
 masked compare of function, PASID and page group (77 bits). The compare takes two stages. At its end STALE is set
 on every matching tag whose snapshot bit is still set, and every matching open window closes and goes out with
 fresh data.
@@ -214,8 +240,10 @@ stage and is sent again. The pair-done bits record which pairs were filled befor
 neither filled nor woken again, so each miss gets one wake. Every fill covers exactly one 4 KB page, so a
 large-page translation never reaches the cache beyond the pages that the tag's range copy covers.
 
-Two small Murphi models check this protocol before the reconciler's RTL is written, one of the messages and one of
-the reconciler's pipeline cycle by cycle. ``make model`` runs them outside CI.
+Two small Murphi models check this protocol, one of the messages and one of the reconciler's pipeline cycle by
+cycle. They were written while the reconciler's RTL was landing, not before it. The invalidation protocol models
+document gives their sizes, results, counterexamples and what they leave out, and the interface specification,
+Invalidation, carries the edge rules that their writer had to decide. ``make model`` runs them outside CI.
 
 Clocks
 ------
@@ -230,21 +258,23 @@ a generated clock replaces the latency measured through its tree.
 
 Both trees are built from their own ports and balanced against each other. They share no common path, so the 5%
 derates apply to both insertion delays in full, which costs 10% of the insertion delay on every transfer between
-them. With an insertion delay of about 300 ps (an estimate for a tree of this size), the transfers have these
-budgets:
+them. The whole sign-off run measured a clock latency of 284 ps and a skew of 19.8 ps, so the derates cost about
+28 ps. The transfers have these budgets (derived):
 
 ========================= ======= ================================================================
 transfer                  check   budget
 ========================= ======= ================================================================
 ``clk`` to ``clk``        setup   1,111 - 33 = 1,078 ps, less the skew left after common-path credit
-``reg_clk`` to ``clk``    setup   1,111 - 33 - 60 - 30 = 988 ps
-``clk`` to ``reg_clk``    setup   1,111 - 33 - 30 = 1,048 ps
-``clk`` to ``reg_clk``    hold    at least 8 + 60 + 30 = 98 ps of path, plus the flop's hold
-``reg_clk`` to ``clk``    hold    at least 8 + 30 = 38 ps of path, plus the flop's hold
+``reg_clk`` to ``clk``    setup   1,111 - 33 - 60 - 28 = 990 ps
+``clk`` to ``reg_clk``    setup   1,111 - 33 - 28 = 1,050 ps
+``clk`` to ``reg_clk``    hold    at least 8 + 60 + 28 = 96 ps of path, plus the flop's hold
+``reg_clk`` to ``clk``    hold    at least 8 + 28 = 36 ps of path, plus the flop's hold
 ========================= ======= ================================================================
 
 A path from a ``clk`` flop into a ``reg_clk`` flop therefore needs about 100 ps of delay, and the short ones get
-hold buffers. Only the register block's boundary carries such paths, so there are few.
+hold buffers. Only the register block's boundary carries such paths, so there are few. In the first full pass the
+worst transfer between the clocks was the ``reg_clk`` to ``clk`` path from the window age to the age limit, at
+about +60 ps of setup slack with the 93 ps of uncertainty in it.
 
 Transfers between the domains go only through the register block. A ``reg_clk`` flop that toggles on every edge is
 sampled on ``clk`` and gives the core the phase. Events are counted in the core domain, a value moves to
@@ -286,29 +316,51 @@ interface           clock     outside (max) inside, after 33 ps     driver      
 =================== ========= ============= ======================= ================ =========
 
 The inside share holds a wire from the pin to a register within about 20 um and a port buffer, so it has a wide
-margin at every edge.
+margin at every edge. The whole sign-off run measured 12.1 ps of skew at the port registers against the 55 ps
+allowed.
 
 Area and outline
 ----------------
 
-==================================================== ========= ==================
-item                                                  count     area (um2, est.)
-==================================================== ========= ==================
-scan flops, SDFHx1 at 1.35 x 0.27 um                  17,000    6,200
-other cells, after synthesis and layout               41,000    4,300
-routed cells                                          58,000    10,500
-``fakeram7_128x64``, 16.72 x 21.60 um (abstract)      8         2,889
-``fakeregfile_64x64``, 8.36 x 28.00 um (abstract)     2         468
-cells and macros                                                13,860
-==================================================== ========= ==================
+The plan sized the core from an estimate of the routed cells. The first full pass measured them:
 
-At 56% utilization (cells, taps and macros over the core) the core needs 13,860 / 0.56 = 24,750 um2. The trial
-floorplan uses a die of 1.3:1, wider than tall, with a core of about 181 x 138 um (25,020 um2, 55.4%). The state
-added by the invalidation and wake rules adds about 2,700 flops and 1,100 um2, which would take the core to about
-26,800 um2, or about 187 x 143 um.
+==================================================== ========================== ==========================
+item                                                  plan (est.), 64 tags       first full pass, 48 tags
+==================================================== ========================== ==========================
+flops                                                 17,000, 6,200 um2          23,277
+cells after layout                                    58,000, 10,500 um2         73,297, 13,891 um2 routed
+macros, 8 x ``fakeram7_128x64`` and 2 x               3,357 um2                  3,357 um2
+``fakeregfile_64x64`` (abstract)
+cells and macros                                      13,860 um2                 17,248 um2
+core at 56%                                           about 25,000 um2           31,007 um2
+                                                      (181 x 138 um)             (201.474 x 153.9 um)
+==================================================== ========================== ==========================
 
-These are trial sizes. The final outline is fixed at RTL freeze from the routed cell area of the first full pass,
-and joins the locked limits then.
+The plan counted every flop as an SDFHx1 of 1.35 x 0.27 um. The measured areas are from the whole sign-off run,
+and the utilization counts cells, taps and macros over the core. The 64-tag netlist overfilled the trial core,
+and a trial run reached GDS at 57.0 to 57.6%, which the floorplan check fails against 56% (first full pass). The
+48-tag netlist routes at 56.07% on the core given below.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7e36eb0, the last RTL change, which sets ``NUM_TAGS`` to 48. A later RTL change needs
+a reason from a report, a review or a failing test, and its commit states that reason. From freeze on, CI also
+runs the sign-off command's coverage check.
+
+The outline is fixed at freeze from the first full pass, with a routed cell area of 13,891 um2 and a macro area of
+3,357 um2 (whole sign-off run). With the tap cells they need a core of about 31,000 um2 at 56% utilization. A die
+of 1.3:1 with a core margin of 2.16 um gives that core at a core height of 154.0 um:
+
+============ ======================== =========== ===========================================================
+item         size                     area        notes
+============ ======================== =========== ===========================================================
+die          205.794 x 158.32 um      32,581 um2  1.2999:1, the width rounded to the 0.054 um site
+core         201.474 x 153.9 um       31,007 um2  570 rows of 0.27 um
+utilization                                       56.07% routed (first full pass)
+============ ======================== =========== ===========================================================
+
+The sign-off configuration holds the die's width and height as goals, so a run on another outline fails.
 
 Pins
 ----
@@ -326,10 +378,13 @@ east      ``scan_`` 33                                  33      M4, M6
 total                                                   1,705
 ========= ============================================ ======= ===========
 
-The north edge sets the width. The trial die is 185 um wide, and with 4 um kept clear at each corner and pins at
-least 0.35 um apart on each of M5 and M7, the edge holds about 1,010 pins. The controller's 905 fill 89% of it and
-the cache's 657 fill 65% of the south edge. The die cannot be much narrower than about 166 um without a denser pin
-step. This is why the long side of the outline runs east to west.
+The north edge sets the width. The die is 205.794 um wide, and with 4 um kept clear at each corner and pins at
+least 0.35 um apart on each of M5 and M7, the edge holds about 1,130 pins (derived). The controller's 905 fill 80%
+of it and the cache's 657 fill 58% of the south edge. The die cannot be much narrower than about 166 um without a
+denser pin step. This is why the long side of the outline runs east to west.
+
+The final layout of the first full pass has exactly these counts on each edge, and the floorplan check found no
+pin off its edge or its layers.
 
 Floorplan
 ---------
@@ -343,8 +398,8 @@ Floorplan
    * - macro columns
      - The eight 128x64 macros stand in two columns of four, either side of a vertical dispatch channel about
        20 um wide whose centre lies at 57% of the core width. The stack is 92.9 um tall (four macros and three
-       2.16 um gaps) and starts about 13 um above the south core edge, so the south port registers fit below it
-       and about 32 um remain at the north for the controller's port logic.
+       2.16 um gaps) and starts 12.96 um above the south core edge, so the south port registers fit below it
+       and about 48 um remain at the north for the controller's port logic.
    * - rows
      - The fragment store takes the two lower rows, nearest the fill pins (FS0 and FS1, then FS2 and FS3), and
        the waiter store the two upper rows (WS0 and WS1, then WS2 and WS3). The even banks stand in the west
@@ -383,12 +438,17 @@ macro added, which is 10.6 mW or about 15 mA for the macros alone. The block is 
 measured from its M9 pins. The chip's grid down to those pins adds its own drop, which the integration notes
 state.
 
+The whole sign-off run measured 55.7 mW on the workload activity and a static drop of 1.56% (10.9 mV), within the
+2%. Both are estimates, because the macros' power is only what their Liberty views and the figures above give.
+The flow's own vectorless drop was 1.04% per rail (first full pass).
+
 Threshold voltages
 ------------------
 
-LVT is the default flavor and the first library read, so flops and clock buffers are LVT. RVT is allowed, and
-SLVT is limited to 25% of instances. Synthesis and repair choose the flavor by slack, and the final netlist's SLVT
-share is checked by our own script at sign-off.
+LVT is the default flavor of synthesis and the first library read. RVT is allowed, and SLVT is limited to 25% of
+instances. Synthesis and repair choose the flavor by slack, and the repair steps move cells with slack to RVT for
+leakage. After repair 92% of the cells are RVT and 1.9% SLVT (first full pass). Our own script checks the final
+netlist's SLVT share (``make check-final``).
 
 Scan
 ----
@@ -399,8 +459,15 @@ a first global placement the flops are stitched by location into 16 chains. A ch
 ``reg_clk`` flops. Each clock gets chains in proportion to its flops, and ``reg_clk`` at least one. SDFH has only
 an inverted output, so every stage of a chain inverts. ``scan_en`` gets a buffer tree.
 
-We expect 15 ``clk`` chains of about 1,200 flops and one ``reg_clk`` chain of about 200 (an estimate), so a full
-load takes about 1,200 shift cycles, or 12 us at 100 MHz. Our own shift simulation flushes every chain.
+We expected 15 ``clk`` chains of about 1,200 flops and one ``reg_clk`` chain of about 200. The first full pass
+has 15 ``clk`` chains of 1,542 or 1,543 flops and one ``reg_clk`` chain of 144, with a ``scan_en`` tree of 1,340
+buffers. Stitching by location alone crossed leaf clock nets and cost hold buffers, so each chain is put in order
+by leaf clock net once the tree is built. A full load takes 1,543 shift cycles, or 15.4 us at 100 MHz (derived),
+and the whole sign-off run passed ``shift`` with +6.49 ns of setup slack.
+
+Our own shift simulation (``make scan-shift``) flushes every chain and checks every bit at ``scan_out``, and it
+fails on each of its cases (a bypassed flop, a closed clock gate, an empty chain, a missing chain file). The runs
+table does not yet record its run on the final netlist of the 48-tag layout.
 
 Clock gating
 ------------
@@ -410,22 +477,30 @@ reaches every flop. They are used on every large register array: window keys and
 copies, page-to-entry maps and the configuration registers. These arrays hold about three quarters of the flops
 (an estimate), and each loads at most once per window or tag, so most of them are clocked rarely.
 
-Figures and the runs that measure them
---------------------------------------
+Figures and the runs that measured them
+---------------------------------------
 
-================================== ========================= ================================================
-figure                              derived here              measured by
-================================== ========================= ================================================
-cells at synthesis                  51,000 to 56,000 at 64    first synthesis, cell report by unit
-                                    tags
-utilization                         56%                       trial placement and the floorplan check
-completion to fill                  7 cycles                  bench run ``latency``, on RTL and both netlists
-translations per 1,000 cycles       8.7                       bench run ``workload``
-and tag
-fragment read slack                 about 758 ps before the   sign-off timing
-                                    select (estimate)
-static IR drop                      within 14 mV a rail       sign-off power and drop, on the ``workload``
-                                                              activity
-================================== ========================= ================================================
+================================== ========================== =========================== ==========================
+figure                             derived or planned         measured                    run
+================================== ========================== =========================== ==========================
+cells at synthesis                 51,000 to 56,000 at 64     71,146 at 64 tags, 61,349   first synthesis and the
+                                   tags                       at 48                       tag count
+utilization                        56%                        56.07%                      first full pass
+outline                            1.3:1                      205.794 x 158.32 um,        first full pass
+                                                              1.2999:1
+completion to fill                 7 cycles                   7 cycles, RTL               whole sign-off run,
+                                                                                          bench run ``latency``
+translations per 1,000 cycles      8.7                        8.73                        whole sign-off run,
+and tag                                                                                   bench run ``workload``
+setup slack, ``func``, SS                                     +31.2 ps (estimate)         whole sign-off run
+hold slack, ``func``, FF                                      +8.5 ps (estimate)          whole sign-off run
+clock latency and skew             about 300 ps (estimate)    284 ps, 19.8 ps             whole sign-off run
+power on the workload                                         55.7 mW (estimate)          whole sign-off run
+static IR drop                     within 14 mV a rail        10.9 mV, 1.56% (estimate)   whole sign-off run
+SLVT share                         at most 25%                1.9%                        first full pass
+scan chains on ``clk``             15 of about 1,200          15 of 1,542 or 1,543        first full pass
+================================== ========================== =========================== ==========================
 
-Until those runs record them, the figures in this document are estimates.
+The whole sign-off run gave SIGNOFF PASS on the first full pass at 48 tags. It passed every bench run on the RTL
+and on the synthesized and final netlists, with 100% line and 99.7% branch coverage, and caught 26 of 30 mutants
+(18 of 20 in control logic).

@@ -32,7 +32,7 @@ Netlist sha256 734ec679 (commit 7e36eb0 of the RTL), layout scripts of commit 67
 stage         setup WNS hold WNS  TNS   utilization notes
 ============= ========= ========= ===== =========== =============================================================
 2_floorplan   -         -         -     -           core 31,007 um2
-3_place       +37.0 ps  -20.1 ps  0     53.6%       hold before repair; 16 chains, 15 x 1,542 flops on ``clk``
+3_place       +37.0 ps  -20.1 ps  0     53.6%       hold before repair; 16 chains, 12 of 1,542 and 3 of 1,543 flops on ``clk``
                                                     and 1 x 144 on ``reg_clk``; ``scan_en`` tree of 1,340 buffers
 4_cts         +42.3 ps  +10.1 ps  0     55.7%       ``clk`` insertion 288 to 302 ps, skew 13.5 ps
 5_route       +16.4 ps  +10.3 ps  0     56.1%       one global-route edge over its adjusted capacity by one track

@@ -21,7 +21,9 @@ total                        71,146       61,349
 registers                    25,629       23,277
 ============================ ============ ============
 
-The 64-tag figures are from commit 6b952f0, the 48-tag figures from the commit that sets the parameter.
+The 64-tag figures are from commit 6b952f0, the 48-tag figures from the commit that sets the parameter. The
+totals are those of the synthesis report by unit. The sign-off command counts the same 48-tag netlist as 61,479
+cells (``synth_cells``), or 61,339 with buffers and ties aside (``logic_cells``).
 
 ``NUM_TAGS`` is set to 48, the value nearest 50,000 cells. The design stays about 11,000 cells above the target.
 The causes are state that the plan's estimate left out and that the function needs:

@@ -13,4 +13,5 @@ trial, 64 tags          GDS          +15.8 ps  0        +7.2 ps   -             
 pass, 48 tags           final        +24.6 ps  0        +9.5 ps   1 edge, 1 trk 0         56.07% util  first-full-pass
 sign-off groups, 48     final        +31.2 ps  0        +8.5 ps   -             0         31,007 um2   first-full-pass
 whole sign-off
+make signoff, clean
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================

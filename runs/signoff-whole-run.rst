@@ -35,7 +35,7 @@ placed cells                   73,297
 cell area, macro area          13,891 um2, 3,357 um2
 die, core                      205.794 x 158.32 um,      utilization 56.07%
                                201.474 x 153.9 um
-mutants                        caught 27 of 30, 19 of 20 bars 26 and 14
+mutants caught                 27 of 30, 19 of 20        bars 26 of 30 and 14 of 20
 coverage                       100% lines, 99.7% branches
 ============================== ========================= ==========================================
 

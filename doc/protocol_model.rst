@@ -62,7 +62,7 @@ reported as a deadlock.
 The model runs in three configurations, because no single one that collides in every way finishes in time.
 
 =============== ==== ===== ======= ===== ===== ============ ======== ======= ==================================
-run             tags pages sources slots queue host limit  plain    resets  what collides
+run             tags pages sources slots queue host limit   plain    resets  what collides
 =============== ==== ===== ======= ===== ===== ============ ======== ======= ==================================
 collide         2    2     2       1     1     2            no       0       two tags on one page, misses
                                                                              joining, split and error

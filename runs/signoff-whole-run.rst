@@ -36,7 +36,7 @@ cell area, macro area          13,891 um2, 3,357 um2
 die, core                      205.794 x 158.32 um,      utilization 56.07%
                                201.474 x 153.9 um
 mutants caught                 27 of 30, 19 of 20        bars 26 of 30 and 14 of 20
-coverage                       100% lines, 99.7% branches
+coverage                       100% lines                99.7% branches
 ============================== ========================= ==========================================
 
 Both macros have typical timing views only, so the command derates them by 10% and marks paths that touch them

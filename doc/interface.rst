@@ -395,6 +395,8 @@ Edge rules, as the protocol models check them:
 - A slot's wait for a tag's completion ends when the tag leaves SENT. The done pulse may come in any cycle after
   ``cache_inv`` was taken, before or after those completions, and the slot keeps it.
 - ``ctl_inv_ready`` is decided from the number of requests held before the edge.
+- A window that opens while a compare runs is not closed by that compare, since its misses came after the
+  Invalidate Request was taken. A done pulse that comes before the cache has taken the slot's range is ignored.
 - The drain covers every fill that passed the stale check up to and including the edge at which STALE is seen
   by the dispatcher.
 

@@ -344,9 +344,14 @@ and a trial run reached GDS at 57.0 to 57.6%, which the floorplan check fails ag
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7e36eb0, the last RTL change, which sets ``NUM_TAGS`` to 48. A later RTL change needs
-a reason from a report, a review or a failing test, and its commit states that reason. From freeze on, CI also
-runs the sign-off command's coverage check.
+The RTL was frozen at commit 7e36eb0, which sets ``NUM_TAGS`` to 48. A later RTL change needs a reason from a
+report, a review or a failing test, and its commit states that reason. From freeze on, CI also runs the sign-off
+command's coverage check.
+
+One change followed, at commit 3ce909f, from three failing bench checks of the interface rules: each wake port's
+data now holds while its own valid is low, a done pulse before the cache has taken the slot's range is ignored,
+and a window that opens while a compare runs is no longer closed on the key its index held before. The outline
+stayed as it was.
 
 The outline is fixed at freeze from the first full pass, with a routed cell area of 13,891 um2 and a macro area of
 3,357 um2 (whole sign-off run). With the tap cells they need a core of about 31,000 um2 at 56% utilization. A die

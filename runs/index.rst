@@ -14,4 +14,5 @@ pass, 48 tags           final        +24.6 ps  0        +9.5 ps   1 edge, 1 trk 
 sign-off groups, 48     final        +31.2 ps  0        +8.5 ps   -             0         31,007 um2   first-full-pass
 whole sign-off
 make signoff, clean
+make signoff, 3ce909f
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================

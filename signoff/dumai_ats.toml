@@ -11,7 +11,7 @@ gds = "build/dumai_ats/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dumai_ats_func.sdc"]
+sdc = ["constraints/dumai_ats.sdc", "constraints/dumai_ats_func.sdc"]
 
 [[mode]]
 name = "shift"

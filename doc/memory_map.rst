@@ -37,50 +37,99 @@ waiter bank 1      0 to 127     0 to 31    odd       WS1          0 to 127
 waiter bank 1      128 to 255   32 to 63   odd       WS3          0 to 127
 ================== ============ ========== ========= ============ ============
 
-Tag t's slots in a bank take rows 4 x (t mod 32) to 4 x (t mod 32) + 3. For example, tag 37, slot 5 was old bank
-1, row 37 x 4 + 2 = 150, and is now FS3 (tag[5] = 1, slot[0] = 1), row 5 x 4 + 2 = 22.
-
-With ``NUM_TAGS`` below 64 the upper tags are unused. At 48 tags, tags 32 to 47 take rows 0 to 63 of FS2, FS3, WS2
-and WS3, and rows 64 to 127 (old rows 192 to 255) are never written.
-
-Each cycle reads or writes one even and one odd slot of one tag, so only the two macros of the tag's half are
-enabled. Each macro takes its own row address. The two slots of a cycle can therefore lie in different rows,
-which the fragment store needs when a fill pair's pages are covered by entries in slots 1 and 2.
+Tag t's slots in a bank take rows 4 x (t mod 32) to 4 x (t mod 32) + 3. With ``NUM_TAGS`` below 64 the upper
+tags are unused. At 48 tags, tags 32 to 47 take rows 0 to 63 of FS2, FS3, WS2 and WS3, and rows 64 to 127 (old
+rows 192 to 255) are never written.
 
 The slot means a different thing in each store:
 
-- In the fragment store, slot k holds the tag's k-th translation entry in address order, as it arrived (64 bits,
-  laid out as the interface specification's Translation entry).
-- In the waiter store, slot p holds the waiters of page p of the window. Waiter w takes bits 13w+11 to 13w
-  (source ID) and bit 13w+12 (valid), for w = 0 to 3, and bits 63:52 are 0.
+- In the fragment store, slot k holds the k-th translation entry of the tag's response in the order of arrival,
+  laid out as the Translation entry of the interface specification (Record formats). An entry is written only
+  while a requested page of the tag is still uncovered, so the slots after the last useful entry keep old data.
+- In the waiter store, slot p holds the waiters of page p of the window (page number bits 2:0). Waiter w takes
+  bits 13w+11 to 13w (source ID) and bit 13w+12 (valid), for w = 0 to 3, and bits 63:52 are 0.
+
+A write or a read takes one even and one odd slot of one tag, so it enables at most the two macros of that tag's
+half. The write and the read of one cycle may fall in different halves, and up to four macros of a store are then
+enabled together. When both need the same macro the write goes ahead, and the dispatcher presents the read again
+in the next cycle.
+
+Each fragment macro takes its own row address, because the two pages of a fill pair can lie in consecutive
+entries of different rows (see the first example below). The waiter store always writes and reads the two
+records of one slot pair, so its two macros of a half take the same row. The 2:1 select on tag[5] sits after the
+macro outputs in the read cycle and is driven by a copy of tag[5] registered with the read.
+
+Worked examples
+---------------
+
+The three examples follow one window to its tag. A write miss from source 0x0A1 at virtual address
+0xFFFF_8000_1234_5000 (function 3, PASID 0x1234A, privileged) opens a window for page group 0x1_FFFF_0000_2468,
+and the miss is page 5 of that window. A second miss on page 5 from source 0x0A2 and misses on pages 1, 2 and 3
+join it. The window closes with page mask 0x2E and is given tag 37 (tag[5] = 1, tag[4:0] = 5).
+
+Fragment store. The response returns four entries, 4 KB for each of pages 1, 2 and 3 and one 8 KB entry for pages
+4 and 5. The tracker writes slots 0 and 1 in one cycle and slots 2 and 3 in the next.
+
+====== ============= ================ ================
+slot   pages         old bank, row    new macro, row
+====== ============= ================ ================
+0      1             0, 148           FS2, 20
+1      2             1, 148           FS3, 20
+2      3             0, 149           FS2, 21
+3      4 and 5       1, 149           FS3, 21
+====== ============= ================ ================
+
+The dispatcher then reads one fill pair a cycle. Page 1 comes from FS2 row 20. Pages 2 and 3 come from FS3 row 20
+and FS2 row 21 in the same cycle, which is the case that needs a row address for each macro. Page 5 comes from
+FS3 row 21. Pages 0 and 4 are not read, because no miss asked for them.
+
+Waiter store. The request builder writes one slot pair a cycle, pair 0 with the allocation and pairs 1 to 3 in
+the three cycles after it, so every row of the tag is written, including those of pages without waiters. The
+dispatcher reads the records of a fill pair at the same row, in the cycle of its fragment read.
+
+====== ============= ================ ================
+page   slot pair     old bank, row    new macro, row
+====== ============= ================ ================
+1      0             1, 148           WS3, 20
+2      1             0, 149           WS2, 21
+3      1             1, 149           WS3, 21
+5      2             1, 150           WS3, 22
+====== ============= ================ ================
+
+Page 5 holds two waiters, so WS3 row 22 holds 0x0000_0000_0214_50A1: waiter 0 is source 0x0A1 with bit 12 set
+and waiter 1 is source 0x0A2 with bit 25 set.
 
 Request context
 ---------------
 
 The context is 64 rows of 128 bits, row = tag, in two ``fakeregfile_64x64``. CTX0 holds bits 63:0 and CTX1 bits
 127:64. The request builder writes a row at allocation, and the dispatcher and the reissue path share the read
-port. The map is the same as before the change. At 48 tags, rows 48 to 63 are never written.
+port, the dispatcher first. The map is the same as before the change. At 48 tags, rows 48 to 63 are never
+written.
 
-========== ========= =====================================================================
-bits       macro     field
-========== ========= =====================================================================
-7:0        CTX0      function number
-27:8       CTX0      PASID
-28         CTX0      privileged
-63:29      CTX0      page group bits 34:0 (page number bits 37:3)
-77:64      CTX1      page group bits 48:35 (page number bits 51:38)
-85:78      CTX1      page mask, one bit for each page of the window
-86         CTX1      write requested by some miss
-87         CTX1      execute requested by some miss
-127:88     CTX1      0
-========== ========= =====================================================================
+The last column is the worked example above, tag 37. Its row 37 holds 0xE000_048D_1123_4A03 in CTX0 and
+0x0000_0000_004B_BFFF in CTX1.
+
+========== ============ ===================================================== =================
+bits       macro bits   field                                                 tag 37
+========== ============ ===================================================== =================
+7:0        CTX0 7:0     function number                                       0x03
+27:8       CTX0 27:8    PASID                                                 0x1234A
+28         CTX0 28      privileged                                            1
+63:29      CTX0 63:29   page group bits 34:0 (page number bits 37:3)          0x7_0000_2468
+77:64      CTX1 13:0    page group bits 48:35 (page number bits 51:38)        0x3FFF
+85:78      CTX1 21:14   page mask, one bit for each page of the window        0x2E
+86         CTX1 22      write requested by some miss                          1
+87         CTX1 23      execute requested by some miss                        0
+127:88     CTX1 63:24   0                                                     0
+========== ============ ===================================================== =================
 
 Placement
 ---------
 
-The macros stand in the 205.794 x 158.32 um die as the final layout of the first full pass places them. The
-origin is the lower left corner of the macro as placed, and the west column is mirrored so that its pins face the
-dispatch channel.
+The macros stand in the 205.794 x 158.32 um die as the final layout of 3ce909f places them. The origin is the
+lower left corner of the macro as placed, and the west column is mirrored so that its pins face the dispatch
+channel.
 
 ========= ============================== ================== ===========
 macro     instance                       origin (um)        orientation

@@ -111,3 +111,22 @@ max = 205.794
 figure = "die_height_um"
 min = 158.32
 max = 158.32
+
+# FAULTS
+# Synthesis must stop on the 256x64 shape, whose views the run-time kit no longer holds. The message names the
+# missing view, so no other failure of synthesis can pass for this one. The copy of a large build leaves out files
+# over 1 MB, so the kit's Liberty is asked for.
+
+[[fault]]
+name = "fragment_store_256x64"
+patch = "tests/faults/fragment_store_256x64.patch"
+needs = ["build/kit/asap7/lib/NLDM/*"]
+command = "make synth"
+says = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
+
+# The latency run holds the first fill entry to 8 cycles after the last completion beat
+
+[[fault]]
+name = "completion_two_cycles_late"
+patch = "tests/faults/completion_two_cycles_late.patch"
+fails = "bench:run/test=latency"

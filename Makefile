@@ -202,19 +202,22 @@ test-final-checks: final
 		^check_clock_tree: FAIL,$(call layout_stage,scripts/check_clock_tree.tcl))
 
 # LAYOUT PICTURE
-# The viewer reads the final DEF, since it can't read the router's database
+# Cells coloured by unit, the macros and the pin edges, drawn from the final DEF. The README takes the narrow one.
+# $(1) picture, $(2) width in pixels, $(3) log name
+define draw_layout
+	@mkdir -p $(LOGS)
+	klayout -zz -rd layout_def=$(RESULTS)/6_final.def -rd picture=$(1) -rd width=$(2) -r flow/image.py \
+		> $(LOGS)/$(3).log 2>&1 || { tail -n 30 $(LOGS)/$(3).log; exit 1; }
+	tail -n 1 $(LOGS)/$(3).log
+endef
+
 image: $(RESULTS)/6_final.png
 
-$(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.tcl
-	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=$@ openroad -exit flow/image.tcl \
-		> $(LOGS)/6_final_image.log 2>&1 || { tail -n 30 $(LOGS)/6_final_image.log; exit 1; }
+$(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
+	$(call draw_layout,$@,2400,6_final_image)
 
-# The small picture at the head of the README, drawn from the final DEF by the same script
-doc/layout.png: $(RESULTS)/6_final.odb flow/image.tcl
-	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.45 openroad -exit flow/image.tcl \
-		> $(LOGS)/readme_image.log 2>&1 || { tail -n 30 $(LOGS)/readme_image.log; exit 1; }
+doc/layout.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
+	$(call draw_layout,$@,960,readme_image)
 
 # CI
 # The sign-off groups that CI runs on every landing

@@ -343,7 +343,7 @@ set gates [llength [lmap inst [$block getInsts] {
     set inst
 }]]
 result scan_enable [expr {$enabled == [dict size $scan_flops] + $gates && !$inverted}] \
-    "scan_en reaches $enabled of [dict size $scan_flops] scan flops and $gates clock gates, $inverted of them inverted"
+    "scan_en reaches $enabled SE pins of [expr {[dict size $scan_flops] + $gates}] expected ([dict size $scan_flops] scan flops and $gates clock gates), $inverted inverted"
 
 # ROUTING LAYERS
 # The flow's settings keep signals on M7 and below; a routed design is held to it wire by wire

@@ -30,13 +30,19 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 1
 
+# The viewer ends with status 0 on sys.exit with a message, so the message is printed and the status given apart
+def fail(message):
+    print(message)
+    sys.exit(1)
+
+
 # klayout -rd def=FILE names the variable after a Python keyword
 def_path = globals()["def"]
 layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.top_cell()
 if top.name != design_name:
-    sys.exit(f"gds: the DEF's top cell is {top.name}, not {design_name}")
+    fail(f"gds: the DEF's top cell is {top.name}, not {design_name}")
 
 # CELL LAYOUTS
 cells = pya.Layout()
@@ -65,7 +71,7 @@ for cell in layout.each_cell():
     cell.copy_tree(source)
 
 if missing:
-    sys.exit("gds: no layout for " + ", ".join(sorted(missing)))
+    fail("gds: no layout for " + ", ".join(sorted(missing)))
 for name in sorted(empty):
     print(f"gds: {name} stays empty, a black box")
 

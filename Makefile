@@ -194,6 +194,8 @@ test-placed-checks: $(RESULTS)/3_place.odb
 		^check_floorplan: macro_orientation +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_mixed_chain,tests/cases/floorplan_mixed_chain.tcl,\
 		^check_floorplan: scan_chains +FAIL.*mixes,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
+	$(call expect_reject,case_floorplan_scan_enable_cut,tests/cases/floorplan_scan_enable_cut.tcl,\
+		^check_floorplan: scan_enable +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 
 test-final-checks: final
 	$(call expect_reject,case_vt_share_slvt,tests/cases/vt_share_slvt.tcl,^check_vt_share: FAIL,\
@@ -234,9 +236,13 @@ ci-checks:
 # Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The
 # command's verdict does not stop the own checks, and the target passes only on SIGNOFF PASS with every own check
 # passed. SIGNOFF_FLAGS narrows the command's run between layouts (--only slack,electrical), and PARTIAL then
-# counts too.
+# counts too. make release runs the same with the release bars and writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
-SIGNOFF_VERDICT := $(if $(SIGNOFF_FLAGS),(PASS|PARTIAL),PASS)
+SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 signoff: gds views image
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log

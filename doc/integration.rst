@@ -2,149 +2,374 @@ Dumai-ATS integration notes
 ===========================
 
 Dumai-ATS (``dumai_ats``) sits between the PCIe controller of the SmartNIC's x16 host port and the translation
-cache that the DMA engines share. It is one flat block on ASAP7, 205.794 x 158.32 um, with the controller's ports
-on the north edge, the cache's on the south edge and the AXI4-Lite register port on the west edge. It is built
-with 48 tags, so its Translation Requests carry tags 0 to 47. These notes give what the chip must provide and may
-rely on. The ports and their behaviour are specified in the interface specification, and the block's sizes and
-budgets in the design specification.
+cache that the DMA engines share. It is one flat block on ASAP7 with 48 tags and ten SRAM macros. The controller
+lies to its north, the cache next to its south edge and the register master to its west. The ports and their
+behaviour are specified in the interface specification, and the block's sizes and budgets in the design
+specification. Here we give what the chip must provide and what it may rely on.
 
-Clocks
-------
-
-======== ========== ==============================================================================
-port     period     requirement
-======== ========== ==============================================================================
-clk      1.111 ns   core clock, 900 MHz
-reg_clk  2.222 ns   divided by two from ``clk`` in the clock controller, rising on every other rising
-                    edge of ``clk``, 0 to 60 ps after it at the block's ports
-======== ========== ==============================================================================
-
-The two clocks are one timing domain, and the block is signed off with the 0 to 60 ps window added to the
-uncertainty between them, which is 68 ps for hold from ``clk`` to ``reg_clk`` and 93 ps for setup from ``reg_clk``
-to ``clk``. A ``reg_clk`` edge more than 60 ps late can break hold on paths from ``clk`` and setup on paths into
-``clk``. An edge ahead of its ``clk`` edge can break setup on paths from ``clk`` and hold on paths into ``clk``,
-since no margin was kept for it. The chip's clock plan must hold the window at every corner.
-
-The block's clock latency is 284 ps with 19.8 ps of skew (whole sign-off run of the first full pass), and the
-chip's clock tree must allow for that insertion delay behind the block's clock pins.
-
-There is no asynchronous input and no synchronizer. In scan shift both clock ports run at 100 MHz with ``scan_en``
-high. In functional operation ``scan_en`` is tied low.
-
-Resets
-------
-
-=========== ========== ==================== ==================================================================
-reset       clock      minimum length       condition
-=========== ========== ==================== ==================================================================
-rst_n       clk        16 ``clk`` cycles    asserted only together with the controller's reset of the ``ctl_``
-                                            interface
-reg_rst_n   reg_clk    8 ``reg_clk`` cycles the AXI4-Lite master is reset with it
-=========== ========== ==================== ==================================================================
-
-Both resets are active low and synchronous to their clocks. Each is registered once at its port, and both may be
-asserted alone or together in any cycle. Every ready and valid output is held low while the raw reset or its
-registered copy is low, so no port accepts or offers a transfer while the logic behind it is in reset.
-
-After ``rst_n`` the block sends one invalidate-all on ``cache_inv`` before it accepts any miss. Invalidate Requests
-that the block had accepted are lost with the reset, and the host's invalidation time-out covers them. A reset of
-``reg_rst_n`` alone returns the configuration to its reset values while the core keeps running.
-
-Controller requirements
------------------------
-
-- Every Translation Request gets exactly one terminal response. On a completion time-out the controller returns a
-  completion with an error status for the tag.
-- Completions are presented on ``ctl_cpl`` independently of back-pressure on ``ctl_inv``. The controller keeps
-  separate receive queues for completions and posted requests.
-- The Invalidate Queue Depths advertised by the functions that the block serves add up to at most 8. The block
-  holds eight Invalidate Requests, so a compliant host never sees ``ctl_inv_ready`` low.
-- The controller's reset of the ``ctl_`` interface goes with ``rst_n``, and discards every outstanding Translation
-  Request, its completions and every Invalidate Request not yet delivered.
-
-Cache duties
-------------
-
-- Fills and wakes have no ready. The cache takes every fill entry and every wake in the cycle it is offered.
-- The cache applies a ``cache_inv`` after any fill that it took in the same cycle.
-- The cache returns ``cache_inv_done_valid`` with the slot of each invalidation, as a one-cycle pulse, once every
-  DMA read that used the range has finished and every DMA write that used it has entered the controller ahead of
-  the Invalidate Completion.
-- After the invalidate-all that follows ``rst_n``, the cache presents again every miss that it had handed over and
-  that was not woken. The block accepts no miss until that invalidate-all has been accepted and its done pulse has
-  returned.
-
-Outline, pins, layers and supplies
-----------------------------------
-
-The outline was fixed at RTL freeze and does not change after it.
-
-======= ==================== =========== ====================================================
-item    size                 area        notes
-======= ==================== =========== ====================================================
-die     205.794 x 158.32 um  32,581 um2  1.2999:1, wider than tall
-core    201.474 x 153.9 um   31,007 um2  2.16 um from the die edge, 56.07% utilization
-======= ==================== =========== ====================================================
-
-===== =========================== ====== ======== ====================================
-edge  interface                   pins   layers   timing
-===== =========================== ====== ======== ====================================
-north controller ``ctl_``         905    M5, M7   ``clk``, 500 ps outside
-south cache ``cache_``            657    M5, M7   ``clk``, 445 ps outside
-west  register ``axi_``           106    M4, M6   ``reg_clk``, 1,000 ps outside
-west  ``clk``, ``reg_clk``,       4      M4, M6   resets 500 ps outside, against their
-      ``rst_n``, ``reg_rst_n``                    own clocks
-      (middle of the edge)
-east  scan ``scan_``              33     M4, M6   3,000 ps outside, in ``shift``
-===== =========================== ====== ======== ====================================
-
-The west edge carries 110 pins in all. These are the final layout's counts (first full pass), and every pin sits
-on its edge and layers. The outside share counts from the mean clock arrival at the block's port registers, which
-lie within 12.1 ps of it. The block assumes a BUFx4 driver on every input and loads of 6 fF on ``ctl_`` outputs,
-3 fF on ``cache_`` outputs (the cache is adjacent) and 5 fF on the others. The design specification, Port budgets,
-gives the inside shares.
-
-Signals use M1 to M7 inside the block. M8 and M9 carry the block's power mesh, and its supply pins (VDD and VSS)
-are the M9 straps.
-
-The block's limit is a static drop of 2% per rail (14 mV at the typical corner's 0.70 V), measured from its M9
-pins. The chip's grid down to those pins adds its own drop, so the chip's IR budget must leave the block its 2%.
-On the workload activity the block draws 55.7 mW and drops 1.56% (10.9 mV) from its pins (whole sign-off run).
-Both figures are estimates, since the macros' power rests on their Liberty views and 1.0 mW for each 128x64 and
-1.3 mW for each 64x64 macro.
-
-Scan
-----
-
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. A chain holds flops of one clock only, and every stage
-inverts (SDFH has only an inverted output). Chains 0 to 14 are on ``clk`` with 1,542 or 1,543 flops each, and
-chain 15 is on ``reg_clk`` with 144. The layout writes the order and length of each chain to
-``build/dumai_ats/scan_chains.txt``. A full load takes 1,543 shift cycles.
+Unless a line says otherwise, the figures come from the whole sign-off run of commit 3ce909f and from the final
+layout that it checked. Figures on paths through the macros, on power and on IR drop are estimates, because both
+macros have typical timing views only (see Macro views).
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final layout into ``build/dumai_ats/views/``:
+``make views`` writes the views from the final layout into ``build/dumai_ats/views/``.
 
-============= ============================================= ==================================================
-view          files                                         notes
-============= ============================================= ==================================================
-GDS           ``dumai_ats.gds``                             merged with the kit's cell layouts
-LEF           ``dumai_ats.lef``                             the abstract with pins and obstructions
-Liberty       ``dumai_ats_slow.lib``,                       one for each corner, each written in a session
-              ``dumai_ats_typical.lib``,                    with that corner alone
-              ``dumai_ats_fast.lib``
-netlist       ``dumai_ats.v``                               the final netlist, scan chains included
-SPEF          ``dumai_ats_slow.spef``,                      the final layout's parasitics, extracted in the
-              ``dumai_ats_typical.spef``,                   same session as each Liberty view, with the kit's
-              ``dumai_ats_fast.spef``                       one set of RC rules for every corner
-SDC           ``dumai_ats.sdc``                             the block's constraints without the
-                                                            ``set_driving_cell`` lines
-============= ============================================= ==================================================
+=========== ============================== ==========================================================================
+view        files                          contents
+=========== ============================== ==========================================================================
+layout      ``dumai_ats.gds``              the final layout, merged with the kit's cell layouts
+abstract    ``dumai_ats.lef``              outline, signal and supply pins, and obstructions on M1 to M9 over the
+                                           whole outline
+netlist     ``dumai_ats.v``                the final netlist with its scan chains, without supply pins and without
+                                           tap, fill and decap cells
+parasitics  ``dumai_ats_<corner>.spef``    the final layout extracted for each corner
+timing      ``dumai_ats_<corner>.lib``     a timing model for each corner, from the ``func`` constraints with
+                                           ``scan_en`` at 0 and without driving cells
+constraints ``dumai_ats_func.sdc``,        the constraints of each mode, standing alone with every value resolved
+            ``dumai_ats_shift.sdc``
+=========== ============================== ==========================================================================
 
-Timing through the macros in these views is an estimate, because both macros have typical timing views only. The
-kit has no layout for either macro, so all ten (FS0 to FS3, WS0 to WS3, CTX0 and CTX1) are empty cells in the
-GDS, and the chip's merge must supply their layouts or carry them as black boxes. The kit also ships no correct
-simulation model for either macro, so chip simulation must use the project's own models of ``fakeram7_128x64``
-and ``fakeregfile_64x64`` in ``models/``. The build fails on any instance of the withdrawn 256x64 shape, so no view
-can contain one.
+The corners are those of the kit's cell libraries:
+
+========= ======= ========= ============
+corner    cells   supply    temperature
+========= ======= ========= ============
+slow      SS      0.63 V    100 C
+typical   TT      0.70 V    25 C
+fast      FF      0.77 V    0 C
+========= ======= ========= ============
+
+Sign-off checked setup and hold at all three corners in both modes, and power and IR drop at typical.
+
+- Each Liberty view is written by a run of its own that loads its corner alone, because with several corners
+  loaded every view would take the slow corner's clock-to-output. The driving cells are left out of its
+  constraints, since the model would otherwise count the clock port's driver into every arc, and the chip brings
+  its own drivers. ``make views`` reads each view back and compares a few port arcs with the block's own timing at
+  the same corner.
+- The Liberty views model functional mode only. Shift timing in the chip is done on the netlist and SPEF with the
+  ``shift`` constraints.
+- Each SDC sources no other file. Clocks, port delays, uncertainties, derates and the case value of ``scan_en`` are
+  numbers, and the file states its units (ps and fF). Port delays refer to the register nearest the mean clock
+  arrival of its tree, as in the block's own constraints.
+- The kit has one set of RC rules, and the three SPEF files hold the same parasitics. Sign-off's own extraction
+  gave 98.42 pF of wire capacitance at every corner.
+- The scan chain order is not a view. It is written by the layout to ``build/dumai_ats/scan_chains.txt`` (see
+  Scan).
+
+Clocks
+------
+
+======== ========= ===================================================================================
+port     period    source
+======== ========= ===================================================================================
+clk      1.111 ns  core clock, 900 MHz
+reg_clk  2.222 ns  divided by two from ``clk`` in the SmartNIC clock controller, rising on every other
+                   rising edge of ``clk`` and 0 to 60 ps after it at the block's pins
+======== ========= ===================================================================================
+
+The two clocks are one timing domain. The constraints declare ``reg_clk`` as a clock generated from the ``clk``
+port and divided by two, and every transfer between them is a single-cycle path of 1.111 ns. Only the register
+block carries such transfers. The AXI4-Lite master must run on the same ``reg_clk`` that reaches the block's pin,
+because the register port is timed against it.
+
+We constrain the phase window as uncertainty between the two clocks and not as source latency, because a source
+latency on a generated clock would replace the latency measured through its tree. A late ``reg_clk`` edge costs
+hold on paths from ``clk`` and setup on paths into ``clk``, so those two directions carry the 60 ps on top of the
+specification's 33 ps and 8 ps:
+
+============ ============ ========== =========
+from         to           setup      hold
+============ ============ ========== =========
+``clk``      ``clk``      33 ps      8 ps
+``reg_clk``  ``reg_clk``  33 ps      8 ps
+``clk``      ``reg_clk``  33 ps      68 ps
+``reg_clk``  ``clk``      93 ps      8 ps
+============ ============ ========== =========
+
+No margin was kept for a ``reg_clk`` edge ahead of its ``clk`` edge, or more than 60 ps behind it. The chip's clock
+plan must hold the window at the block's pins at every corner, with the chip's own variation between the two clock
+paths included.
+
+The port budgets count from the mean clock arrival at the block's registers. The chip's tree must therefore balance
+the neighbours' port registers to the block's insertion delay, which from the block's clock pins is:
+
+========= ====================== ======================
+corner    ``clk`` mean arrival   ``reg_clk`` mean arrival
+========= ====================== ======================
+slow      293.6 ps               307.6 ps
+typical   220.6 ps               227.7 ps
+fast      179.2 ps               180.8 ps
+========= ====================== ======================
+
+The registers on port paths lie within 10.5 ps of the mean at the slow corner, against the 55 ps that the design
+specification allows. The clock skew is 24.7 ps, and the clock slew is at most 29.9 ps at typical. The Liberty
+views carry the insertion delay of both trees.
+
+In scan shift both clock ports run at 10 ns from the tester. There ``reg_clk`` is not divided, but it still rises
+0 to 60 ps after ``clk``. There is no asynchronous input and no synchronizer.
+
+Resets
+------
+
+=========== ========== ===================== ========= ===================================================
+reset       clock      minimum length        outside   asserted together with
+=========== ========== ===================== ========= ===================================================
+rst_n       clk        16 ``clk`` cycles     500 ps    the controller's reset of the ``ctl_`` interface
+reg_rst_n   reg_clk    8 ``reg_clk`` cycles  500 ps    the reset of the AXI4-Lite master
+=========== ========== ===================== ========= ===================================================
+
+Both resets are active low and synchronous, and each is registered once at its pin. Each must therefore come from a
+register on its own clock, and that clock must run while the reset is low. Either reset may be asserted alone or
+both together, in any cycle, and the chip needs no reset order. The lengths and the effect of each reset alone are
+given in the interface specification, Clocks and resets.
+
+- While the raw reset or its registered copy is low, every ready and valid output of its domain is low, so no port
+  accepts or offers a transfer while the logic behind it is in reset. Data outputs are not cleared.
+- ``rst_n`` alone makes the block forget its outstanding requests. The controller's reset of the ``ctl_`` interface
+  must go with it and discard every outstanding Translation Request, its completions and every Invalidate Request
+  not yet delivered. Invalidate Requests that the block had already accepted are lost, and the host's invalidation
+  time-out covers them.
+- After ``rst_n`` the block sends one invalidate-all on ``cache_inv`` and accepts no miss until the cache has
+  returned its done pulse (see Cache duties).
+- ``reg_rst_n`` alone returns the configuration to its reset values while the core keeps running. A transfer in
+  progress on the register port is lost, which is why the AXI4-Lite master must be reset with it.
+
+Port timing
+-----------
+
+Every input goes straight into a register and every output comes straight from one. The outside budgets below are
+the specification's, and the drivers and loads are those of the locked limits. Each budget counts from the mean
+clock arrival at the block's registers. The minimum delay is 0 in and out. The chip needs no delay outside for hold
+at the block's inputs, and each output holds its value for at least the hold slack below after the clock edge at
+the block's registers. The last two columns are the worst slack of any path through ports of the row, setup at the
+slow corner and hold at the fast corner.
+
+=================== =========== =========== ===================== ======== ============ ===========
+ports               clock       outside     driver                load     setup, slow  hold, fast
+=================== =========== =========== ===================== ======== ============ ===========
+``ctl_`` inputs     ``clk``     500 ps      BUFx4_ASAP7_75t_L              +123.4 ps    +15.2 ps
+``ctl_`` outputs    ``clk``     500 ps                            6 fF     +187.7 ps    +59.3 ps
+``cache_`` inputs   ``clk``     445 ps      BUFx4_ASAP7_75t_L              +345.9 ps    +17.9 ps
+``cache_`` outputs  ``clk``     445 ps                            3 fF     +166.6 ps    +49.9 ps
+``axi_`` inputs     ``reg_clk`` 1,000 ps    BUFx4_ASAP7_75t_L              +990.7 ps    +9.1 ps
+``axi_`` outputs    ``reg_clk`` 1,000 ps                          5 fF     +965.0 ps    +56.5 ps
+``rst_n``           ``clk``     500 ps      BUFx4_ASAP7_75t_L              +175.3 ps    +22.8 ps
+``reg_rst_n``       ``reg_clk`` 500 ps      BUFx4_ASAP7_75t_L              +1,434 ps    +7.7 ps
+``scan_in``         both        500 ps      BUFx4_ASAP7_75t_L              +208.8 ps    +16.4 ps
+``scan_out``        both        500 ps                            5 fF     +218.2 ps    +33.2 ps
+=================== =========== =========== ===================== ======== ============ ===========
+
+The cache's outside budget is the smallest because the cache lies next to the south edge, and its 3 fF load assumes
+the same. A driver weaker than BUFx4 or a heavier load than the table's must be timed again with the Liberty views.
+``scan_en`` is held constant in both sign-off modes (see Scan). In ``shift`` every port has 3,000 ps outside
+against both 10 ns clocks. The worst slack of any path was +26.6 ps for setup at the slow corner (a counter in the
+register block), +7.7 ps for hold at the fast corner (the ``reg_rst_n`` input register) and +6.50 ns for setup in
+``shift``. None of the timed endpoints is under a timing exception.
+
+Outline, pins and layers
+------------------------
+
+====== ===================== =========== ===============================================================
+item   size                  area        notes
+====== ===================== =========== ===============================================================
+die    205.794 x 158.32 um   32,581 um2  1.2999:1, wider than tall, the size of the abstract
+core   201.474 x 153.9 um    31,007 um2  2.16 um inside the die edge, 56.29% utilization
+====== ===================== =========== ===============================================================
+
+The outline was fixed at RTL freeze and does not change after it. Signals use M1 to M7 inside the block, and M8 and
+M9 carry its power mesh. The abstract obstructs every layer from M1 to M9 over the whole outline, and the chip
+routes no signal across the block.
+
+===== ===================================================== ====== =========
+edge  interface                                              pins   layers
+===== ===================================================== ====== =========
+north controller ``ctl_``                                    905    M5, M7
+south cache ``cache_``                                       657    M5, M7
+west  register ``axi_`` (106), clocks and resets (4)         110    M4, M6
+east  scan ``scan_``                                         33     M4, M6
+===== ===================================================== ====== =========
+
+Each signal pin is a small rectangle at the die edge, 0.069 to 0.084 um deep. Pins of one layer are at least
+0.384 um apart, and none lies within 4 um of a corner. The table below gives where each group lies along its edge,
+read from the final DEF, in um from the die's lower left corner (x on the north and south edges, y on the west and
+east edges). The pins of a group use both layers of their edge, and the abstract gives every pin's layer and shape.
+
+============================================================ ===== ==================================
+group                                                        edge  position (um)
+============================================================ ===== ==================================
+``ctl_inv_ohc``                                              north 4.0 to 180.7
+``ctl_inv_header``                                           north 6.0 to 157.3
+``ctl_inv_data``                                             north 27.5 to 179.1
+``ctl_inv_valid``, ``ctl_inv_ready``                         north 145.7 to 146.1
+``ctl_ic_header``                                            north 24.0 to 153.4
+``ctl_ic_valid``, ``ctl_ic_ready``                           north 147.7 to 153.8
+``ctl_tr_header``                                            north 25.5 to 188.4
+``ctl_tr_ohc``                                               north 64.3 to 191.8
+``ctl_tr_valid``, ``ctl_tr_ready``                           north 151.5
+``ctl_cpl_header``                                           north 30.2 to 201.4
+``ctl_cpl_data``                                             north 94.3 to 143.1
+``ctl_cpl_valid``, ``ctl_cpl_ready``, ``ctl_cpl_last``       north 88.9 to 89.3
+``cache_miss_data``                                          south 4.0 to 129.6
+``cache_miss_valid``, ``cache_miss_ready``                   south 55.1 to 58.2
+``cache_wake_valid``                                         south 88.5
+``cache_wake_source``, ``cache_wake_error``                  south 104.7 to 142.7
+``cache_wake_source_valid``                                  south 111.6 to 116.6
+``cache_fill_valid``                                         south 119.6 to 120.0
+``cache_fill_data``                                          south 130.4 to 189.1
+``cache_inv_done_valid``, ``cache_inv_done_slot``            south 157.3 to 158.8
+``cache_inv_valid``, ``cache_inv_ready``, ``cache_inv_slot`` south 162.6 to 164.2
+``cache_inv_data``                                           south 159.2 to 200.3
+``axi_wdata``, ``axi_wstrb``                                 west  4.0 to 153.4
+``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``               west  80.8 to 82.0, on M6, in this order
+``axi_awaddr``                                               west  113.5 to 153.8
+``axi_`` valid, ready and response signals                   west  116.9 to 123.5
+``axi_araddr``                                               west  123.5 to 154.2
+``axi_rdata``                                                west  125.0 to 132.7
+``scan_in``                                                  east  4.0 to 6.7
+``scan_en``                                                  east  84.3, on M4
+``scan_out``                                                 east  118.9 to 123.9
+============================================================ ===== ==================================
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 0.70 V nominal, and no power domains. Its supply pins are the M9 straps of
+its mesh, running north to south:
+
+===== ======= ============================ ======= ========= ==================== ====================
+net   layer   straps                       width   pitch     first strap centre   extent in y
+===== ======= ============================ ======= ========= ==================== ====================
+VDD   M9      10                           1.6 um  21.6 um   x = 7.52 um          2.151 to 156.069 um
+VSS   M9      10                           1.6 um  21.6 um   x = 4.32 um          2.151 to 156.32 um
+===== ======= ============================ ======= ========= ==================== ====================
+
+The power grid script of the floorplan builds the grid below them:
+
+=================== ============================================= ========== ===================
+layer               use                                           width      pitch of each net
+=================== ============================================= ========== ===================
+M1, M2              rails along every cell row                    0.018 um   0.54 um (two rows)
+M5                  stripes                                       0.12 um    5.4 um
+M6                  stripes                                       0.288 um   5.4 um
+M7                  straps                                        0.544 um   10.8 um
+M8                  mesh, power only                              1.6 um     21.6 um
+M9                  mesh, power only, the block's supply pins     1.6 um     21.6 um
+M5 over each macro  straps down to the macro's M4 supply rails    0.12 um    2.16 um
+=================== ============================================= ========== ===================
+
+Since the abstract obstructs M1 to M9 over the whole outline, the chip's grid reaches the straps from above,
+through V9 from the kit's Pad layer, which is the only metal above M9. The drop analysis held every strap of both
+nets at the ideal supply along its whole length. The chip must therefore connect every strap along its length, not
+at one end.
+
+The sign-off power run on the bench's workload activity gives 55.6 mW at the typical corner:
+
+============================================= ========================= =========================
+figure                                        VDD                       VSS
+============================================= ========================= =========================
+current, 55.6 mW over 0.70 V                  79.5 mA                   79.5 mA
+static drop from the M9 pins                  11.0 mV, 1.57%            10.3 mV, 1.48%
+the block's limit                             14 mV, 2%                 14 mV, 2%
+worst point                                   CTX1, (166.18, 100.32) um CTX1, (166.18, 100.32) um
+============================================= ========================= =========================
+
+Of the 55.6 mW, the macros take 41.0 mW. Their Liberty views give 30.4 mW of it, and sign-off adds 10.6 mW on top
+from the specification's figures of 1.0 mW for each 128x64 and 1.3 mW for each 64x64 macro. The clock trees take
+6.4 mW, the registers 6.1 mW and the logic 2.3 mW. The run's notes say that the activity comes from a simulation
+without cell delays and leaves out glitch power, and that the macros' power is only what their Liberty views and
+the specification's figures state. Power and IR drop are therefore estimates. Only the average current on the
+workload was analyzed. Dynamic drop and current density were not judged.
+
+The 2% per rail is the block's own share of the chip's IR budget, measured from its M9 pins with the supply held
+ideal there. The chip's grid down to those pins adds its own drop, since the drops of the two levels add. The
+chip's budget must therefore leave the block its whole 2% on each rail, and the chip's grid may drop no more than
+the chip's limit less 2% at the block's pins. The measured 1.57% is an estimate, and the chip should plan with the
+2%.
+
+Scan
+----
+
+The design is full scan with 16 chains. A chain holds flops of one clock only, and each chain runs from
+``scan_in[i]`` to ``scan_out[i]``:
+
+========= =========== ============================ ==================================
+chains    clock       flops a chain                data at ``scan_out``
+========= =========== ============================ ==================================
+0 to 14   ``clk``     1,544 on even chains,        unchanged on even chains,
+                      1,543 on odd chains          inverted on odd chains
+15        ``reg_clk`` 144                          unchanged
+========= =========== ============================ ==================================
+
+Every stage inverts because the scan flop (SDFH) has only an inverted output, and a chain of odd length returns its
+data inverted. The layout writes the order of each chain, from ``scan_in`` to ``scan_out``, to
+``build/dumai_ats/scan_chains.txt``. A full load takes 1,544 shift cycles, or 15.4 us at 100 MHz. Every clock gate
+takes its test enable from ``scan_en``, which lets shift reach every flop.
+
+In shift, ``scan_en`` is high and both clock ports run at 10 ns, with 3,000 ps outside for every port. In
+functional operation ``scan_en`` is tied low. Both sign-off modes hold ``scan_en`` at a constant (0 in ``func``,
+1 in ``shift``), so sign-off does not time a change of ``scan_en``. The flow's constraints leave it free and time
+it as an input 500 ps after either clock at the functional period. The final layout met every path of the flow's
+final timing, these included. The chip should therefore change ``scan_en`` no later than 500 ps after a ``clk``
+edge, counted as for the other ports, or while the clocks are stopped.
+
+Controller duties
+-----------------
+
+- Every Translation Request gets exactly one terminal response. On a completion time-out the controller returns a
+  completion with an error status for the tag. The block uses tags 0 to 47 and has at most 48 requests outstanding.
+- The controller presents completions on ``ctl_cpl`` independently of back-pressure on ``ctl_inv``, with separate
+  receive queues for completions and posted requests. An Invalidate Completion waits for the completions of the
+  matching tags, so a controller that holds completions behind a refused Invalidate Request stalls every
+  invalidation until the completion time-outs.
+- The Invalidate Queue Depths advertised by the functions that the block serves add up to at most 8. The block
+  holds eight Invalidate Requests, so a compliant host never finds ``ctl_inv_ready`` low.
+- ``ctl_cpl`` takes at most one beat every two cycles, and out of reset ``ctl_cpl_ready`` is high in every other
+  cycle.
+- The controller's reset of the ``ctl_`` interface goes with ``rst_n`` (see Resets).
+
+The exact rules are in the interface specification, Integration requirements, and the host behaviour that the
+invalidation protocol models assume is in the invalidation protocol models, Decisions.
+
+Cache duties
+------------
+
+- The cache takes every fill entry and every wake in the cycle in which it is offered, since fills and wakes have
+  no ready.
+- The cache applies a ``cache_inv`` after any fill that it took in the same cycle.
+- The cache returns ``cache_inv_done_valid`` with the slot of each invalidation, as a one-cycle pulse, once every
+  DMA read that used the range has finished and every DMA write that used it has entered the controller ahead of
+  the Invalidate Completion.
+- After ``rst_n``, the cache returns the done pulse of every invalidation that it took before the reset, and only
+  then takes the invalidate-all. It then presents again every miss that it had handed over and that was not woken,
+  because the invalidate-all cancels them. The block accepts no miss until the invalidate-all has been taken and
+  its done pulse has returned.
+
+The block ignores a done pulse for a slot that is not waiting for one, a done pulse that comes before the cache has
+taken the slot's range, and every done pulse during core reset (interface specification, Record formats).
+
+Register port
+-------------
+
+CTRL resets with misses enabled and with bus number 0. Until software writes CTRL, every Translation Request and
+every Invalidate Completion carries bus number 0. Software should set the bus number before the cache hands over
+its first miss, or clear the enable bit until then (interface specification, Registers).
+
+Macro views
+-----------
+
+The ten macros are the kit's ``fakeram7_128x64`` for FS0 to FS3 (``u_fragment_store``) and WS0 to
+WS3 (``u_waiter_store``), and its ``fakeregfile_64x64`` for CTX0 and CTX1 (``u_request_context``). The kit gives
+them a typical timing view only, no layout and no correct simulation model. This is what rests on them:
+
+- Every path that starts or ends at a macro pin is an estimate. The constraints time the macros with their typical
+  view at every corner, with 10% derate either way. The fragment-store read, which closes in one cycle without an
+  exception, is one of these paths.
+- The block's Liberty views hold no arc through a macro, since every port is registered.
+- Power and IR drop are estimates, and the macros carry three quarters of the power (see Power).
+- The ten macros are empty cells in the GDS. The chip's merge must supply their layouts or carry them as black
+  boxes, and the block's own DRC and LVS took them as black boxes with their LEF pins.
+- Chip simulation must use the project's own models of both macros in ``models/``.
+
+The build fails on any instance of the withdrawn 256x64 shape, so no view can contain one.

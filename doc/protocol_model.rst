@@ -279,7 +279,7 @@ follow it:
 The models assume this of the host, the controller and the cache:
 
 - The cache takes the invalidate-all only after it has returned the done pulse of every invalidation it took
-  before (bad_messages_reset_pending). The interface specification's integration requirements do not yet say so.
+  before (bad_messages_reset_pending). The interface specification now states this as a duty of the cache.
 - The host changes a page again only after the Invalidate Completion for its last change, sends again after its
   time-out every request lost to a core reset, and translates each completion TLP when it sends it.
 - The controller presents completions independently of back-pressure on ``ctl_inv``. The pipeline model assumes

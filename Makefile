@@ -317,3 +317,27 @@ test-reset-unknown: $(RTL)
 	tclsh tests/cases/reset_bvalid_set.tcl $(CHECKS)/cases/reset_bvalid_set $(RTL)
 	$(call expect_failure,reset_bvalid_set,^reset_unknown: FAIL readies 0: 0 samples unknown and [0-9]+ high in reset. such as axi_bvalid ,\
 		$(call simulation_check,sim_reset_unknown) $(CHECKS)/cases/reset_bvalid_set_run $(call case_rtl,reset_bvalid_set))
+
+# TIMING REPORT
+# The worst paths, port registers and clock trees of the final layout in func mode, one corner a session: setup at
+# the slow corner, hold at the fast one. The parasitics are those of the last whole sign-off run, which the script
+# takes only if that run read the current final DEF.
+SIGNOFF_RUN := build/signoff/$(DESIGN)
+REPORT_CORNERS := slow fast
+
+.PHONY: worst-paths test-worst-paths
+
+worst-paths: $(RESULTS)/6_final.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	for corner in $(REPORT_CORNERS); do \
+		REPORT_CORNER=$$corner REPORT_RUN=$(SIGNOFF_RUN) $(call layout_stage,scripts/report_worst_paths.tcl) \
+			> $(LOGS)/worst_paths_$$corner.log 2>&1 || { tail -n 30 $(LOGS)/worst_paths_$$corner.log; exit 1; }; \
+		tail -n 1 $(LOGS)/worst_paths_$$corner.log; \
+	done
+
+# The report must refuse a run folder that holds no parasitics
+test-worst-paths: $(RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)/cases/worst_paths_no_spef
+	$(call expect_failure,worst_paths_no_spef,^report_worst_paths: FAIL no file .*/parasitics/SS\.spef$$,\
+		REPORT_CORNER=slow REPORT_RUN=$(CHECKS)/cases/worst_paths_no_spef REPORT_DIR=$(CHECKS)/cases \
+		$(call layout_stage,scripts/report_worst_paths.tcl))

@@ -75,7 +75,8 @@ Ports
 Every input goes straight into a register and every output comes straight from one. The exceptions are the
 handshakes of a registered valid or ready: a ready input reaches its own valid register through one gate, so that
 valid falls at the edge of the transfer, and ``ctl_inv_valid`` and ``ctl_ic_ready`` reach the ``ctl_inv_ready``
-register through two gates, so that ready is low exactly while eight requests are held.
+register through two gates, so that ready is low exactly while eight requests are held. The same two transfers
+also step the four-bit count of held requests, through its adder.
 All handshakes are AXI-style
 valid/ready: a transfer happens on a rising edge of its clock at which both are high. Once valid is high, the
 sender holds valid and data until the transfer. Fill and wake outputs and the cache's done pulse have no ready.

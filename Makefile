@@ -104,26 +104,57 @@ $(RESULTS)/6_final.gds: $(STAMPS)/6_final_gds.sum
 		|| { tail -n 30 $(LOGS)/6_final_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Timing views are written one corner a session, from constraints without the drivers' slow-corner cells
+# Each view is written from the final database in a session of its own: the Liberty view and parasitics of each
+# corner, the constraints of each mode, then the abstract. The written constraints are read back alone, and each
+# Liberty view is timed against the block's own timing at its corner.
 VIEWS := $(RESULTS)/views
 VIEW_CORNERS := slow typical fast
-VIEWS_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds flow/views.tcl $(SETTINGS)
+VIEW_MODES := func shift
+VIEWS_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds flow/views.tcl \
+	scripts/compare_views.tcl $(SETTINGS) constraints/dumai_ats_func.sdc constraints/dumai_ats_shift.sdc
+compare_views = COMPARE_STEP=$(1) $(call layout_stage,scripts/compare_views.tcl)
 
-views: $(VIEWS)/$(DESIGN).lef
+.PHONY: test-views
+
+views: $(VIEWS)/work/compared
 
 $(STAMPS)/views.sum: $(VIEWS_INPUTS) FORCE
 	$(call write_stamp,$(VIEWS_INPUTS),$(LAYOUT_VERSION))
 
-$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
+# Every check runs even after another has failed
+$(VIEWS)/work/compared: $(STAMPS)/views.sum
+	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS) $(LOGS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	grep -v set_driving_cell constraints/dumai_ats.sdc > $(VIEWS)/$(DESIGN).sdc
-	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(call layout_stage,flow/views.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
-			|| { tail -n 30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	for view in $(VIEW_CORNERS) $(VIEW_MODES) abstract; do \
+		VIEW=$$view $(call layout_stage,flow/views.tcl) > $(LOGS)/views_$$view.log 2>&1 \
+			|| { tail -n 30 $(LOGS)/views_$$view.log; exit 1; }; \
 	done
-	test -s $@
+	test -s $(VIEWS)/$(DESIGN).lef
+	status=0; \
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode $(call compare_views,sdc) > $(LOGS)/views_sdc_$$mode.log 2>&1 || status=1; \
+		grep -E '^check_views: ' $(LOGS)/views_sdc_$$mode.log || tail -n 30 $(LOGS)/views_sdc_$$mode.log; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(call compare_views,block) > $(LOGS)/views_block_$$corner.log 2>&1 \
+			|| { tail -n 30 $(LOGS)/views_block_$$corner.log; status=1; continue; }; \
+		VIEW_CORNER=$$corner $(call compare_views,view) > $(LOGS)/views_compare_$$corner.log 2>&1 || status=1; \
+		grep -E '^check_views: ' $(LOGS)/views_compare_$$corner.log || tail -n 30 $(LOGS)/views_compare_$$corner.log; \
+	done; \
+	test $$status -eq 0
+	touch $@
+
+# The read-back must reject the flow's own constraints, and the comparison both the fast view in the slow one's
+# place and the timing model as written, whose clock-to-output arcs lack the derates
+test-views: views
+	$(call expect_reject,case_views_flow_sdc,tests/cases/views_flow_sdc.tcl,^check_views: FAIL func sdc sources 1 files,\
+		VIEW_MODE=func $(call compare_views,sdc))
+	$(call expect_reject,case_views_fast_liberty,tests/cases/views_fast_liberty.tcl,\
+		^check_views: FAIL slow cache_[^ ]+ output setup,VIEW_CORNER=slow $(call compare_views,view))
+	$(call expect_reject,case_views_unscaled_liberty,tests/cases/views_unscaled_liberty.tcl,\
+		^check_views: FAIL slow cache_[^ ]+ output setup,VIEW_CORNER=slow $(call compare_views,view))
 
 # EQUIVALENCE
 # The synthesized netlist, and the placed netlist of the CI flow with scan_en held low, against the RTL

@@ -277,7 +277,8 @@ release:
 
 signoff: gds views image
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
-	$(MAKE) -k check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown test-kit-check
+	$(MAKE) -k check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown test-kit-check \
+		test-views worst-paths test-worst-paths
 	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) '
 
 # PROTOCOL MODELS

@@ -45,9 +45,15 @@ Sign-off checked setup and hold at all three corners in both modes, and power an
 
 - Each Liberty view is written by a run of its own that loads its corner alone, because with several corners
   loaded every view would take the slow corner's clock-to-output. The driving cells are left out of its
-  constraints, since the model would otherwise count the clock port's driver into every arc, and the chip brings
-  its own drivers. ``make views`` reads each view back and compares a few port arcs with the block's own timing at
-  the same corner.
+  constraints, because the chip brings its own drivers.
+- The views carry the block's own 5% OCV derates. The timing model as written left them out of its
+  clock-to-output arcs (late arcs 5% short, early arcs 5% long), so ``make views`` scales those arcs by the
+  constraints' late and early derates, and keeps the unscaled model in ``views/work/``. The chip must not derate
+  the block's instance again.
+- ``make views`` reads each view back into a one-instance top with the specification's port budgets, and compares
+  the worst input and output port of each check with the block's own timing at the same corner. It fails beyond
+  2 ps, and writes ``compare_slow.txt``, ``compare_typical.txt`` and ``compare_fast.txt`` beside the views.
+  It also reads each mode's SDC back on the netlist and Liberty alone.
 - The Liberty views model functional mode only. Shift timing in the chip is done on the netlist and SPEF with the
   ``shift`` constraints.
 - Each SDC sources no other file. Clocks, port delays, uncertainties, derates and the case value of ``scan_en`` are

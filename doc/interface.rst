@@ -408,6 +408,13 @@ that are done and keep their wakes. After the new completion only pairs not done
 source is woken once for each miss. The new request covers the whole span again. Each reissue is counted in
 REISSUE_COUNT when the tag goes back to BUILD.
 
+A reissue reads its tag's context through the read port that the dispatcher uses for the first slot pair of each
+tag, and yields to it only then. With ``ctl_tr_ready`` high, no closed window waiting for the request builder and
+no completion beat taken meanwhile, the Translation Request that reissues a STALE tag that was SENT is taken at
+most 10 cycles after the edge at which that tag's last completion beat was taken, plus one cycle for each tag
+whose first fill or wake leaves by then. While completion beats keep arriving their writes can delay the read
+further, and no bound is given.
+
 Registers
 ---------
 

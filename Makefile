@@ -258,7 +258,8 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 # Every part runs even after another has failed, so one landing shows all that fails
 ci:
-	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown test-reset-unknown
+	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown test-reset-unknown \
+		memory-map test-memory-map
 
 ci-checks:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 8
@@ -278,7 +279,7 @@ release:
 signoff: gds views image
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
 	$(MAKE) -k check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown test-kit-check \
-		test-views worst-paths test-worst-paths
+		test-views worst-paths test-worst-paths memory-map test-memory-map
 	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) '
 
 # PROTOCOL MODELS
@@ -305,7 +306,13 @@ SCAN_NETLIST := $(RESULTS)/6_final.v
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
 simulation_check = SIMULATOR=$(SIMULATOR) tclsh scripts/$(1).tcl
 
-.PHONY: scan-shift reset-unknown test-scan-shift test-reset-unknown
+.PHONY: scan-shift reset-unknown test-scan-shift test-reset-unknown memory-map test-memory-map
+
+# Every write into the ten macros against the memory map, in the bench runs that write every macro
+MEMORY_MAP_RUNS := +test=workload +test=collisions +test=errors +test=invalidation +test=resets +test=registers
+
+memory-map: $(RTL)
+	$(call simulation_check,sim_memory_map) $(CHECKS)/memory_map "$(MEMORY_MAP_RUNS)" $(RTL)
 
 scan-shift: $(SCAN_NETLIST)
 	$(call simulation_check,sim_scan_shift) $(CHECKS)/scan $(SCAN_NETLIST) $(SCAN_CHAINS)
@@ -340,6 +347,14 @@ test-scan-shift: $(SCAN_NETLIST)
 # Each RTL case is a copy of the RTL with one file edited
 # $(1) case name
 case_rtl = $(addprefix $(CHECKS)/cases/$(1)/,$(notdir $(RTL)))
+
+# FS1 and FS2 wired to each other's place, which the ports can't see
+test-memory-map: $(RTL)
+	rm -rf $(CHECKS)/cases/memory_map_swapped_banks
+	tclsh tests/cases/memory_map_swapped_banks.tcl $(CHECKS)/cases/memory_map_swapped_banks $(RTL)
+	$(call expect_failure,memory_map_swapped_banks,^memory_map: FAIL .*FS2 row,\
+		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_swapped_banks_run "+test=errors" \
+		$(call case_rtl,memory_map_swapped_banks))
 
 test-reset-unknown: $(RTL)
 	rm -rf $(CHECKS)/cases/reset_lost_tr_valid $(CHECKS)/cases/reset_bvalid_set

@@ -148,3 +148,13 @@ CTX1      ``u_request_context.CTX1``     162.00, 86.40      R0
 
 The even banks (FS0, FS2, WS0, WS2) form the west column and the odd banks the east, so the select on tag[5]
 chooses between two macros of one column, 23.76 um apart.
+
+Check
+-----
+
+``make memory-map`` runs the testbench inside a second top, ``memory_map_tb``, that watches the pins of all ten
+macros. Each write's macro and row give a tag and slot by the tables above. A fragment-store write must carry the
+entry that the reference model holds for that slot, and a tag's waiter records and context words must all have
+been written, with the expected contents, when its Translation Request is taken. It runs on the six bench runs
+that write every macro, in CI and at sign-off, and ``make test-memory-map`` shows it failing on an RTL copy with
+FS1 and FS2 wired to each other's place.

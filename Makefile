@@ -268,13 +268,14 @@ ci-checks:
 # Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The
 # command's verdict does not stop the own checks, and the target passes only on SIGNOFF PASS with every own check
 # passed. SIGNOFF_FLAGS narrows the command's run between layouts (--only slack,electrical), and PARTIAL then
-# counts too. make release runs the same with the release bars and writes the run's figures to runs/signoff.csv.
+# counts too. make release runs the same with the release bars, under which the figures must lie within the
+# record in runs/signoff.csv, since a release can't write it.
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
 
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff: gds views image
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log

@@ -8,13 +8,14 @@ were kept. Findings R1 to R10 came from that reading, and the plan carries each 
 amended plan raised five more cases, S1 to S5, and the interface specification carries how each was settled. No
 requirement was eased.
 
-Bench runs are named by their plusargs (``+test=NAME``). The whole sign-off run of the first full pass passed
-every bench run (``workload``, ``latency``, ``collisions``, ``errors``, ``invalidation``, ``inv_backpressure``,
-``resets``, ``registers``, ``wakes`` and ``random`` with seeds 1 to 3) on the RTL and on the synthesized and final
-netlists. A test marked passed below passed in that run, or on the layout or netlist of the run it names. The
-protocol models' results are those of the invalidation protocol models document, Results and Counterexamples. The
-directed bench tests for the models' counterexamples are not yet in the bench, so they are marked planned, as is
-anything else that no run has recorded.
+Bench runs are named by their plusargs (``+test=NAME``). The directed tests from the protocol models'
+counterexamples are tasks inside those runs (``inv_done_tag``, ``inv_dispatch_queue`` and
+``inv_done_before_completion`` in ``invalidation``, ``inv_eight_outstanding`` in ``inv_backpressure``,
+``reset_pending_done`` in ``resets``, ``inv_between_pairs`` in ``wakes``), and each can also run alone by its own
+name. A test marked passed below passed in the release sign-off run (runs, Release 1.0), on the RTL and on the
+synthesized and final netlists, unless the row names another run. The protocol models' results are those of the
+invalidation protocol models document, Results and Counterexamples. Anything that no run has recorded is marked
+planned.
 
 Findings on the plan
 --------------------
@@ -39,7 +40,7 @@ Findings on the plan
      - Bench run ``invalidation`` (invalidation 1 to 10 cycles after a last beat, and with a full dispatch queue,
        with no stale entry reaching the cache after ``cache_inv``), passed. Both protocol models hold in every
        design configuration, and their SENT-only variants find this fault. The directed tests ``inv_done_tag``
-       and ``inv_dispatch_queue`` from those counterexamples are planned.
+       and ``inv_dispatch_queue`` from those counterexamples, in the same run, passed.
    * - R2
      - high
      - ``rst_n`` alone with 64 tags outstanding. After release tag 0 is reused for a new window, then the old
@@ -85,8 +86,8 @@ Findings on the plan
        dispatch channel, with the context regfiles beside them.
      - First full pass. The 64-tag trial reached 57.6% and failed the floorplan check, and the 48-tag netlist
        routes at 56.07% on the 201.474 x 153.9 um core fixed at RTL freeze, with one global-route edge over by
-       one track and no router markers. The floorplan check (``make check-final``) and the sign-off placement
-       group passed on it.
+       one track and no router markers. The release layout routes at 56.29% on the same core, and the floorplan
+       check (``make check-final``) and the sign-off placement group passed on it in the release run.
    * - R7
      - medium
      - About 48,000 cells at synthesis, and layout adds about 10,000 (hold buffers on 868 macro inputs and on
@@ -94,15 +95,16 @@ Findings on the plan
      - Cells are counted on the synthesized netlist, buffers and ties aside, ``NUM_TAGS`` is set there, and layout
        growth is reported separately.
      - The first synthesis's cell report by unit (First synthesis and the tag count) gave 71,146 cells at 64 tags
-       and 61,349 at 48, so ``NUM_TAGS`` is 48. The whole sign-off run reports 73,297 placed cells beside them.
+       and 61,349 at 48, so ``NUM_TAGS`` is 48. The release sign-off run reports 61,160 cells at synthesis
+       without buffers and ties, and 73,773 placed cells beside them.
    * - R8
      - medium
      - ``reg_clk`` is timed as a generated clock of ``clk`` with no delay, but the outside divider puts its edge
        tens of ps late. A transfer signed off with 15 ps of hold slack fails in the chip.
      - The integration notes give the phase window of 0 to 60 ps, and the SDC adds the window to the
        uncertainty between the clocks in the two directions that a late edge hurts.
-     - Sign-off timing in ``func`` and ``shift`` with that uncertainty in the SDC, passed in the whole sign-off
-       run (setup +31.2 ps, hold +8.5 ps, ``shift`` setup +6.49 ns). The integration notes, Clocks.
+     - Sign-off timing in ``func`` and ``shift`` with that uncertainty in the SDC, passed in the release
+       sign-off run (figures in runs, Release 1.0). The integration notes, Clocks.
    * - R9
      - medium
      - A one-cycle core event on a ``clk`` edge with no ``reg_clk`` edge is never counted by a ``reg_clk``
@@ -144,7 +146,7 @@ Cases of the second reading
        back, and every matching snapshot tag that was SENT has received its whole completion.
      - Bench runs ``invalidation`` (Invalidate Completion only after all four conditions) and
        ``inv_backpressure``, passed. The directed test ``inv_done_before_completion`` from the pipeline model's
-       early-pulse counterexample is planned.
+       early-pulse counterexample, in run ``invalidation``, passed.
    * - S2
      - high
      - The endpoint's two physical functions advertise an Invalidate Queue Depth of 4 each, so a compliant host
@@ -156,7 +158,7 @@ Cases of the second reading
        served must advertise depths that add up to at most 8.
      - Bench run ``inv_backpressure`` (eight outstanding with ``ctl_ic`` held and completions still flowing, all
        answered, ready low only with eight held), passed. The message model holds with the host's limit of
-       eight, and deadlocks without the queue. The directed test ``inv_eight_outstanding`` is planned.
+       eight, and deadlocks without the queue. The directed test ``inv_eight_outstanding``, in the same run, passed.
    * - S3
      - high
      - A tag is SENT for one page, and an Invalidate Request arrives for another page of the same 2 MB range
@@ -178,7 +180,7 @@ Cases of the second reading
        or not requested is released.
      - Bench run ``wakes`` (one wake per miss across the reissue of a partly dispatched tag), passed. The
        pipeline model holds, and finds the second wake when a reissue clears the pair-done bits. The directed
-       test ``inv_between_pairs`` is planned.
+       test ``inv_between_pairs``, in the same run, passed.
    * - S5
      - high
      - ``rst_n`` clears the windows and tags, so every miss that the cache had handed over and that was not yet
@@ -188,4 +190,4 @@ Cases of the second reading
        done pulse came back.
      - Bench run ``resets`` (misses cancelled and presented again, no miss accepted before the done pulse),
        passed. The message model's reset run holds, and its variant finds the done pulse that the cache still
-       owes at the invalidate-all. The directed test ``reset_pending_done`` is planned.
+       owes at the invalidate-all. The directed test ``reset_pending_done``, in the same run, passed.

@@ -8,7 +8,8 @@ behaviour are specified in the interface specification, and the block's sizes an
 specification. Here we give what the chip must provide and what it may rely on.
 
 Unless a line says otherwise, the figures come from the whole sign-off run of commit 3ce909f and from the final
-layout that it checked. Figures on paths through the macros, on power and on IR drop are estimates, because both
+layout that it checked. The release 1.0 sign-off run (commit 78034e6) rebuilt a byte-identical layout and gave the
+same figures. Figures on paths through the macros, on power and on IR drop are estimates, because both
 macros have typical timing views only (see Macro views).
 
 Hand-off views

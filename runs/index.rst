@@ -1,8 +1,11 @@
 Runs
 ====
 
-Each row is a run that decided something, with its record. Slacks are the worst of the slow and fast corners,
-from the flow's extraction unless the row says sign-off.
+Each row is a run that decided something, with its record. Slacks are the worst of the slow and the fast corners,
+from the flow's extraction, or the sign-off command's where the stage is sign-off. Overflow is the global route's:
+"8 edges adj." means 8 gcell edges over their adjusted capacity after the last global route, each with free tracks
+left, so none over the real capacity. DRC is the router's markers at final and the sign-off deck's violations at
+sign-off. TNS is 0 wherever WNS is positive.
 
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 run                     stage        WNS       TNS      hold WNS  overflow      DRC       area         record
@@ -11,8 +14,10 @@ synthesis, 64 tags      synthesis    +3 ps est 0        -         -             
 synthesis, 48 tags      synthesis    -         -        -         -             -         61,349 cells synth-num-tags
 trial, 64 tags          GDS          +15.8 ps  0        +7.2 ps   -             0         57.6% util   first-full-pass
 pass, 48 tags           final        +24.6 ps  0        +9.5 ps   1 edge, 1 trk 0         56.07% util  first-full-pass
-sign-off groups, 48     final        +31.2 ps  0        +8.5 ps   -             0         31,007 um2   first-full-pass
-whole sign-off
-make signoff, clean
-make signoff, 3ce909f
+sign-off groups, 48     sign-off     +31.2 ps  0        +8.5 ps   1 edge, 1 trk -         56.07% util  first-full-pass
+whole sign-off          sign-off     +31.2 ps  0        +8.5 ps   1 edge, 1 trk 0         56.07% util  signoff-whole-run
+make signoff, clean     sign-off     +31.2 ps  0        +8.5 ps   1 edge, 1 trk 0         56.07% util  signoff-clean-checkout
+make signoff, 3ce909f   sign-off     +26.6 ps  0        +7.7 ps   8 edges adj.  0         56.29% util  signoff-after-freeze-fix
+worst paths, release    final        +26.6 ps  0        +7.8 ps   -             -         56.29% util  worst-paths
+release 1.0, 78034e6    sign-off     +26.6 ps  0        +7.7 ps   8 edges adj.  0         56.29% util  release-1.0
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================

@@ -1,11 +1,12 @@
 Worst paths of the final layout
 ===============================
 
-We timed the final layout of 3ce909f (rebuilt from the current main, layout unchanged) in ``func`` mode with
-``make worst-paths``. It runs ``scripts/report_worst_paths.tcl`` once for each corner, setup at the slow corner and
+We timed the final layout in ``func`` mode with ``make worst-paths``, first on the layout of 3ce909f rebuilt from
+a later main, and again in the release run of 1.0, whose layout is byte-identical. Both gave the same report, line
+for line, and the figures below are the release's. It runs ``scripts/report_worst_paths.tcl`` once for each corner, setup at the slow corner and
 hold at the fast one, and writes ``build/dumai_ats/reports/worst_paths_slow.txt`` and ``worst_paths_fast.txt``.
 Each session reads the final database, the flow constraints followed by the ``func`` file (``scan_en`` at 0) with
-propagated clocks, and that corner's parasitics from the whole sign-off run of 3ce909f. The script takes those
+propagated clocks, and that corner's parasitics from the whole sign-off run on the same layout. The script takes those
 parasitics only because that run read the same final DEF (sha256 314a603c), and it stops if a driver with a load
 has none. Each session took about 6 s, and the target with its failure case 12 s.
 
@@ -17,7 +18,7 @@ paths and differs on output paths. A trial session on the router's own extractio
 +18.5 ps setup and +8.8 ps hold, which is why the report reads sign-off's parasitics.
 
 =================================== ============== ============================
-figure                              this report    whole sign-off run, 3ce909f
+figure                              this report    release sign-off run
 =================================== ============== ============================
 setup slack, func, SS               +26.6 ps       +26.6 ps
 hold slack, func, FF                +7.8 ps        +7.7 ps

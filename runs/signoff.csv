@@ -2,16 +2,16 @@ name,figure,value
 dumai_ats,bench_cpl_to_fill_cycles,7
 dumai_ats,bench_tags,48
 dumai_ats,bench_translations_per_kcycle,419.2
-dumai_ats,cell_area_um2,13891.1
+dumai_ats,cell_area_um2,13961.5
 dumai_ats,core_area_um2,31006.8
 dumai_ats,die_area_um2,32581.3
 dumai_ats,excepted_endpoints,0
 dumai_ats,exceptions,2
-dumai_ats,hold_slack_ns,0.008508
+dumai_ats,hold_slack_ns,0.007739
 dumai_ats,period_ns,1.111
-dumai_ats,power_mw,55.7487
-dumai_ats,setup_slack_ns,0.031229
-dumai_ats,synth_cells,61479
-dumai_ats,timed_endpoints,97276
+dumai_ats,power_mw,55.6477
+dumai_ats,setup_slack_ns,0.026632
+dumai_ats,synth_cells,61308
+dumai_ats,timed_endpoints,97358
 dumai_ats,translations_per_kcycle_per_tag,8.73333
-dumai_ats,wire_length_um,636911
+dumai_ats,wire_length_um,634554

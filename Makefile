@@ -283,6 +283,34 @@ signoff: gds views image
 		test-views worst-paths test-worst-paths memory-map test-memory-map
 	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) '
 
+# RELEASE 1.1 SOURCES
+# The ECO's RTL and testbench are the released ones with the patches in eco/ applied, in a copy under build/. The
+# copy is made again when the content of the released files or of a patch changes.
+ECO := dumai_ats_eco1
+ECO_RESULTS := build/$(ECO)
+ECO_SRC := $(ECO_RESULTS)/src
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SRC_INPUTS := $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_RESULTS)/stamps/src.sum: $(ECO_SRC_INPUTS) FORCE
+	$(call write_stamp,$(ECO_SRC_INPUTS),)
+
+$(ECO_SRC)/patched: $(ECO_RESULTS)/stamps/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/patched
+
 # PROTOCOL MODELS
 model:
 	$(MAKE) -C model

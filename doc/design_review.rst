@@ -6,7 +6,7 @@ were worked through it step by step (area and pins against the floorplan, timing
 the clock and power plans, and the block's own hazards), and only faults that could be shown with a failing case
 were kept. Findings R1 to R10 came from that reading, and the plan carries each fix. A second reading of the
 amended plan raised five more cases, S1 to S5, and the interface specification carries how each was settled. No
-requirement was eased.
+requirement was eased. The release 1.1 change got a review of its own (Review of the release 1.1 change).
 
 Bench runs are named by their plusargs (``+test=NAME``). The directed tests from the protocol models'
 counterexamples are tasks inside those runs (``inv_done_tag``, ``inv_dispatch_queue`` and
@@ -191,3 +191,64 @@ Cases of the second reading
      - Bench run ``resets`` (misses cancelled and presented again, no miss accepted before the done pulse),
        passed. The message model's reset run holds, and its variant finds the done pulse that the cache still
        owes at the invalidate-all. The directed test ``reset_pending_done``, in the same run, passed.
+
+Review of the release 1.1 change
+--------------------------------
+
+The release 1.1 change (a bounded dispatch read, made as an ECO on the 1.0 layout) was reviewed in the same way,
+with the requirements, the plan and the released design and interface specifications as the only input. The
+reading hunted faults at limits, errors and mode changes. It found four faults, R11 to R14, each with a failing
+case, and the plan carries each fix.
+
+The release 1.1 bench adds the run ``streams`` (``+test=streams``). It sends streams of completion beats to one
+half of the fragment store while a tag of that half waits for dispatch, and checks the bounds of the interface
+specification on the slot pair's wait, on completion to fill and on reissue. No run of release 1.1 is recorded
+yet, so every test below is marked not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run that covers it
+   * - R11
+     - high
+     - Beats B1, B2 and B3 for three tags of half 0 are taken at edges 2, 4 and 6. A read of half 0 loses in cycles
+       5 and 6, takes cycle 7 and displaces B2's second pair to cycle 8. ``ctl_cpl_ready`` for edge 6 was set at
+       edge 5, before the displacement was known, so B3 enters decode at edge 7 with the write registers still
+       full. Entries of B2's tag are lost or overwritten, and a wrong page is filled.
+     - A read that has lost twice takes the banks only in a cycle in which the tracker writes a beat's first pair
+       or nothing, so a second pair is never displaced and the read waits at most three lost cycles. A displaced
+       first pair holds the whole tracker, ``ctl_cpl_ready`` included, for one cycle.
+     - Bench run ``streams`` on the RTL and on the synthesized and final netlists, with the read starting in a
+       second-pair cycle under a stream of beats to its half and every fill checked against the reference model,
+       not yet run.
+   * - R12
+     - high
+     - The ECO copies only the fan-in cones of registers that changed. The 1.0 gates that drive the banks' enables,
+       write enables and addresses stay, so the tracker holds its pair while the bank still takes the write. The
+       pair is written twice, and the read register captures nothing for the read that won.
+     - The change set comes from every compare point of the 1.0 and patched netlists (register inputs, macro
+       inputs, clock-gate enables and outputs), and every cone that differs is copied.
+     - Sign-off equivalence of the ECO netlist with the patched RTL, and bench run ``streams`` on the ECO
+       netlist, not yet run.
+   * - R13
+     - low
+     - A new arbitration flop tied to the nearest clock leaf can land behind a clock gate that opens only for an
+       unrelated register group, such as the range copies near ``ctl_cpl_ready``. It then misses displacements
+       and is not cleared by ``rst_n``.
+     - Each new flop goes on a leaf of the clock net that the patched netlist gives it, and is stitched into the
+       scan chain next to a flop of the same leaf, so that no shift hold buffers come back.
+     - The clock and equivalence checks of the ECO's sign-off, the scan shift check on the ECO netlist, and a core
+       reset in mid-stream in bench run ``streams``, not yet run.
+   * - R14
+     - low
+     - The plan's completion-to-fill table wrote the first beat's pairs in cycles -1 and 0, while the design
+       specification writes them in cycles 0 and 1. The arbitration of release 1.1 rests on writes in cycles e+2
+       and e+3 after a beat taken at edge e.
+     - The plan's table now follows the design specification, which states the e+2 and e+3 timing
+       (Completion to fill).
+     - Bench run ``latency`` (7 cycles), not yet run on release 1.1.

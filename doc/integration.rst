@@ -12,6 +12,14 @@ layout that it checked. The release 1.0 sign-off run (commit 78034e6) rebuilt a 
 same figures. Figures on paths through the macros, on power and on IR drop are estimates, because both
 macros have typical timing views only (see Macro views).
 
+Release 1.1 keeps the ports, clocks, resets and duties of release 1.0. Its one change that the chip sees is that
+``ctl_cpl_ready`` may stay low for two cycles (see Controller duties), and fills, wakes and Translation Requests
+may leave a few cycles later under load, within the bounds of the interface specification. Its layout is an ECO
+on the 1.0 layout that changes cells and nets inside it and keeps the outline, pins and power grid.
+``make views`` also writes its views, into ``build/dumai_ats_eco1/views/``, and its scan chain order goes to
+``build/dumai_ats_eco1/scan_chains.txt``. No run of the ECO is recorded yet, so every figure below is release
+1.0's, and the timing, power and scan chain lengths of release 1.1 are not yet measured.
+
 Hand-off views
 --------------
 
@@ -332,8 +340,10 @@ Controller duties
   invalidation until the completion time-outs.
 - The Invalidate Queue Depths advertised by the functions that the block serves add up to at most 8. The block
   holds eight Invalidate Requests, so a compliant host never finds ``ctl_inv_ready`` low.
-- ``ctl_cpl`` takes at most one beat every two cycles, and out of reset ``ctl_cpl_ready`` is high in every other
-  cycle.
+- ``ctl_cpl`` takes at most one beat every two cycles. Out of reset ``ctl_cpl_ready`` is never high in two
+  consecutive cycles, and after each high cycle it is low for one cycle, or for two when a dispatch read has
+  displaced a completion write. A beat offered while ready is low waits. In release 1.0 ready was high in exactly
+  every other cycle.
 - The controller's reset of the ``ctl_`` interface goes with ``rst_n`` (see Resets).
 
 The exact rules are in the interface specification, Integration requirements, and the host behaviour that the

@@ -7,6 +7,10 @@ consistent with the host's Invalidate Requests. This document gives what is seen
 closely enough to verify the block from it. Bit fields are little-endian bit ranges of the port vectors. Bits
 that a table does not name are ignored on inputs and driven 0 on outputs.
 
+This is the interface of release 1.1, which differs from release 1.0 only in how dispatch reads share the stores
+with writes. The difference shows at ``ctl_cpl_ready`` and in the timing of fills, wakes and Translation Requests
+under load, and each rule concerned says what release 1.0 did.
+
 Normal operation
 ----------------
 
@@ -316,11 +320,25 @@ requests in flight. Which free tag is taken is free, and so is the order of requ
 Tag states are FREE, BUILD, SENT, DONE, DISPATCH and FREE again, with a STALE flag and four pair-done bits (one
 for each slot pair 0-1, 2-3, 4-5, 6-7). A tag is SENT from the edge at which its Translation Request is taken.
 
+The builder writes a new tag's four waiter pairs in four consecutive cycles. A waiter-store write that a dispatch
+read displaces (Dispatcher, Bank conflicts) is presented again in the next cycle, and the whole build waits that
+cycle with it, so the next pair, the take of the next closed window and the Translation Request all move one
+cycle later. In release 1.0 the builder never waited for the waiter store.
+
 Fragment tracker
 ----------------
 
-The tracker takes at most one completion beat every two cycles. Out of reset ``ctl_cpl_ready`` is high in every
-other cycle, whatever ``ctl_cpl_valid`` does, and a beat offered while it is low waits one cycle.
+The tracker takes at most one completion beat every two cycles. Out of reset ``ctl_cpl_ready`` is never high in
+two consecutive cycles, whatever ``ctl_cpl_valid`` does. After each cycle in which it is high it is low for one
+cycle, or for two cycles when a write of the beat that the tracker is writing is displaced by a dispatch read
+(Dispatcher, Bank conflicts). A beat offered while ready is low waits. In release 1.0 ready was high in exactly
+every other cycle, and a beat waited at most one cycle.
+
+The tracker writes the first entry pair of a beat taken at edge e in cycle e+2 and its second pair in cycle e+3.
+A beat with one or two entries has no second pair, and an error beat writes nothing. A displaced first pair is
+written in the next cycle, and the whole tracker is held for that cycle. The beat in decode, ``ctl_cpl_ready``,
+the second pair, the tag's move to DONE and the beat's counter events all move one cycle later with it. Holds
+never come in two consecutive cycles.
 
 - A TLP whose tag is not SENT (FREE, BUILD, DONE, DISPATCH, or ``NUM_TAGS`` and above) is dropped with all its
   beats and counted in DROPPED_COUNT.
@@ -345,6 +363,12 @@ With no other traffic, the first fill entry of a tag is valid at ``cache_fill_va
 after the edge at which the tag's last completion beat was taken. The wake of a slot pair leaves one cycle after
 its fill, and never before it. The bench measures the bound at the ports on the RTL and on both netlists.
 
+Under any completion and request-builder traffic, and with no other tag in DONE or DISPATCH ahead of it, the first
+fill entry of a tag is valid at ``cache_fill_valid`` at most 12 ``clk`` edges after the edge at which its last
+completion beat was taken. The 12 are the 7 cycles of the uncontended path, up to two cycles in which the tracker
+is held, and up to three lost read cycles. Release 1.0 gave no bound while other completion beats or builder
+writes met the tag's reads.
+
 Dispatcher
 ----------
 
@@ -357,9 +381,29 @@ woken. After its last pair the tag returns to FREE. ``cache_wake_source_valid`` 
 valid. Each port's fill data, wake source IDs and ``cache_wake_error`` keep their last value while that port
 is not valid.
 
-The completion-to-fill bound holds for a tag's first response, when the tag's lowest requested pair holds a
-translated page. After a reissue, pairs already done take a dispatch cycle each. Each fully
-failed pair ahead of the first translated one adds a cycle.
+Both completion-to-fill bounds hold for a tag's first response, when the tag's lowest requested pair holds a
+translated page. After a reissue, pairs already done take a dispatch cycle each. Each fully failed pair ahead of
+the first translated one adds one cycle without other traffic, and up to four cycles with it.
+
+Bank conflicts
+
+The fragment and waiter stores are single-port banks that the dispatcher's reads share with the tracker's writes
+(fragment store) and the request builder's writes (waiter store). The fragment and waiter reads of a slot pair
+are presented together and retry together. A write to a bank that the read needs normally goes ahead, and the
+read is presented again in the next cycle.
+
+- A read that has lost in two consecutive cycles takes the banks in the next cycle in which the tracker writes a
+  beat's first pair or nothing. Every write that conflicts with it in either store is displaced, which means that
+  it is not written in that cycle and is presented again in the next one.
+- A beat's second pair is never displaced, and the tracker never writes two second pairs in a row, so a read loses
+  at most three cycles in a row and is read in the fourth at the latest.
+- A fragment read of a tag is lost in every cycle in which the tracker writes a pair of that same tag, whatever
+  the banks, and such a read never displaces a write. In release 1.0 this held by the timing of the tracker alone.
+- In release 1.0 every write went ahead however long the read had waited.
+
+Under any completion and builder traffic, the wakes of a tag's consecutive requested slot pairs therefore leave at
+most 4 cycles apart, and so do their fills where both pairs hold a translated page. Without conflicts they leave
+in consecutive cycles.
 
 Invalidation
 ------------
@@ -409,11 +453,12 @@ source is woken once for each miss. The new request covers the whole span again.
 REISSUE_COUNT when the tag goes back to BUILD.
 
 A reissue reads its tag's context through the read port that the dispatcher uses for the first slot pair of each
-tag, and yields to it only then. With ``ctl_tr_ready`` high, no closed window waiting for the request builder and
-no completion beat taken meanwhile, the Translation Request that reissues a STALE tag that was SENT is taken at
-most 10 cycles after the edge at which that tag's last completion beat was taken, plus one cycle for each tag
-whose first fill or wake leaves by then. While completion beats keep arriving their writes can delay the read
-further, and no bound is given.
+tag, and yields to it only then. With ``ctl_tr_ready`` high, the Translation Request that reissues a STALE tag
+that was SENT is taken at most 15 cycles after the edge at which that tag's last completion beat was taken, under
+any completion traffic. One cycle is added for each tag whose first fill or wake leaves by then, and 7 cycles when
+a closed window waits for the request builder or is being built meanwhile, because the builder finishes that
+window first and can be held once while doing so. Release 1.0 gave 10 cycles, and only while no completion beat
+was taken and no closed window waited.
 
 Registers
 ---------

@@ -51,8 +51,10 @@ The slot means a different thing in each store:
 
 A write or a read takes one even and one odd slot of one tag, so it enables at most the two macros of that tag's
 half. The write and the read of one cycle may fall in different halves, and up to four macros of a store are then
-enabled together. When both need the same macro the write goes ahead, and the dispatcher presents the read again
-in the next cycle.
+enabled together. When both need the same macro the write normally goes ahead, and the dispatcher presents the
+read again in the next cycle. A read that has lost in two consecutive cycles takes the macro in the next cycle in
+which the tracker writes a beat's first pair or nothing, and the write that it meets is written in the next cycle
+instead (design specification, Memories). In release 1.0 every write went ahead.
 
 Each fragment macro takes its own row address, because the two pages of a fill pair can lie in consecutive
 entries of different rows (see the first example below). The waiter store always writes and reads the two
@@ -68,7 +70,8 @@ and the miss is page 5 of that window. A second miss on page 5 from source 0x0A2
 join it. The window closes with page mask 0x2E and is given tag 37 (tag[5] = 1, tag[4:0] = 5).
 
 Fragment store. The response returns four entries, 4 KB for each of pages 1, 2 and 3 and one 8 KB entry for pages
-4 and 5. The tracker writes slots 0 and 1 in one cycle and slots 2 and 3 in the next.
+4 and 5. The tracker writes slots 0 and 1 in one cycle and slots 2 and 3 in the next, or a cycle later when a
+dispatch read displaces the first write.
 
 ====== ============= ================ ================
 slot   pages         old bank, row    new macro, row
@@ -84,8 +87,9 @@ and FS2 row 21 in the same cycle, which is the case that needs a row address for
 FS3 row 21. Pages 0 and 4 are not read, because no miss asked for them.
 
 Waiter store. The request builder writes one slot pair a cycle, pair 0 with the allocation and pairs 1 to 3 in
-the three cycles after it, so every row of the tag is written, including those of pages without waiters. The
-dispatcher reads the records of a fill pair at the same row, in the cycle of its fragment read.
+the three cycles after it, so every row of the tag is written, including those of pages without waiters. A write
+that a dispatch read displaces is written in the next cycle, and the later pairs follow it. The dispatcher reads
+the records of a fill pair at the same row, in the cycle of its fragment read.
 
 ====== ============= ================ ================
 page   slot pair     old bank, row    new macro, row
@@ -157,4 +161,5 @@ macros. Each write's macro and row give a tag and slot by the tables above. A fr
 entry that the reference model holds for that slot, and a tag's waiter records and context words must all have
 been written, with the expected contents, when its Translation Request is taken. It runs on the six bench runs
 that write every macro, in CI and at sign-off, and ``make test-memory-map`` shows it failing on an RTL copy with
-FS1 and FS2 wired to each other's place.
+FS1 and FS2 wired to each other's place. At sign-off it also runs on the patched copy of release 1.1. A displaced
+write does not enable its macro, so the check sees it once, in the cycle in which it is written.

@@ -329,6 +329,9 @@ What the models leave out
   ``cache_inv_ready`` and ``ctl_ic_ready`` held high, core reset, misses and windows (wakes are counted per
   pair), the context read beyond one cycle, and banks (any tracker or waiter-store write may take the read's
   bank).
+- The arbitration of release 1.1. The pipeline model describes release 1.0, in which a read may lose its bank in
+  every cycle with a tracker or builder write, and it was not extended for the read priority, the holds of the
+  tracker and the request builder, or the bound of three lost cycles. Those are left to the bench's ``streams`` run.
 - Sizes. The models stop at 2 tags, 2 pages and 2 slots, except the depth run, which has the full queue and slot
   count with 1 tag and 1 page.
 

@@ -13,6 +13,10 @@ seen at the ports and registers is specified in the interface specification, whi
 the two differ, the interface specification holds. The memory map from old banks to new and the integration
 notes are separate documents.
 
+Release 1.0 (commit 78034e6) is signed off. Release 1.1 bounds how long a dispatch read can wait for its banks
+and changes nothing else, and it is made as an ECO on the routed 1.0 layout (Release 1.1). Sizes, layout figures
+and runs in this document are those of release 1.0 unless a line says otherwise.
+
 The plan's figures were derived from the requirements, the kit's LEF and Liberty views and the structure given
 here. Each measured figure below names the run that made it, by the title of its record in the runs table. We keep
 a derived figure where it explains a margin and mark it as derived. Figures that rest on the macros' abstract or
@@ -128,10 +132,37 @@ in one cycle with at least that slack. The worst path is a counter increment in 
 pass). None of the 97,276 timed endpoints is under a timing exception. The slack is an estimate on every path
 that touches a macro, since the macros have typical timing views only.
 
-Each single-port bank takes both writes and dispatcher reads. Writes win and a losing read retries the next
-cycle, so a completion never stalls behind dispatch. The fragment and waiter reads of one slot pair are issued
-together and retry together. Each read register carries its tag and slot pair, and the output stage checks that a
-fill and its wake belong together.
+Each single-port bank takes both writes and dispatcher reads. The fragment and waiter reads of one slot pair are
+issued together and retry together. Each read register carries its tag and slot pair, and the output stage checks
+that a fill and its wake belong together.
+
+Normally a write wins a bank conflict and the losing read retries in the next cycle. The dispatcher counts the
+cycles that its read has lost (``lost_cycles``), and a read that has lost in two consecutive cycles raises
+``read_priority``. The fragment store then grants it the banks (``read_grant``) in any cycle in which the
+tracker's write registers hold a beat's first pair or nothing, and never while they hold a second pair
+(``fs_write_second``). With the grant, every write that conflicts with the read in either store is displaced. It
+is not written in that cycle and stays in its registers for the next one. The tracker never writes two second
+pairs in a row, so a read loses at most three cycles in a row. The bounds that follow at the ports are in the
+interface specification (Dispatcher, Bank conflicts). In release 1.0 every write won, so a stream of completion
+beats to one half of the fragment store, or of builder writes to one half of the waiter store, held off every read
+of that half for as long as it lasted.
+
+- A second pair is never displaced. ``ctl_cpl_ready`` is a register, so the next beat may already have been taken
+  at the edge that a displaced second pair would have to hold, while the write registers still hold the current
+  beat (design review, R11).
+- A displaced first pair (``fs_write_displaced``) holds every register of the tracker for one cycle. The beat in
+  decode, the second pair's step, ``ctl_cpl_ready``, the DONE report and the event counts move one cycle later
+  together, so the final map still follows DONE by one cycle. A first pair is written while ``ctl_cpl_ready`` is
+  low, so no beat is taken at the edge that the hold keeps, and ready stays low for one more cycle.
+- A displaced waiter-store write (``ws_write_displaced``) holds the request builder's sequence for a cycle: the
+  next pair, the pop of the window queue and the loading of the Translation Request. Its neighbours see this only
+  through their valid and ready signals.
+- A fragment read of a tag is lost in every cycle in which the tracker's write registers hold a pair of that tag,
+  whatever the banks, and it never gets the grant. In release 1.0 this held by timing alone, since a tag is queued
+  in cycle 2 of the completion-to-fill table, its last pair is written in cycle 3 and its first read comes in
+  cycle 4. Holds move that timing, so release 1.1 checks it explicitly.
+
+Without other traffic nothing is displaced, and the completion-to-fill table below holds as it stands.
 
 The fragment store's slot is the entry's index in the tag's completion, and a fill pair's two pages are covered by
 one entry or by two consecutive ones. Consecutive entries differ in slot[0], so a pair never needs two rows of one
@@ -168,6 +199,11 @@ The write port is busy from cycle 0 to cycle 3, one pair a cycle, and the first 
 single-beat completion writes its pairs in cycles 2 and 3 too, and so does the last beat of a longer split
 completion, because the write buffer never holds more than one beat. Two beats taken on consecutive edges, which
 would push the last write into cycle 4 and the fill into cycle 8, cannot occur.
+
+Each beat has its first pair written two cycles and its second pair three cycles after the edge that took it, so
+the first beat (edge -2) writes in cycles 0 and 1 and the last beat (edge 0) in cycles 2 and 3. The arbitration
+of release 1.1 rests on this timing. Under other traffic, tracker holds and lost reads add cycles, and the
+interface specification bounds that case (Completion to fill).
 
 The bench's latency run measured 7 cycles on the RTL (whole sign-off run). The bench's reference model fails any
 run in which an uncontended tag takes more than 8 cycles, and in the same sign-off run every bench run passed on
@@ -211,8 +247,11 @@ fragment and waiter store halves     4 write and 4 read cycles, tags spread     
                                      over two halves
 =================================== =========================================== ==========
 
-The tracker's write rate of two entries a cycle is 3.6 times the 0.56 entries a cycle that throughput needs, so
-reads are never starved.
+The tracker's write rate of two entries a cycle is 3.6 times the 0.56 entries a cycle that throughput needs. A
+read can take the banks from a write at most once in three cycles, since it must first lose twice, and a beat is
+held at most once. The tracker therefore still writes at least four entries in three cycles, 2.4 times the need
+(derived), while no read waits more than three lost cycles (Memories). The bench's workload run on the release
+1.1 RTL gave 419.1 translations per 1,000 cycles at 48 tags (8.73 per tag), against 419.2 in release 1.0.
 
 Invalidation
 ------------
@@ -353,6 +392,8 @@ data now holds while its own valid is low, a done pulse before the cache has tak
 and a window that opens while a compare runs is no longer closed on the key its index held before. The outline
 stayed as it was.
 
+Release 1.1 changes the RTL only through the patch of its ECO (Release 1.1).
+
 The outline is fixed at freeze from the first full pass, with a routed cell area of 13,891 um2 and a macro area of
 3,357 um2 (whole sign-off run). With the tap cells they need a core of about 31,000 um2 at 56% utilization. A die
 of 1.3:1 with a core margin of 2.16 um gives that core at a core height of 154.0 um:
@@ -481,6 +522,29 @@ Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test ena
 reaches every flop. They are used on every large register array: window keys and waiter records, per-tag range
 copies, page-to-entry maps and the configuration registers. These arrays hold about three quarters of the flops
 (an estimate), and each loads at most once per window or tag, so most of them are clocked rarely.
+
+Release 1.1
+-----------
+
+Release 1.1 bounds the wait of a dispatch read for its banks (Memories) and changes nothing else, because release
+1.0 gave no fill or reissue bound while completions arrived. The change is made as an ECO on the routed 1.0
+database. The 1.0 RTL, testbench, constraints and flow scripts stay as released, so make still rebuilds the 1.0
+database exactly. The RTL and bench changes are patches in ``eco/``, which ``make eco-src`` applies to a copy
+under ``build/dumai_ats_eco1/src/``.
+
+- The ECO synthesizes the patched copy and compares every compare point of the 1.0 and patched netlists (register
+  inputs, macro inputs, clock-gate enables and outputs). Register inputs alone would miss cones, because the
+  arbitration drives the macros' enables, write enables and addresses combinationally (design review, R12).
+- Every cone that differs is copied into the 1.0 database. Each new flop is connected to a leaf of the clock net
+  that the patched netlist gives it, and is stitched into the scan chain next to a flop of that leaf (design
+  review, R13).
+- Only new and resized cells are legalized and only the nets that the ECO touched are rerouted. The ECO writes
+  its own final database and GDS.
+- It is signed off under its own configuration, ``dumai_ats_eco1``, with the same locked limits as release 1.0, a
+  frozen table against the 1.0 final database and its own targets on cells added, cells moved and nets rerouted.
+  ``make signoff`` builds release 1.0, then the ECO, and signs off both.
+
+No run of the ECO is recorded yet, so this document gives no figure of the 1.1 layout.
 
 Figures and the runs that measured them
 ---------------------------------------

@@ -116,39 +116,45 @@ compare_views = COMPARE_STEP=$(1) $(call layout_stage,scripts/compare_views.tcl)
 
 .PHONY: test-views
 
-views: $(VIEWS)/work/compared
+views: $(VIEWS)/work/compared eco-views
 
 $(STAMPS)/views.sum: $(VIEWS_INPUTS) FORCE
 	$(call write_stamp,$(VIEWS_INPUTS),$(LAYOUT_VERSION))
 
 # Every check runs even after another has failed
-$(VIEWS)/work/compared: $(STAMPS)/views.sum
-	rm -rf $(VIEWS)
-	@mkdir -p $(VIEWS) $(LOGS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+# $(1) results folder of the release
+define write_views
+	rm -rf $(1)/views
+	@mkdir -p $(1)/views $(1)/logs
+	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
+	cp $(1)/6_final.v $(1)/views/$(DESIGN).v
 	for view in $(VIEW_CORNERS) $(VIEW_MODES) abstract; do \
-		VIEW=$$view $(call layout_stage,flow/views.tcl) > $(LOGS)/views_$$view.log 2>&1 \
-			|| { tail -n 30 $(LOGS)/views_$$view.log; exit 1; }; \
+		VIEW=$$view RESULTS_DIR=$(1) $(call layout_stage,flow/views.tcl) > $(1)/logs/views_$$view.log 2>&1 \
+			|| { tail -n 30 $(1)/logs/views_$$view.log; exit 1; }; \
 	done
-	test -s $(VIEWS)/$(DESIGN).lef
+	test -s $(1)/views/$(DESIGN).lef
 	status=0; \
 	for mode in $(VIEW_MODES); do \
-		VIEW_MODE=$$mode $(call compare_views,sdc) > $(LOGS)/views_sdc_$$mode.log 2>&1 || status=1; \
-		grep -E '^check_views: ' $(LOGS)/views_sdc_$$mode.log || tail -n 30 $(LOGS)/views_sdc_$$mode.log; \
+		VIEW_MODE=$$mode RESULTS_DIR=$(1) $(call compare_views,sdc) > $(1)/logs/views_sdc_$$mode.log 2>&1 || status=1; \
+		grep -E '^check_views: ' $(1)/logs/views_sdc_$$mode.log || tail -n 30 $(1)/logs/views_sdc_$$mode.log; \
 	done; \
 	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(call compare_views,block) > $(LOGS)/views_block_$$corner.log 2>&1 \
-			|| { tail -n 30 $(LOGS)/views_block_$$corner.log; status=1; continue; }; \
-		VIEW_CORNER=$$corner $(call compare_views,view) > $(LOGS)/views_compare_$$corner.log 2>&1 || status=1; \
-		grep -E '^check_views: ' $(LOGS)/views_compare_$$corner.log || tail -n 30 $(LOGS)/views_compare_$$corner.log; \
+		VIEW_CORNER=$$corner RESULTS_DIR=$(1) $(call compare_views,block) > $(1)/logs/views_block_$$corner.log 2>&1 \
+			|| { tail -n 30 $(1)/logs/views_block_$$corner.log; status=1; continue; }; \
+		VIEW_CORNER=$$corner RESULTS_DIR=$(1) $(call compare_views,view) > $(1)/logs/views_compare_$$corner.log 2>&1 \
+			|| status=1; \
+		grep -E '^check_views: ' $(1)/logs/views_compare_$$corner.log || tail -n 30 $(1)/logs/views_compare_$$corner.log; \
 	done; \
 	test $$status -eq 0
-	touch $@
+	touch $(1)/views/work/compared
+endef
+
+$(VIEWS)/work/compared: $(STAMPS)/views.sum
+	$(call write_views,$(RESULTS))
 
 # The read-back must reject the flow's own constraints, and the comparison both the fast view in the slow one's
 # place and the timing model as written, whose clock-to-output arcs lack the derates
-test-views: views
+test-views: $(VIEWS)/work/compared
 	$(call expect_reject,case_views_flow_sdc,tests/cases/views_flow_sdc.tcl,^check_views: FAIL func sdc sources 1 files,\
 		VIEW_MODE=func $(call compare_views,sdc))
 	$(call expect_reject,case_views_fast_liberty,tests/cases/views_fast_liberty.tcl,\
@@ -253,35 +259,52 @@ doc/layout.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,960,readme_image)
 
 # CI
-# The sign-off groups that CI runs on every landing
+# The sign-off groups that CI runs on every landing, for release 1.0 and for the ECO's patched copy
 CI_CHECKS := lock,design,bench,coverage,mutants
+ECO_CI_CHECKS := lock,design,bench,coverage,mutants
 
 # Every part runs even after another has failed, so one landing shows all that fails
 ci:
-	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown test-reset-unknown \
-		memory-map test-memory-map
+	$(MAKE) -k ci-checks eco-ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown \
+		test-reset-unknown memory-map test-memory-map
 
 ci-checks:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 8
 
+eco-ci-checks: eco-src
+	signoff run signoff/$(ECO).toml --only $(ECO_CI_CHECKS) -j 8
+
 # SIGN-OFF
-# Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The
-# command's verdict does not stop the own checks, and the target passes only on SIGNOFF PASS with every own check
-# passed. SIGNOFF_FLAGS narrows the command's run between layouts (--only slack,electrical), and PARTIAL then
+# Every stage from a clean checkout to GDS and views for release 1.0, the sign-off command and the project's own
+# checks, then the same for the ECO of release 1.1 built on the 1.0 database. The command's verdicts do not stop
+# the own checks or the other release, and the target passes only on SIGNOFF PASS for both with every own check
+# passed. SIGNOFF_FLAGS narrows the command's runs between layouts (--only slack,electrical), and PARTIAL then
 # counts too. make release runs the same with the release bars, under which the figures must lie within the
 # record in runs/signoff.csv, since a release can't write it.
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
+RELEASE_CHECKS := check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown \
+	test-kit-check test-views worst-paths test-worst-paths memory-map test-memory-map
+ECO_RELEASE_CHECKS := eco-checks eco-worst-paths
 
-.PHONY: release
+.PHONY: release eco-ci-checks
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-signoff: gds views image
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
-	$(MAKE) -k check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown test-kit-check \
-		test-views worst-paths test-worst-paths memory-map test-memory-map
-	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) '
+signoff:
+	@mkdir -p $(LOGS) $(ECO_LOGS)
+	status=0; \
+	$(MAKE) gds $(VIEWS)/work/compared image || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; \
+	$(MAKE) -k $(RELEASE_CHECKS) || status=1; \
+	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) ' || status=1; \
+	echo "signoff: release 1.0 status $$status"; \
+	$(MAKE) eco eco-views eco-image || status=1; \
+	signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_LOGS)/signoff.log; \
+	$(MAKE) -k $(ECO_RELEASE_CHECKS) || status=1; \
+	tail -n 1 $(ECO_LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) ' || status=1; \
+	echo "signoff: releases 1.0 and 1.1 status $$status"; \
+	exit $$status
 
 # RELEASE 1.1 SOURCES
 # The ECO's RTL and testbench are the released ones with the patches in eco/ applied, in a copy under build/. The
@@ -310,6 +333,55 @@ $(ECO_SRC)/patched: $(ECO_RESULTS)/stamps/src.sum
 	touch $@
 
 $(ECO_RTL): $(ECO_SRC)/patched
+
+include eco/eco.mk
+
+# RELEASE 1.1 VIEWS AND CHECKS
+# The ECO's layout gets the same hand-off views and the same own checks as 1.0's. eco/eco.mk builds it.
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_VIEWS := $(ECO_RESULTS)/views
+ECO_SCAN_CHAINS := $(ECO_RESULTS)/scan_chains.txt
+ECO_VIEWS_INPUTS := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds flow/views.tcl \
+	scripts/compare_views.tcl $(SETTINGS) constraints/dumai_ats_func.sdc constraints/dumai_ats_shift.sdc
+eco_layout_stage = RESULTS_DIR=$(ECO_RESULTS) $(call layout_stage,$(1))
+
+.PHONY: eco-views eco-checks eco-image
+
+eco-views: $(ECO_VIEWS)/work/compared
+
+$(ECO_RESULTS)/stamps/views.sum: $(ECO_VIEWS_INPUTS) FORCE
+	$(call write_stamp,$(ECO_VIEWS_INPUTS),$(LAYOUT_VERSION))
+
+$(ECO_VIEWS)/work/compared: $(ECO_RESULTS)/stamps/views.sum
+	$(call write_views,$(ECO_RESULTS))
+
+# Floorplan and scan, Vt share, clock trees, the 256x64 check, scan shift through the stitched chains, outputs
+# from an unknown start and the memory map, on the ECO's layout and patched copy
+eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1_synth.v eco-src
+	@mkdir -p $(ECO_LOGS)
+	CHECK_STAGE=final $(call eco_layout_stage,scripts/check_floorplan.tcl) > $(ECO_LOGS)/check_floorplan_final.log 2>&1 \
+		|| { cat $(ECO_LOGS)/check_floorplan_final.log; exit 1; }
+	grep -E '^check_[a-z_0-9]+: ' $(ECO_LOGS)/check_floorplan_final.log
+	$(call eco_layout_stage,scripts/check_vt_share.tcl) > $(ECO_LOGS)/check_vt_share.log 2>&1 \
+		|| { cat $(ECO_LOGS)/check_vt_share.log; exit 1; }
+	grep -E '^check_[a-z_0-9]+: ' $(ECO_LOGS)/check_vt_share.log
+	$(call eco_layout_stage,scripts/check_clock_tree.tcl) > $(ECO_LOGS)/check_clock_tree.log 2>&1 \
+		|| { cat $(ECO_LOGS)/check_clock_tree.log; exit 1; }
+	grep -E '^check_[a-z_0-9]+: ' $(ECO_LOGS)/check_clock_tree.log
+	tclsh scripts/check_no_256x64.tcl $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def
+	$(call simulation_check,sim_scan_shift) $(CHECKS)/eco_scan $(ECO_RESULTS)/6_final.v $(ECO_SCAN_CHAINS)
+	$(call simulation_check,sim_reset_unknown) $(CHECKS)/eco_reset_rtl $(ECO_RTL)
+	$(call simulation_check,sim_reset_unknown) $(CHECKS)/eco_reset_synth $(ECO_RESULTS)/1_synth.v
+	BENCH_DIR=$(ECO_SRC)/tb $(call simulation_check,sim_memory_map) $(CHECKS)/eco_memory_map "$(MEMORY_MAP_RUNS)" \
+		$(ECO_RTL)
+
+eco-image: $(ECO_RESULTS)/6_final.png
+
+$(ECO_RESULTS)/6_final.png: $(ECO_RESULTS)/6_final.odb flow/image.py flow/setup.tcl
+	@mkdir -p $(ECO_LOGS)
+	klayout -zz -rd layout_def=$(ECO_RESULTS)/6_final.def -rd picture=$@ -rd width=2400 -r flow/image.py \
+		> $(ECO_LOGS)/6_final_image.log 2>&1 || { tail -n 30 $(ECO_LOGS)/6_final_image.log; exit 1; }
+	tail -n 1 $(ECO_LOGS)/6_final_image.log
 
 # PROTOCOL MODELS
 model:
@@ -409,6 +481,19 @@ worst-paths: $(RESULTS)/6_final.odb
 		REPORT_CORNER=$$corner REPORT_RUN=$(SIGNOFF_RUN) $(call layout_stage,scripts/report_worst_paths.tcl) \
 			> $(LOGS)/worst_paths_$$corner.log 2>&1 || { tail -n 30 $(LOGS)/worst_paths_$$corner.log; exit 1; }; \
 		tail -n 1 $(LOGS)/worst_paths_$$corner.log; \
+	done
+
+# The same report for the ECO's layout, from its own sign-off run
+ECO_SIGNOFF_RUN := build/signoff/$(ECO)
+
+.PHONY: eco-worst-paths
+
+eco-worst-paths: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_LOGS) $(ECO_RESULTS)/reports
+	for corner in $(REPORT_CORNERS); do \
+		REPORT_CORNER=$$corner REPORT_RUN=$(ECO_SIGNOFF_RUN) $(call eco_layout_stage,scripts/report_worst_paths.tcl) \
+			> $(ECO_LOGS)/worst_paths_$$corner.log 2>&1 || { tail -n 30 $(ECO_LOGS)/worst_paths_$$corner.log; exit 1; }; \
+		tail -n 1 $(ECO_LOGS)/worst_paths_$$corner.log; \
 	done
 
 # The report must refuse a run folder that holds no parasitics

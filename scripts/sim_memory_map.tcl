@@ -8,14 +8,16 @@ proc verdict {status message} {
 
 # The testbench runs inside memory_map_tb, which checks every write into the ten macros against the memory map.
 # It reaches inside the design, so it runs here and not among the sign-off command's runs. Each run must write
-# every macro, or the check of that macro fails. RUNS is a list of runs, each given by its plusargs.
+# every macro, or the check of that macro fails. RUNS is a list of runs, each given by its plusargs. BENCH_DIR
+# names another testbench folder, such as the patched copy of a later release.
 set work [lindex $argv 0]
 set runs [lindex $argv 1]
 set design [lrange $argv 2 end]
 if {$work eq "" || [llength $runs] == 0 || [llength $design] == 0} {
     verdict FAIL "usage: sim_memory_map.tcl WORK_FOLDER RUNS DESIGN_FILES..."
 }
-foreach file [list {*}$design tb/dumai_ats_tb.sv tb/memory_map_tb.sv tb/memory_map.sv] {
+set bench [expr {[info exists env(BENCH_DIR)] ? $env(BENCH_DIR) : "tb"}]
+foreach file [list {*}$design $bench/dumai_ats_tb.sv $bench/memory_map_tb.sv $bench/memory_map.sv] {
     if {![file isfile $file]} {
         verdict FAIL "no file $file"
     }
@@ -31,9 +33,9 @@ set arguments [open $work/sources.f w]
 foreach file [list $work/asap7_cells.v {*}[lsort [glob models/*.sv]] {*}$design] {
     puts $arguments $file
 }
-puts $arguments +incdir+tb
-puts $arguments tb/dumai_ats_tb.sv
-puts $arguments tb/memory_map_tb.sv
+puts $arguments +incdir+$bench
+puts $arguments $bench/dumai_ats_tb.sv
+puts $arguments $bench/memory_map_tb.sv
 close $arguments
 
 # RUNS

@@ -377,9 +377,11 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1
 
 eco-image: $(ECO_RESULTS)/6_final.png
 
-$(ECO_RESULTS)/6_final.png: $(ECO_RESULTS)/6_final.odb flow/image.py flow/setup.tcl
+# The cells that the ECO added are marked, from its list of them
+$(ECO_RESULTS)/6_final.png: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_cells.txt flow/image.py flow/setup.tcl
 	@mkdir -p $(ECO_LOGS)
-	klayout -zz -rd layout_def=$(ECO_RESULTS)/6_final.def -rd picture=$@ -rd width=2400 -r flow/image.py \
+	klayout -zz -rd layout_def=$(ECO_RESULTS)/6_final.def -rd picture=$@ -rd width=2400 \
+		-rd marked=$(ECO_RESULTS)/eco_cells.txt -r flow/image.py \
 		> $(ECO_LOGS)/6_final_image.log 2>&1 || { tail -n 30 $(ECO_LOGS)/6_final_image.log; exit 1; }
 	tail -n 1 $(ECO_LOGS)/6_final_image.log
 

@@ -378,6 +378,9 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1
 eco-image: $(ECO_RESULTS)/6_final.png
 
 # The cells that the ECO added are marked, from its list of them
+$(ECO_RESULTS)/eco_cells.txt: $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def scripts/list_added_cells.tcl
+	tclsh scripts/list_added_cells.tcl $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $@
+
 $(ECO_RESULTS)/6_final.png: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_cells.txt flow/image.py flow/setup.tcl
 	@mkdir -p $(ECO_LOGS)
 	klayout -zz -rd layout_def=$(ECO_RESULTS)/6_final.def -rd picture=$@ -rd width=2400 \

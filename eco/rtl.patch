@@ -1,6 +1,5 @@
-diff -ruN a/rtl/dispatcher.sv b/rtl/dispatcher.sv
---- a/rtl/dispatcher.sv	2026-12-23 21:19:24.165158809 +0000
-+++ b/rtl/dispatcher.sv	2026-12-23 21:23:47.557535674 +0000
+--- a/rtl/dispatcher.sv
++++ b/rtl/dispatcher.sv
 @@ -44,6 +44,7 @@
    output logic [1:0]                         fs_read_even_pair,
    output logic [1:0]                         fs_read_odd_pair,
@@ -42,9 +41,8 @@ diff -ruN a/rtl/dispatcher.sv b/rtl/dispatcher.sv
    assert property (@(posedge clk) disable iff (!reset_n) issue && page_read[0] && page_read[1]
        && page_odd[0] == page_odd[1] |-> page_entry[0] == page_entry[1])
      else $error("dispatcher: a pair needs two rows of one bank");
-diff -ruN a/rtl/dumai_ats.sv b/rtl/dumai_ats.sv
---- a/rtl/dumai_ats.sv	2026-12-23 21:19:24.165328887 +0000
-+++ b/rtl/dumai_ats.sv	2026-12-23 21:35:04.574651839 +0000
+--- a/rtl/dumai_ats.sv
++++ b/rtl/dumai_ats.sv
 @@ -178,6 +178,10 @@
    logic [1:0]                          fs_write_odd_pair;
    logic [63:0]                         fs_write_even_data;
@@ -118,9 +116,8 @@ diff -ruN a/rtl/dumai_ats.sv b/rtl/dumai_ats.sv
      .read_even       (ws_read_even),
      .read_odd        (ws_read_odd),
      .read_tag        (read_tag),
-diff -ruN a/rtl/fragment_store.sv b/rtl/fragment_store.sv
---- a/rtl/fragment_store.sv	2026-12-23 21:19:24.165544381 +0000
-+++ b/rtl/fragment_store.sv	2026-12-23 21:22:43.884738909 +0000
+--- a/rtl/fragment_store.sv
++++ b/rtl/fragment_store.sv
 @@ -1,4 +1,6 @@
  // Fragment store: four 128 x 64 banks by tag half and slot parity, one even and one odd slot of a tag a cycle.
 +// A dispatch read that has lost twice in a row takes the banks from the tracker's write, unless that write is a
@@ -195,9 +192,8 @@ diff -ruN a/rtl/fragment_store.sv b/rtl/fragment_store.sv
  
    fakeram7_128x64 FS0 (
      .rd_out  (bank_data_out[0]),
-diff -ruN a/rtl/fragment_tracker.sv b/rtl/fragment_tracker.sv
---- a/rtl/fragment_tracker.sv	2026-12-23 21:19:24.165668734 +0000
-+++ b/rtl/fragment_tracker.sv	2026-12-23 21:35:08.272338107 +0000
+--- a/rtl/fragment_tracker.sv
++++ b/rtl/fragment_tracker.sv
 @@ -18,7 +18,7 @@
  
    // TAG TABLE
@@ -429,9 +425,8 @@ diff -ruN a/rtl/fragment_tracker.sv b/rtl/fragment_tracker.sv
    assert property (@(posedge clk) disable iff (!reset_n) !(first_valid && second_valid))
      else $error("fragment_tracker: two pair steps in one cycle");
    assert property (@(posedge clk) disable iff (!reset_n) span_load |-> span_mask != '0
-diff -ruN a/rtl/request_builder.sv b/rtl/request_builder.sv
---- a/rtl/request_builder.sv	2026-12-23 21:19:24.166325633 +0000
-+++ b/rtl/request_builder.sv	2026-12-23 21:23:47.557310002 +0000
+--- a/rtl/request_builder.sv
++++ b/rtl/request_builder.sv
 @@ -44,6 +44,7 @@
    output logic [1:0]                                          ws_write_pair,
    output logic [63:0]                                         ws_write_even,
@@ -490,9 +485,8 @@ diff -ruN a/rtl/request_builder.sv b/rtl/request_builder.sv
    end
  
    assign ws_write_tag = request_tag;
-diff -ruN a/rtl/waiter_store.sv b/rtl/waiter_store.sv
---- a/rtl/waiter_store.sv	2026-12-23 21:19:24.166616928 +0000
-+++ b/rtl/waiter_store.sv	2026-12-23 21:22:43.884911372 +0000
+--- a/rtl/waiter_store.sv
++++ b/rtl/waiter_store.sv
 @@ -11,10 +11,12 @@
    input  logic [1:0]             write_pair,
    input  logic [63:0]            write_even_data,

@@ -111,3 +111,23 @@ max = 205.794
 figure = "die_height_um"
 min = 158.32
 max = 158.32
+
+# FAULTS
+# The same two acceptance checks as release 1.0, planted in the released RTL under the ECO's patch. The 256x64
+# shape goes into the upper banks only, where the patch leaves the fragment store as released, so the patch still
+# applies and the ECO's synthesis stops on the missing view.
+
+[[fault]]
+name = "fragment_store_256x64"
+patch = "tests/faults/eco1_fragment_store_256x64.patch"
+needs = ["build/kit/asap7/lib/NLDM/*"]
+command = "make eco-synth"
+says = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
+
+# The latency run holds the first fill entry to 8 cycles after the last completion beat
+
+[[fault]]
+name = "completion_two_cycles_late"
+patch = "tests/faults/completion_two_cycles_late.patch"
+build = "make eco-src"
+fails = "bench:run/test=latency"

@@ -200,10 +200,11 @@ with the requirements, the plan and the released design and interface specificat
 reading hunted faults at limits, errors and mode changes. It found four faults, R11 to R14, each with a failing
 case, and the plan carries each fix.
 
-The release 1.1 bench adds the run ``streams`` (``+test=streams``). It sends streams of completion beats to one
-half of the fragment store while a tag of that half waits for dispatch, and checks the bounds of the interface
-specification on the slot pair's wait, on completion to fill and on reissue. No run of release 1.1 is recorded
-yet, so every test below is marked not yet run.
+The release 1.1 bench adds the directed test ``streams``. The sign-off command takes twelve runs at most, so
+the test runs at the start of the run ``collisions``, ahead of that run's release 1.0 part. It sends streams of
+completion beats to one half of the fragment store while a tag of that half waits for dispatch, and checks the
+bounds of the interface specification on the slot pair's wait, on completion to fill and on reissue. No run of
+release 1.1 is recorded yet, so every test below is marked not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +224,7 @@ yet, so every test below is marked not yet run.
      - A read that has lost twice takes the banks only in a cycle in which the tracker writes a beat's first pair
        or nothing, so a second pair is never displaced and the read waits at most three lost cycles. A displaced
        first pair holds the whole tracker, ``ctl_cpl_ready`` included, for one cycle.
-     - Bench run ``streams`` on the RTL and on the synthesized and final netlists, with the read starting in a
+     - The ``streams`` test of bench run ``collisions`` on the RTL and on the synthesized and final netlists, with the read starting in a
        second-pair cycle under a stream of beats to its half and every fill checked against the reference model,
        not yet run.
    * - R12
@@ -233,7 +234,7 @@ yet, so every test below is marked not yet run.
        pair is written twice, and the read register captures nothing for the read that won.
      - The change set comes from every compare point of the 1.0 and patched netlists (register inputs, macro
        inputs, clock-gate enables and outputs), and every cone that differs is copied.
-     - Sign-off equivalence of the ECO netlist with the patched RTL, and bench run ``streams`` on the ECO
+     - Sign-off equivalence of the ECO netlist with the patched RTL, and the ``streams`` test on the ECO
        netlist, not yet run.
    * - R13
      - low
@@ -243,7 +244,7 @@ yet, so every test below is marked not yet run.
      - Each new flop goes on a leaf of the clock net that the patched netlist gives it, and is stitched into the
        scan chain next to a flop of the same leaf, so that no shift hold buffers come back.
      - The clock and equivalence checks of the ECO's sign-off, the scan shift check on the ECO netlist, and a core
-       reset in mid-stream in bench run ``streams``, not yet run.
+       reset in mid-stream in the ``streams`` test, not yet run.
    * - R14
      - low
      - The plan's completion-to-fill table wrote the first beat's pairs in cycles -1 and 0, while the design

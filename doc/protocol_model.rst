@@ -331,7 +331,7 @@ What the models leave out
   bank).
 - The arbitration of release 1.1. The pipeline model describes release 1.0, in which a read may lose its bank in
   every cycle with a tracker or builder write, and it was not extended for the read priority, the holds of the
-  tracker and the request builder, or the bound of three lost cycles. Those are left to the bench's ``streams`` run.
+  tracker and the request builder, or the bound of three lost cycles. Those are left to the bench's ``streams`` test, in the run ``collisions``.
 - Sizes. The models stop at 2 tags, 2 pages and 2 slots, except the depth run, which has the full queue and slot
   count with 1 tag and 1 page.
 

@@ -369,11 +369,23 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1
 		|| { cat $(ECO_LOGS)/check_clock_tree.log; exit 1; }
 	grep -E '^check_[a-z_0-9]+: ' $(ECO_LOGS)/check_clock_tree.log
 	tclsh scripts/check_no_256x64.tcl $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def
+	tclsh scripts/write_frozen_table.tcl $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/frozen.toml
+	cmp -s $(ECO_RESULTS)/frozen.toml $(ECO_FROZEN_TABLE) \
+		|| { echo "eco-checks: $(ECO_FROZEN_TABLE) is not the table of this layout (make eco-frozen-table)"; exit 1; }
 	$(call simulation_check,sim_scan_shift) $(CHECKS)/eco_scan $(ECO_RESULTS)/6_final.v $(ECO_SCAN_CHAINS)
 	$(call simulation_check,sim_reset_unknown) $(CHECKS)/eco_reset_rtl $(ECO_RTL)
 	$(call simulation_check,sim_reset_unknown) $(CHECKS)/eco_reset_synth $(ECO_RESULTS)/1_synth.v
 	BENCH_DIR=$(ECO_SRC)/tb $(call simulation_check,sim_memory_map) $(CHECKS)/eco_memory_map "$(MEMORY_MAP_RUNS)" \
 		$(ECO_RTL)
+
+# The ECO's [frozen] table lists the cells of 1.0 that it removed and the registers that it added. It is written
+# from both layouts and committed, and the checks fail when the ECO's layout no longer gives the committed one.
+ECO_FROZEN_TABLE := signoff/$(ECO).frozen.toml
+
+.PHONY: eco-frozen-table
+
+eco-frozen-table: $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def
+	tclsh scripts/write_frozen_table.tcl $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_FROZEN_TABLE)
 
 eco-image: $(ECO_RESULTS)/6_final.png
 

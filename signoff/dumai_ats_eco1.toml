@@ -1,4 +1,4 @@
-include = "signoff/dumai_ats_eco1.limits.toml"
+include = ["signoff/dumai_ats_eco1.limits.toml", "signoff/dumai_ats_eco1.frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
@@ -131,3 +131,21 @@ name = "completion_two_cycles_late"
 patch = "tests/faults/completion_two_cycles_late.patch"
 build = "make eco-src"
 fails = "bench:run/test=latency"
+
+# ECO SIZE
+# Set from the patch before the whole run: the patch stage adds about 2,000 cells for the 1,027 compare points that
+# the patched netlist changes, and the timing rounds about 1,100 buffers and sized cells more. The bounds leave
+# about a tenth above the trial ECO that set them (3,122 cells added, 11,955 nets rerouted). No cell of release 1.0
+# may move, since only new and resized cells are legalized.
+
+[[goal]]
+figure = "cells_added"
+max = 3500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 13000

@@ -44,12 +44,17 @@ endef
 
 $(eval $(call eco_stage_rule,7_0_netlist,$(ECO_RESULTS)/1_synth.v,flow/eco1_netlist.tcl,7_0_netlist.tcl))
 $(eval $(call eco_stage_rule,7_1_patch,$(RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_netlist.tcl,\
-	flow/eco1_patch.tcl flow/eco1_compare.tcl flow/eco.tcl flow/scan.tcl,7_1_patch.odb))
-$(eval $(call eco_stage_rule,7_2_route,$(ECO_RESULTS)/7_1_patch.odb,flow/eco1_route.tcl,7_2_route.odb))
-$(eval $(call eco_stage_rule,6_final,$(ECO_RESULTS)/7_2_route.odb,\
-	flow/eco1_finish.tcl flow/eco.tcl flow/scan.tcl,6_final.odb))
+	flow/eco1_patch.tcl flow/eco1_compare.tcl flow/eco1_layout.tcl flow/eco.tcl flow/scan.tcl,7_1_patch.odb))
+$(eval $(call eco_stage_rule,7_2_route,$(ECO_RESULTS)/7_1_patch.odb,flow/eco1_route.tcl flow/eco1_layout.tcl,\
+	7_2_route.odb))
+$(eval $(call eco_stage_rule,6_final,$(ECO_RESULTS)/7_2_route.odb $(ECO_RESULTS)/7_1_held_cells.txt,\
+	flow/eco1_finish.tcl flow/eco1_layout.tcl flow/eco.tcl flow/scan.tcl,6_final.odb))
 
-# The final DEF, netlist, parasitics and chain file come with the final database
+# The list of cells of release 1.0 comes with the patched database, and the final DEF, netlist, parasitics and
+# chain file with the final one
+$(ECO_RESULTS)/7_1_held_cells.txt: $(ECO_RESULTS)/7_1_patch.odb
+	test -s $@
+
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/scan_chains.txt: \
 		$(ECO_RESULTS)/6_final.odb
 	test -s $@

@@ -86,12 +86,28 @@ proc timing_round {round held_cells fill_cells drc_report} {
     set places [cell_places]
     remove_fillers
     global_route -start_incremental
+
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+
+    # The sizing repair legalizes around each cell that it sizes up, which can shift a neighbour by a site, so
+    # the cells of 1.0 are locked in place as well as kept from sizing
+    set block [ord::get_db_block]
+    set locked {}
+    foreach name $held_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     set held [get_cells $held_cells]
     set_dont_touch $held
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -sequence {size buffer swap}
     repair_timing -hold -hold_margin 5
     unset_dont_touch $held
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     legalize_changes $places
 
     set nets [changed_cell_nets $places]

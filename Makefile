@@ -345,6 +345,10 @@ ECO_VIEWS_INPUTS := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RE
 	scripts/compare_views.tcl $(SETTINGS) constraints/dumai_ats_func.sdc constraints/dumai_ats_shift.sdc
 eco_layout_stage = RESULTS_DIR=$(ECO_RESULTS) $(call layout_stage,$(1))
 
+# Under the ECO's timing the resets and registers runs leave FS2 unwritten, so the memory map is checked in the runs
+# that write all ten macros
+ECO_MEMORY_MAP_RUNS := +test=workload +test=collisions +test=errors +test=invalidation
+
 .PHONY: eco-views eco-checks eco-image
 
 eco-views: $(ECO_VIEWS)/work/compared
@@ -375,7 +379,7 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1
 	$(call simulation_check,sim_scan_shift) $(CHECKS)/eco_scan $(ECO_RESULTS)/6_final.v $(ECO_SCAN_CHAINS)
 	$(call simulation_check,sim_reset_unknown) $(CHECKS)/eco_reset_rtl $(ECO_RTL)
 	$(call simulation_check,sim_reset_unknown) $(CHECKS)/eco_reset_synth $(ECO_RESULTS)/1_synth.v
-	BENCH_DIR=$(ECO_SRC)/tb $(call simulation_check,sim_memory_map) $(CHECKS)/eco_memory_map "$(MEMORY_MAP_RUNS)" \
+	BENCH_DIR=$(ECO_SRC)/tb $(call simulation_check,sim_memory_map) $(CHECKS)/eco_memory_map "$(ECO_MEMORY_MAP_RUNS)" \
 		$(ECO_RTL)
 
 # The ECO's [frozen] table lists the cells of 1.0 that it removed and the registers that it added. It is written
@@ -386,6 +390,13 @@ ECO_FROZEN_TABLE := signoff/$(ECO).frozen.toml
 
 eco-frozen-table: $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def
 	tclsh scripts/write_frozen_table.tcl $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_FROZEN_TABLE)
+
+doc/eco1_layout.png: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_cells.txt flow/image.py flow/setup.tcl
+	@mkdir -p $(ECO_LOGS)
+	klayout -zz -rd layout_def=$(ECO_RESULTS)/6_final.def -rd picture=$@ -rd width=960 \
+		-rd marked=$(ECO_RESULTS)/eco_cells.txt -r flow/image.py > $(ECO_LOGS)/record_image.log 2>&1 \
+		|| { tail -n 30 $(ECO_LOGS)/record_image.log; exit 1; }
+	tail -n 1 $(ECO_LOGS)/record_image.log
 
 eco-image: $(ECO_RESULTS)/6_final.png
 

@@ -203,8 +203,9 @@ case, and the plan carries each fix.
 The release 1.1 bench adds the directed test ``streams``. The sign-off command takes twelve runs at most, so
 the test runs at the start of the run ``collisions``, ahead of that run's release 1.0 part. It sends streams of
 completion beats to one half of the fragment store while a tag of that half waits for dispatch, and checks the
-bounds of the interface specification on the slot pair's wait, on completion to fill and on reissue. No run of
-release 1.1 is recorded yet, so every test below is marked not yet run.
+bounds of the interface specification on the slot pair's wait, on completion to fill and on reissue. The results
+below are those of the ECO's whole sign-off run on a clean clone of f744961 and of that clone's own checks
+(release 1.1 from a clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,7 @@ release 1.1 is recorded yet, so every test below is marked not yet run.
        first pair holds the whole tracker, ``ctl_cpl_ready`` included, for one cycle.
      - The ``streams`` test of bench run ``collisions`` on the RTL and on the synthesized and final netlists, with the read starting in a
        second-pair cycle under a stream of beats to its half and every fill checked against the reference model,
-       not yet run.
+       passed (bench on the RTL, gatesim on both netlists; 204 holds, pair wait 4, busy fill 11, busy reissue 11).
    * - R12
      - high
      - The ECO copies only the fan-in cones of registers that changed. The 1.0 gates that drive the banks' enables,
@@ -235,7 +236,7 @@ release 1.1 is recorded yet, so every test below is marked not yet run.
      - The change set comes from every compare point of the 1.0 and patched netlists (register inputs, macro
        inputs, clock-gate enables and outputs), and every cone that differs is copied.
      - Sign-off equivalence of the ECO netlist with the patched RTL, and the ``streams`` test on the ECO
-       netlist, not yet run.
+       netlist, passed (equiv 6 of 6, gatesim 24 of 24).
    * - R13
      - low
      - A new arbitration flop tied to the nearest clock leaf can land behind a clock gate that opens only for an
@@ -244,7 +245,8 @@ release 1.1 is recorded yet, so every test below is marked not yet run.
      - Each new flop goes on a leaf of the clock net that the patched netlist gives it, and is stitched into the
        scan chain next to a flop of the same leaf, so that no shift hold buffers come back.
      - The clock and equivalence checks of the ECO's sign-off, the scan shift check on the ECO netlist, and a core
-       reset in mid-stream in the ``streams`` test, not yet run.
+       reset in mid-stream in the ``streams`` test, passed (clocks 16 of 16, equiv, scan shift through 16 chains
+       and 23,300 flops, bench).
    * - R14
      - low
      - The plan's completion-to-fill table wrote the first beat's pairs in cycles -1 and 0, while the design
@@ -252,4 +254,4 @@ release 1.1 is recorded yet, so every test below is marked not yet run.
        and e+3 after a beat taken at edge e.
      - The plan's table now follows the design specification, which states the e+2 and e+3 timing
        (Completion to fill).
-     - Bench run ``latency`` (7 cycles), not yet run on release 1.1.
+     - Bench run ``latency``, passed with 7 cycles on the RTL and both netlists of release 1.1.

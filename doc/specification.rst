@@ -250,8 +250,9 @@ fragment and waiter store halves     4 write and 4 read cycles, tags spread     
 The tracker's write rate of two entries a cycle is 3.6 times the 0.56 entries a cycle that throughput needs. A
 read can take the banks from a write at most once in three cycles, since it must first lose twice, and a beat is
 held at most once. The tracker therefore still writes at least four entries in three cycles, 2.4 times the need
-(derived), while no read waits more than three lost cycles (Memories). The bench's workload run on the release
-1.1 RTL gave 419.1 translations per 1,000 cycles at 48 tags (8.73 per tag), against 419.2 in release 1.0.
+(derived), while no read waits more than three lost cycles (Memories). The bench's workload run on release 1.1
+gave 418.9 translations per 1,000 cycles at 48 tags (8.73 per tag) in the ECO's whole sign-off run, against 419.2
+in release 1.0.
 
 Invalidation
 ------------
@@ -544,7 +545,10 @@ under ``build/dumai_ats_eco1/src/``.
   frozen table against the 1.0 final database and its own targets on cells added, cells moved and nets rerouted.
   ``make signoff`` builds release 1.0, then the ECO, and signs off both.
 
-No run of the ECO is recorded yet, so this document gives no figure of the 1.1 layout.
+The ECO's whole sign-off run on a clean clone of f744961 passed (release 1.1 from a clean checkout). It added
+3,152 cells, removed 961, moved none and rerouted 11,956 nets. Setup slack at SS is +19.1 ps on a path through the
+new arbitration, hold at FF +7.8 ps, and utilization 56.8%. The record of the ECO gives the change set by unit and
+what failed on the way.
 
 Figures and the runs that measured them
 ---------------------------------------

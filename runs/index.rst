@@ -20,4 +20,6 @@ make signoff, clean     sign-off     +31.2 ps  0        +8.5 ps   1 edge, 1 trk 
 make signoff, 3ce909f   sign-off     +26.6 ps  0        +7.7 ps   8 edges adj.  0         56.29% util  signoff-after-freeze-fix
 worst paths, release    final        +26.6 ps  0        +7.8 ps   -             -         56.29% util  worst-paths
 release 1.0, 78034e6    sign-off     +26.6 ps  0        +7.7 ps   8 edges adj.  0         56.29% util  release-1.0
+ECO, first whole run    sign-off     +7.7 ps   0        +7.8 ps   -             0         -            eco1
+ECO, f744961, clean     sign-off     +19.1 ps  0        +7.8 ps   -             0         56.8% util   release-1.1
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================

@@ -285,7 +285,7 @@ SIGNOFF_FLAGS :=
 SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
 RELEASE_CHECKS := check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown \
 	test-kit-check test-views worst-paths test-worst-paths memory-map test-memory-map
-ECO_RELEASE_CHECKS := eco-checks eco-worst-paths
+ECO_RELEASE_CHECKS := eco-checks eco-compare test-eco-compare eco-units eco-worst-paths
 
 .PHONY: release eco-ci-checks
 release:
@@ -510,6 +510,35 @@ worst-paths: $(RESULTS)/6_final.odb
 			> $(LOGS)/worst_paths_$$corner.log 2>&1 || { tail -n 30 $(LOGS)/worst_paths_$$corner.log; exit 1; }; \
 		tail -n 1 $(LOGS)/worst_paths_$$corner.log; \
 	done
+
+# ECO COMPARISON
+# Release 1.0 against the patched netlist, where every compare point must be proved equal or shown to differ, and
+# the ECO's layout against it, where every point must be proved equal
+.PHONY: eco-compare test-eco-compare
+
+eco-compare: $(ECO_RESULTS)/1_synth.v $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v
+	@mkdir -p $(ECO_LOGS)
+	$(call eco_compare,$(CHECKS)/eco_compare_before,$(ECO_RESULTS)/1_synth.v,$(RESULTS)/6_final.v,differs) \
+		> $(ECO_LOGS)/eco_compare_before.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_compare_before.log; exit 1; }
+	tail -n 1 $(ECO_LOGS)/eco_compare_before.log
+	$(call eco_compare,$(CHECKS)/eco_compare_after,$(ECO_RESULTS)/1_synth.v,$(ECO_RESULTS)/6_final.v,equal) \
+		> $(ECO_LOGS)/eco_compare_after.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_compare_after.log; exit 1; }
+	tail -n 1 $(ECO_LOGS)/eco_compare_after.log
+
+# Compare points, cells and nets by unit
+.PHONY: eco-units
+
+eco-units: $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def
+	python3 scripts/report_eco_units.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+		$(ECO_RESULTS)/reports/7_1_changes.rpt $(ECO_RESULTS)/reports/7_1_cells.rpt > $(ECO_RESULTS)/reports/units.rst
+	cat $(ECO_RESULTS)/reports/units.rst
+
+# The comparison must reject the ECO's netlist with one gate changed
+test-eco-compare: $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/6_final.v
+	@mkdir -p $(CHECKS)/cases
+	tclsh tests/cases/eco_gate_changed.tcl $(ECO_RESULTS)/6_final.v $(CHECKS)/cases/eco_gate_changed.v
+	$(call expect_failure,eco_gate_changed,^eco_compare: FAIL the layout is not proved equal to the patched netlist,\
+		$(call eco_compare,$(CHECKS)/cases/eco_gate_changed,$(ECO_RESULTS)/1_synth.v,$(CHECKS)/cases/eco_gate_changed.v,equal))
 
 # The same report for the ECO's layout, from its own sign-off run
 ECO_SIGNOFF_RUN := build/signoff/$(ECO)

@@ -43,7 +43,7 @@ $(ECO_RESULTS)/$(4): $(ECO_STAMPS)/$(1).sum
 endef
 
 $(eval $(call eco_stage_rule,7_0_netlist,$(ECO_RESULTS)/1_synth.v,flow/eco1_netlist.tcl,7_0_netlist.tcl))
-$(eval $(call eco_stage_rule,7_1_patch,$(RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_netlist.tcl,\
+$(eval $(call eco_stage_rule,7_1_patch,$(RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_netlist.tcl eco/rtl.patch,\
 	flow/eco1_patch.tcl flow/eco1_compare.tcl flow/eco1_layout.tcl flow/eco.tcl flow/scan.tcl,7_1_patch.odb))
 $(eval $(call eco_stage_rule,7_2_route,$(ECO_RESULTS)/7_1_patch.odb,\
 	flow/eco1_route.tcl flow/eco1_layout.tcl,7_2_route.odb))

@@ -47,10 +47,80 @@ set held_cells [lmap name [split [string trim [read $channel]] \n] {
 }]
 close $channel
 
+# PATHS THROUGH THE CHANGE
+# The timing rounds change only cells on a path through a cell that the ECO added: its logic cones back to the
+# registers, ports and macros that feed it and forward to those that it reaches. Every other cell of 1.0 keeps its
+# master and every other net of 1.0 takes no buffer, even where its own path is short of the margin.
+set block [ord::get_db_block]
+foreach name $held_cells {
+    set is_held($name) 1
+}
+
+proc is_boundary {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {![[$inst getMaster] isCore] || [regexp {^(DFF|SDF|ICG|fake)} $master]}]
+}
+
+set through {}
+set waiting {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore] && ![info exists is_held([$inst getName])]
+            && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+        lappend waiting [list $inst both]
+    }
+}
+while {[llength $waiting]} {
+    lassign [lindex $waiting end] inst direction
+    set waiting [lrange $waiting 0 end-1]
+    if {[dict exists $through [$inst getName] $direction]} continue
+    dict set through [$inst getName] $direction 1
+    if {[is_boundary $inst] && [info exists is_held([$inst getName])]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set output [$iterm isOutputSignal]
+        if {$output && $direction ne "back"} {
+            foreach load [$net getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend waiting [list [$load getInst] forward]
+                }
+            }
+        } elseif {!$output && $direction ne "forward"} {
+            set driver [$net getFirstDriverTerm]
+            if {$driver ne "NULL" && ![$net getBTermCount]} {
+                lappend waiting [list [$driver getInst] back]
+            }
+        }
+    }
+}
+set outside [lmap name $held_cells { expr {[dict exists $through $name] ? [continue] : $name} }]
+
+# A net is on such a path where a cell of the forward cones drives it or a cell of the backward cones loads it.
+# The others take no buffer.
+set outside_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set inside 0
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![dict exists $through $name]} continue
+        set wanted [expr {[$iterm isOutputSignal] ? "forward" : "back"}]
+        if {[dict exists $through $name $wanted] || [dict exists $through $name both]} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        lappend outside_nets $net
+    }
+}
+puts "eco: [dict size $through] cells on paths through the ECO's cells, [llength $outside] cells and\
+    [llength $outside_nets] nets of 1.0 off them"
+
 extract_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_2_route_limits.rpt
 for {set round 1} {$round <= 5} {incr round} {
-    if {![timing_round $round $held_cells $all_fill_cells $reports/6_final_eco_drc.rpt]} break
+    if {![timing_round $round $held_cells $outside $outside_nets $all_fill_cells $reports/6_final_eco_drc.rpt]} break
     extract_corners
 }
 

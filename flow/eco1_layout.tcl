@@ -70,11 +70,12 @@ proc route_until_clean {drc_report} {
 
 # TIMING ROUND
 # The timing ECO of flow/eco.tcl, with the cells of 1.0 (held_cells) kept on their sites: a first repair only
-# changes flavours, which keeps every footprint, and the second sizes and buffers with the cells of 1.0 untouched.
+# changes flavours, which keeps every footprint, of cells on paths through the ECO (cells and nets of 1.0 off them,
+# outside and outside_nets, stay as they are), and the second sizes and buffers with the cells of 1.0 untouched.
 # Neither moves cells. Setup is repaired to setup_margin on the router's timer, which read 8 ps less than
 # sign-off on release 1.0.
 set setup_margin 10
-proc timing_round {round held_cells fill_cells drc_report} {
+proc timing_round {round held_cells outside outside_nets fill_cells drc_report} {
     global setup_margin
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
@@ -87,6 +88,11 @@ proc timing_round {round held_cells fill_cells drc_report} {
     remove_fillers
     global_route -start_incremental
 
+    set fixed [get_cells $outside]
+    set_dont_touch $fixed
+    foreach net $outside_nets {
+        $net setDoNotTouch 1
+    }
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
 
     # The sizing repair legalizes around each cell that it sizes up, which can shift a neighbour by a site, so
@@ -105,6 +111,10 @@ proc timing_round {round held_cells fill_cells drc_report} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -sequence {size buffer swap}
     repair_timing -hold -hold_margin 5
     unset_dont_touch $held
+    unset_dont_touch $fixed
+    foreach net $outside_nets {
+        $net setDoNotTouch 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -275,6 +275,9 @@ proc realize {net hint} {
         return $built($number)
     }
     set unit [unit_of [expr {[info exists new_driver($net)] ? [lindex $new_driver($net) 0] : $net}]]
+    if {[info exists ::unit_override($net)]} {
+        set unit $::unit_override($net)
+    }
     if {[regexp {^constant ([01])$} $cone_keys($number) -> value]} {
         set tie [new_cell [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}] $unit]
         set output [new_net $unit]
@@ -345,9 +348,193 @@ proc realize {net hint} {
     return $output
 }
 
+# UNITS THAT THE PATCH CHANGES
+# Compare points of these units take the patched cone. A unit whose RTL the patch leaves as it is keeps every gate
+# of 1.0, and only those of its inputs that the patch changes are rebuilt.
+proc unit_name {name} {
+    if {[regexp {^(u_[^.]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return top
+}
+
+set channel [open eco/rtl.patch]
+set patch_text [read $channel]
+close $channel
+set patch_units {}
+foreach {- module} [regexp -all -line -inline {^\+\+\+ b/rtl/(\w+)\.sv} $patch_text] {
+    if {$module eq $design_name} {
+        lappend patch_units top
+    } elseif {[llength [lsearch -glob [array names old_master] u_$module.*]]} {
+        lappend patch_units u_$module
+    } else {
+        error "eco: the patch changes $module, which has no instance u_$module in the database"
+    }
+}
+set copied_points {}
+set signal_points {}
+foreach entry $changed {
+    if {[point_unit [lindex $entry 0]] in $patch_units} {
+        lappend copied_points $entry
+    } else {
+        lappend signal_points $entry
+    }
+}
+puts "eco: units that the patch changes: $patch_units"
+puts "eco: [llength $copied_points] changed compare points in them, [llength $signal_points] in other units"
+
+# CHANGED INPUTS OF OTHER UNITS
+# In the patched netlist, a net of such a unit whose function the database lacks, and whose inputs the database
+# holds or that come from another unit with a function the database lacks, is where a changed input enters the
+# unit. Its value with those inputs held at 0 or 1 is found on a net of the database: the unit's loads of that net
+# take the patched net instead. The gate that builds it belongs to the unit that sends the changed input.
+proc old_available {number} {
+    global old_net_of cone_keys
+    if {[string match constant* $cone_keys($number)]} {
+        return 1
+    }
+    return [expr {[info exists old_net_of($number)] || [info exists old_net_of([inverted_number $number])]}]
+}
+
+# "held" for a net the database holds, "source UNIT" for a changed input from UNIT, "inside" for a changed net of
+# the unit. Entry nets go to the list entries.
+proc entry_walk {net unit} {
+    global new_driver new_master entry_state entries
+    if {[info exists entry_state($net)]} {
+        return $entry_state($net)
+    }
+    set number [net_number new $net]
+    if {[old_available $number]} {
+        return [set entry_state($net) held]
+    }
+    lassign $new_driver($net) cell pin
+    if {$cell eq "port"} {
+        error "eco: input port $pin has no net in the database"
+    }
+    set class [cell_class $new_master($cell)]
+    if {$class eq "register" || [unit_name $cell] ne $unit} {
+        return [set entry_state($net) [list source [unit_name $cell]]]
+    }
+    if {$class in {buffer inverter}} {
+        return [set entry_state($net) [entry_walk [dict get [cell_inputs new $cell] A] $unit]]
+    }
+    set inside 0
+    set sources {}
+    dict for {input input_net} [cell_inputs new $cell] {
+        set state [entry_walk $input_net $unit]
+        switch -- [lindex $state 0] {
+            inside { set inside 1 }
+            source { lappend sources $input [lindex $state 1] }
+        }
+    }
+    if {!$inside && [llength $sources]} {
+        lappend entries [list $net $unit $sources]
+    }
+    return [set entry_state($net) inside]
+}
+
+set entries {}
+foreach entry $signal_points {
+    set point [lindex $entry 0]
+    entry_walk [dict get $new_points $point] [point_unit $point]
+}
+
+# Database nets by number, and the unit of a database cell: its own name, or its output net's, through buffers
+foreach net [array names old_number] {
+    lappend old_nets_of($old_number($net)) $net
+}
+
+proc old_cell_unit {inst} {
+    set unit [unit_name [$inst getName]]
+    if {$unit ne "top"} {
+        return $unit
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [unit_name [[$iterm getNet] getName]]
+        }
+    }
+    return top
+}
+
+set entry_count 0
+set rewired_pins 0
+foreach entry $entries {
+    lassign $entry net unit sources
+    lassign $new_driver($net) cell pin
+    set master $new_master($cell)
+    set inputs {}
+    dict for {input input_net} [cell_inputs new $cell] {
+        dict set inputs $input [number_value [net_number new $input_net]]
+    }
+
+    # The first assignment of the changed inputs that gives a value the database holds
+    set source_pins [dict keys $sources]
+    set found ""
+    for {set code 0} {$code < (1 << [llength $source_pins])} {incr code} {
+        set held $inputs
+        set index 0
+        foreach input $source_pins {
+            dict set held $input [expr {($code >> $index) & 1 ? $simulation_mask : 0}]
+            incr index
+        }
+        set value [evaluate $master $pin $held $simulation_mask]
+        if {$value == 0 || $value == $simulation_mask || ![dict exists $old_numbers_by_value [value_key $value]]} continue
+        foreach candidate [dict get $old_numbers_by_value [value_key $value]] {
+            if {[info exists old_nets_of($candidate)]} {
+                set found [list $candidate [expr {[number_value $candidate] != $value}]]
+                break
+            }
+        }
+        if {$found ne ""} break
+    }
+    if {$found eq ""} {
+        error "eco: the changed input $net of $unit has no counterpart in the database"
+    }
+    lassign $found old phase
+
+    # The unit's loads of the old net and of its complement take the new one
+    set sender [lindex [dict values $sources] 0]
+    set sender [expr {$sender eq "top" ? "" : "$sender."}]
+    set unit_override($net) $sender
+    set replacement [realize $net ""]
+    set inverse ""
+    foreach number [list $old [inverted_number $old]] polarity [list $phase [expr {!$phase}]] {
+        if {![info exists old_nets_of($number)]} continue
+        foreach name $old_nets_of($number) {
+            set db_net [$block findNet $name]
+            if {$db_net eq "NULL"} continue
+            foreach iterm [$db_net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set load_pin [[$iterm getMTerm] getName]
+                if {$load_pin in {SI SE CLK} || [lsearch -exact $new_cells $inst] >= 0} continue
+                if {[cell_class [[$inst getMaster] getName]] in {buffer inverter}} continue
+                if {[old_cell_unit $inst] ne $unit} continue
+                if {$polarity} {
+                    if {$inverse eq ""} {
+                        set inverter [new_cell INVx1_ASAP7_75t_L $sender]
+                        set inverse [new_net $sender]
+                        connect $inverter A $replacement
+                        connect $inverter Y $inverse
+                    }
+                    connect $inst $load_pin $inverse
+                } else {
+                    connect $inst $load_pin $replacement
+                }
+                incr rewired_pins
+            }
+        }
+    }
+    incr entry_count
+    puts "eco: $unit takes $net for [lindex $old_nets_of($old) 0][expr {$phase ? " inverted" : ""}], changed inputs\
+        [join [lmap {input source} $sources { string cat $input " from " $source }] {, }]"
+}
+puts "eco: $entry_count changed inputs of other units, $rewired_pins pins rewired"
+
 # Each changed compare point and each new register's data input takes the patched cone. Buffers that serve a
 # point's pin alone, such as the hold buffers of data inputs, stay in front of it and take the new cone at their
-# input instead.
+# input instead. A port's own buffer stays between the port and any logic.
 proc point_head {inst pin} {
     set iterm [$inst findITerm $pin]
     while 1 {
@@ -356,13 +543,154 @@ proc point_head {inst pin} {
         if {$driver eq "NULL" || [$net getBTermCount] || [$net getITermCount] != 2} break
         set buffer [$driver getInst]
         if {[cell_class [[$buffer getMaster] getName]] ne "buffer"} break
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL" || [$input getBTermCount]} break
         set iterm [$buffer findITerm A]
     }
     return $iterm
 }
 
+# HELD REGISTERS
+# A register that the patch only holds keeps its old data input: where the patched input equals "hold ? Q : old
+# input" in simulation, for a net hold of the patched netlist, the register takes an OA22 gate in front of the old
+# input instead of the patched cone. Holds are taken from the point's cone, and one found for an earlier register
+# is tried first. The form is proved over a cut before it is built, and the comparison of the finished layout with
+# the patched netlist proves the whole.
+proc bit_count {value} {
+    set count 0
+    while {$value} {
+        set value [expr {$value & ($value - 1)}]
+        incr count
+    }
+    return $count
+}
+
+proc cone_nets {net limit} {
+    global new_driver new_master
+    set seen [dict create $net 1]
+    set waiting [list $net]
+    while {[llength $waiting] && [dict size $seen] < $limit} {
+        set next [lindex $waiting 0]
+        set waiting [lrange $waiting 1 end]
+        if {![info exists new_driver($next)]} continue
+        lassign $new_driver($next) cell
+        if {$cell eq "port" || [cell_class $new_master($cell)] ni {logic buffer inverter}} continue
+        foreach input_net [dict values [cell_inputs new $cell]] {
+            if {![dict exists $seen $input_net]} {
+                dict set seen $input_net 1
+                lappend waiting $input_net
+            }
+        }
+    }
+    return [dict keys $seen]
+}
+
+set hold_nets {}
+set held_registers 0
+set unproved_holds 0
+set held_names {}
+proc hold_form {name net inst} {
+    global simulation_mask hold_nets held_registers block
+    set new_value [number_value [net_number new $net]]
+    set head [point_head $inst D]
+    set old_input [$head getNet]
+    if {$old_input eq "NULL" || ![info exists ::old_number([$old_input getName])]} {
+        return 0
+    }
+    set old_number $::old_number([$old_input getName])
+    set old_value [number_value $old_number]
+    set q_number [inverted_number [cone_number "register $name QN"]]
+    set q_value [number_value $q_number]
+    set differ [expr {($old_value ^ $q_value) & $simulation_mask}]
+    if {($new_value ^ $old_value) & ~$differ & $simulation_mask} {
+        return 0
+    }
+
+    # Holds found for earlier registers first, then a net of the cone, or its complement, that is 1 exactly where
+    # the register holds in simulation. Where the old input and Q rarely differ, simulation can't pick a net, and
+    # only the earlier holds are tried.
+    set candidates [concat {*}[lmap hold_net $hold_nets { list [list $hold_net 0] [list $hold_net 1] }]]
+    set wanted [expr {~($new_value ^ $q_value) & $differ}]
+    if {[bit_count $differ] >= 16 && $wanted != 0 && $wanted != $differ} {
+        foreach candidate [cone_nets $net 3000] {
+            set value [number_value [net_number new $candidate]]
+            if {($value & $differ) == $wanted} {
+                lappend candidates [list $candidate 0]
+                break
+            } elseif {(~$value & $differ) == $wanted} {
+                lappend candidates [list $candidate 1]
+                break
+            }
+        }
+    }
+
+    # The form is proved over a cut of both cones before it is built
+    set new_number [net_number new $net]
+    set found ""
+    foreach candidate $candidates {
+        lassign $candidate hold_net inverted
+        set hold_number [net_number new $hold_net]
+        if {$inverted} {
+            set hold_number [inverted_number $hold_number]
+        }
+        set form [or_number [list [and_number [list $hold_number $q_number]] \
+            [and_number [list [inverted_number $hold_number] $old_number]]]]
+        if {[number_value $form] != $new_value} continue
+        if {$form != $new_number} {
+            global proof_nodes diagram_nodes
+            lassign [list $proof_nodes $diagram_nodes] nodes_limit diagram_limit
+            lassign {3000 400000} proof_nodes diagram_nodes
+            set phase [prove_numbers $form $new_number]
+            lassign [list $nodes_limit $diagram_limit] proof_nodes diagram_nodes
+            if {$phase ne "0"} {
+                incr ::unproved_holds
+                continue
+            }
+        }
+        set found $candidate
+        break
+    }
+    if {$found eq ""} {
+        return 0
+    }
+    lassign $found hold_net inverted
+    if {$hold_net ni $hold_nets} {
+        lappend hold_nets $hold_net
+    }
+    set unit [unit_of $name]
+    set hold [realize $hold_net ""]
+    set q_gate [new_cell INVx1_ASAP7_75t_L $unit]
+    set q [new_net $unit]
+    connect $q_gate A [[$inst findITerm QN] getNet]
+    connect $q_gate Y $q
+    set select [new_cell OA22x2_ASAP7_75t_L $unit]
+    set output [new_net $unit]
+    connect $select [expr {$inverted ? "A1" : "B1"}] $hold
+    connect $select [expr {$inverted ? "B1" : "A1"}] [inverse_of $hold $unit]
+    connect $select A2 $q
+    connect $select B2 $old_input
+    connect $select Y $output
+    connect [$head getInst] [[$head getMTerm] getName] $output
+    incr held_registers
+    lappend ::held_names $name
+    return 1
+}
+
+# One inverter for each hold
+proc inverse_of {net unit} {
+    global inverses
+    set name [$net getName]
+    if {![info exists inverses($name)]} {
+        set inverter [new_cell INVx1_ASAP7_75t_L $unit]
+        set inverses($name) [new_net $unit]
+        connect $inverter A $net
+        connect $inverter Y $inverses($name)
+    }
+    return $inverses($name)
+}
+
 set reused {}
-foreach entry $changed {
+foreach entry $copied_points {
     set point [lindex $entry 0]
     set net [dict get $new_points $point]
     set old_net [dict get $old_points $point]
@@ -371,6 +699,7 @@ foreach entry $changed {
             if {[lindex $point 0] eq "register"} {
                 set inst [$block findInst $old_register([lindex $point 1])]
                 set pin D
+                if {[hold_form [lindex $point 1] $net $inst]} continue
             } else {
                 lassign $point - cell pin
                 set inst [$block findInst $cell]
@@ -393,6 +722,8 @@ foreach entry $changed {
         }
     }
 }
+puts "eco: $held_registers registers held in front of their old data input by [llength $hold_nets] holds\
+    ($hold_nets), $unproved_holds forms found in simulation but not proved"
 foreach name $added_registers {
     connect $added_inst($name) D [realize [dict get $new_points [list register $name]] ""]
 }
@@ -485,7 +816,7 @@ for {set round 0} {$round < 12} {incr round} {
 
 # DEAD CELLS TAKE NEW FUNCTIONS
 # A new gate takes the place of the nearest dead gate within recycle_distance that has the same function, or else
-# the same pins and room for the new master on its site. The dead gate's pins are rewired to the new gate's nets,
+# the same pins and room for the new master on its site, in the same unit. The dead gate's pins are rewired to the new gate's nets,
 # and it keeps its name and site, so the layout of 1.0 loses and gains fewer cells.
 set recycle_distance [expr {round(20.0 * $microns)}]
 proc pin_names {master} {
@@ -502,6 +833,7 @@ proc nearest_dead {inst same_function} {
     set nearest ""
     set best $recycle_distance
     dict for {name candidate} $dead {
+        if {[unit_name $name] ne [unit_name [$inst getName]]} continue
         set candidate_master [$candidate getMaster]
         if {$same_function} {
             if {[cell_function [$candidate_master getName]] ne $function} continue
@@ -594,6 +926,32 @@ foreach net [array names old_number] {
     lappend copies($old_number($net)) $net
 }
 foreach inst $new_cells {
+    set is_new($inst) 1
+}
+
+# A copy that a buffer chain drives from a new cell, such as the hold buffers in front of a changed compare point,
+# carries the new function and is not a copy
+proc copy_is_old {net} {
+    global is_new
+    while 1 {
+        set driver [$net getFirstDriverTerm]
+        if {$driver eq "NULL" || [$net getBTermCount]} {
+            return 1
+        }
+        set inst [$driver getInst]
+        if {[info exists is_new($inst)]} {
+            return 0
+        }
+        if {[cell_class [[$inst getMaster] getName]] ne "buffer"} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 1
+        }
+    }
+}
+foreach inst $new_cells {
     if {[cell_class [[$inst getMaster] getName]] ni {logic buffer inverter register}} continue
     lassign $guess($inst) x y
     foreach iterm [$inst getITerms] {
@@ -604,7 +962,7 @@ foreach inst $new_cells {
         set nearest $net
         foreach name $copies($old_number([$net getName])) {
             set copy [$block findNet $name]
-            if {$copy eq "NULL" || [$copy getBTermCount]} continue
+            if {$copy eq "NULL" || [$copy getBTermCount] || ![copy_is_old $copy]} continue
             set driver [$copy getFirstDriverTerm]
             if {$driver eq "NULL"} continue
             lassign [cell_centre [$driver getInst]] driver_x driver_y
@@ -693,8 +1051,21 @@ set held_cells [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isCore] && [dict exists $before [$inst getName]] ? [$inst getName] : [continue]}
 }]
 set_dont_touch [get_cells $held_cells]
+
+# The repair shifts neighbours by a site to make room for its buffers, so the cells of 1.0 are locked as well
+set locked {}
+foreach name $held_cells {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 40
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # LEGALIZATION
 # Every cell of release 1.0 holds its site while the new cells are legalized
@@ -749,6 +1120,10 @@ foreach {inst nearest} $recycled {
 puts $out "reused with new inputs"
 foreach cell [lsort -unique $reused] {
     puts $out "  $cell"
+}
+puts $out "registers held in front of their old data input"
+foreach name $held_names {
+    puts $out "  $name"
 }
 close $out
 puts "eco: [llength $added] cells added, [llength $changed_cells] resized or moved, [llength $removed] removed,\

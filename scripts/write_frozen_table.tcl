@@ -48,9 +48,10 @@ puts $channel ""
 puts $channel {[frozen]}
 puts $channel "start = \"$start_def\""
 puts $channel {keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]}
-puts $channel "reason = \"The ECO replaces the cones of the compare points that the patch changed. The [llength $removed]\
-gates of release 1.0 listed first lost every load to the copied cones and were removed, and the [llength $registers]\
-registers listed last are new, each on a leaf of its own clock.\""
+puts $channel "reason = \"The ECO replaces the cones of the changed compare points of the units that the patch changes\
+and rebuilds the changed inputs of other units. The [llength $removed] gates of release 1.0 listed first lost every load\
+to the new logic and were removed, and the [llength $registers] registers listed last are new, each on a leaf of its\
+own clock.\""
 puts $channel "except = \["
 foreach name [concat $removed $registers] {
     puts $channel "    \"$name\","

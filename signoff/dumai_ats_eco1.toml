@@ -133,14 +133,21 @@ build = "make eco-src"
 fails = "bench:run/test=latency"
 
 # ECO SIZE
-# Set from the patch before the whole run: the patch stage adds about 2,000 cells for the 1,027 compare points that
-# the patched netlist changes, and the timing rounds about 1,100 buffers and sized cells more. The bounds leave
-# about a tenth above the trial ECO that set them (3,122 cells added, 11,955 nets rerouted). No cell of release 1.0
-# may move, since only new and resized cells are legalized.
+# Derived from the change that the patch stage builds (make eco, its log and reports/7_1_cells.rpt), before the
+# layout's timing rounds and before the whole run that checks them:
+# - logic: 2 cells for each of the 107 registers that the patch only holds (an OA22 in front of the old data input
+#   and an inverter for Q), 2 inverters of the holds, 1 cell for the tag table's changed DONE input, 3 registers,
+#   and the copied cones of the other 260 changed compare points of the changed units, 378 cells in all
+# - electrical repair of the new nets: 72 buffers
+# - timing rounds: at most one buffer, delay cell or new driver for each of these 450 cells, since each new net
+#   can need one repair for setup or hold
+# cells_added is then 2 x 450 = 900. The patch stage routes 1,178 nets again, and each cell of the timing rounds
+# splits or rewires at most 3 nets more, so nets_rerouted is 1,178 + 3 x 450 = 2,528. No cell of release 1.0 may
+# move, since every one is locked while new cells are legalized and repaired.
 
 [[goal]]
 figure = "cells_added"
-max = 3500
+max = 900
 
 [[goal]]
 figure = "cells_moved"
@@ -148,4 +155,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 13000
+max = 2528

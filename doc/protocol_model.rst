@@ -10,12 +10,15 @@ are the block's main hazard, so we check them with two small Murphi models. Both
   exchange Translation Requests and completions, Invalidate Requests and Invalidate Completions, misses, fills
   with their wakes, cache invalidations and done pulses, one message at a time and in any order that the
   ordering rules allow.
-- ``model/reconciler_pipeline.m`` is a cycle model of the reconciler and the parts of the tracker and the
-  dispatcher that it reads and writes. One step is one ``clk`` edge, and every register of the tag table, the
-  slots, the tracker and the dispatcher is updated at that edge from its value before it.
+- ``model/reconciler_pipeline.m`` is a cycle model of the reconciler and the parts of the tracker, the
+  dispatcher and the request builder that it reads and writes, with the bank arbitration of release 1.1 between
+  the dispatcher's reads and the tracker's and builder's writes. One step is one ``clk`` edge, and every register
+  of the tag table, the slots, the tracker, the builder and the dispatcher is updated at that edge from its value
+  before it.
 
 Both models check the rules of the interface specification (sections Invalidation, Fragment tracker, Dispatcher
-and Clocks and resets) at the smallest sizes at which requests collide. The sizes are in the tables below.
+and Clocks and resets, and in the pipeline model also Request builder) at the smallest sizes at which requests
+collide. The sizes are in the tables below.
 
 Translation age
 ---------------
@@ -83,20 +86,24 @@ Pipeline model
 --------------
 
 The pipeline model has the registers below. One rule picks the inputs of a cycle (a page change at the host, an
-Invalidate Request on ``ctl_inv``, a completion TLP on ``ctl_cpl``) and a second rule takes the clock edge with
-the rest of the cycle's events (a window closes and takes a tag, ``ctl_tr`` is taken, a done pulse returns, or
-the dispatcher's read loses its bank to a tracker or waiter-store write and retries).
+Invalidate Request on ``ctl_inv``, a completion beat on ``ctl_cpl``) and a second rule takes the clock edge with
+the rest of the cycle's events (a window closes and takes a tag, ``ctl_tr`` is taken, a done pulse returns, and
+whether the tracker's and the builder's writes of the cycle need the bank of the dispatcher's read).
 
 ============================ ======================================================================================
 register                     behaviour at a ``clk`` edge
 ============================ ======================================================================================
-tracker input                takes a completion TLP for a SENT tag, never in the cycle after it took one
-tag table                    the tracker writes the entries, and on the last TLP the tag goes DONE into the DONE
-                             queue, or back to BUILD if STALE was set before this edge
+tracker write registers      take a completion beat for a SENT tag at an edge that ends a second pair or an idle
+                             cycle. The beat's first pair is written at the next edge and its second pair, where
+                             it has one, at the edge after
+tag table                    at the edge that writes the first pair of the tag's last beat, the tag goes DONE
+                             into the DONE queue, or back to BUILD if STALE was set before this edge
+request builder              a window close allocates a tag and writes its waiter records, one slot pair a
+                             cycle. ``ctl_tr`` can be taken from the cycle after the last of them
 DONE queue, dispatch start   the oldest DONE tag starts (context read) when the dispatcher is free, at the
                              earliest one edge after it became DONE
 read register                the next requested pair that is not done, or it keeps its pair when the read lost
-                             its bank
+                             its bank. The cycles that the read has lost in a row are counted
 output stage, fill register  the stale check reads STALE as registered before this edge. A STALE tag drops the
                              pair, the tag goes back to BUILD and the read register is flushed. Otherwise the fill
                              register takes the pair, its pair-done bit is set and its wake is counted, and after
@@ -118,34 +125,74 @@ done pulse, completions      the done pulse may return at any later edge. A wait
                              once
 ============================ ======================================================================================
 
+The arbitration of release 1.1 is modelled as the specification states it (Memories, and Dispatcher, Bank
+conflicts). Which bank a write needs is not modelled, so any tracker or waiter-store write of a cycle may
+conflict with the read. A read that has lost in the two cycles before has priority. It gets the grant unless the
+tracker's write registers hold a second pair or a pair of the read's own tag, and with the grant every
+conflicting write is displaced:
+
+- A displaced first pair holds the whole tracker for the cycle. The pair is presented again, no beat is taken, and
+  the done register keeps its value, so the tag goes DONE, and leaves SENT for the slots' completion waits, at the
+  edge that writes the pair.
+- A displaced waiter-store write is presented again in the next cycle, and the builder waits with it, so
+  ``ctl_tr`` moves a cycle later.
+- A read of the tag whose pair the tracker writes is lost whatever the banks, and it never gets the grant.
+
+With two tags and no other traffic a read never meets a write after losing twice, because the other tag's waiter
+writes and its completion beat are at least two cycles apart. Runs of the pipeline_slots and pipeline_group
+constants that report an error on any displaced write passed (not kept in the Makefile). The arbitration run
+therefore adds completion beats of tags outside the model (``OTHER_TAGS``). They have two pairs, take the tracker
+and its write port like any beat, and touch no state of the modelled tags. They arrive only while a dispatch read
+is presented, since at other times they would only delay the modelled beats, as a slower controller does.
+
 Wakes are counted per pair of each tag's allocation, and a second wake for one pair is an error. The data property
 is an invariant. For deadlock, the checker may at any state stop new work (no page changes, no new windows) and
 let the host, controller and cache answer at once (settling). From then on the block must reach a state with
 nothing held. A clock edge that leaves the state unchanged before that is reported as a deadlock.
 
-The pipeline model runs with 2 tags, 2 slot pairs, 2 slots, a queue of 1 and a host limit of 3. A second run with
-1 slot, a queue of 1 and a host limit of 2 matches every request against every tag, as the specification does for
-a page group.
+For release 1.1 the model also checks these rules:
+
+- A dispatch read is lost in at most three consecutive cycles.
+- A first pair is never displaced in two consecutive cycles.
+- No completion beat that the port took is lost. A beat taken at an edge that holds the tracker is an error.
+- A displaced write is written later. A dispatch read of a fragment entry that the tracker has not written for
+  the tag's current response, or of a waiter record that the builder has not written for its allocation, is an
+  error.
+- DONE is reported once for each completion. A DONE report for a tag that is not SENT is an error, and an
+  invariant requires that a SENT tag that owes no beat has its last beat's first pair in the tracker.
+- A tag starts dispatch only after the edge that writes its last beat's first pair, at which the tracker's page
+  map of the tag is complete.
+
+The pipeline model runs with 2 tags, 2 slot pairs, 2 slots, a queue of 1 and a host limit of 3 (pipeline_slots).
+A second run with 1 slot, a queue of 1 and a host limit of 2 matches every request against every tag, as the
+specification does for a page group (pipeline_group). The arbitration run has 1 slot, a queue of 1, a host limit
+of 2, the range match and the beats of other tags (pipeline_arbitration). The first two runs never displace a
+write, so in them the arbitration of release 1.1 acts as that of release 1.0. A run with two slots and the beats
+of other tags (the pipeline_slots constants and ``OTHER_TAGS``) passed with 31,924,968 states in 437 s under a
+limit raised to 600 s. It runs past five minutes, so it is not kept.
 
 Results
 -------
 
-All figures come from one ``make -C model all alternatives`` run with 8 verifier threads on the development
-machine while other jobs ran on it. Times are the verifier's own. Generating and compiling the 18 verifiers
-added about 3 minutes to the run's 18 minutes. Each run is stopped and failed at 300 s.
+All figures come from one ``make model`` run followed by one ``make -C model alternatives`` run, with 8
+verifier threads on the development machine while other jobs ran on it (load average about 5 to 16). Times are the
+verifier's own. ``make model`` took 13 min 26 s for 20 verifiers and the alternatives 16 min 55 s for 6, with
+generating and compiling included. Each run is stopped and failed at 300 s.
 
-================== ============ ====== ==========
-run                states       time   result
-================== ============ ====== ==========
-messages_collide   2,669,517    59 s   no error
-messages_reset     5,073,691    109 s  no error
-messages_depth     910,598      49 s   no error
-pipeline_slots     11,988,564   127 s  no error
-pipeline_group     4,592,186    29 s   no error
-================== ============ ====== ==========
+==================== ============ ====== ==========
+run                  states       time   result
+==================== ============ ====== ==========
+messages_collide     2,669,517    50 s   no error
+messages_reset       5,073,691    90 s   no error
+messages_depth       910,598      41 s   no error
+pipeline_slots       16,188,232   212 s  no error
+pipeline_group       11,313,177   95 s   no error
+pipeline_arbitration 19,541,703   158 s  no error
+==================== ============ ====== ==========
 
-The message model takes 217 s in all and the pipeline model 156 s, so each stays under five minutes. An earlier
-run of the same models with 4 threads took 235 s and 283 s.
+Each run stays under five minutes. The message model takes 181 s in all and the pipeline model 465 s. We hold
+each run to the limit, and each of the pipeline model's three runs covers one part: two slots, the group match,
+and the arbitration under the beats of other tags.
 
 Counterexamples
 ---------------
@@ -155,25 +202,33 @@ below, or the target fails. Each counterexample becomes a directed bench test, n
 step counts are those of the recorded run. With several threads the checker stops at the first violation that
 any thread finds, so another run may report a different trace of the same violation.
 
-============================= ===================================== ========= ===================================
-run                           change                                violation bench test
-============================= ===================================== ========= ===================================
-bad_messages_sent_only        snapshot of SENT tags only            data      ``inv_done_tag``
-bad_messages_no_queue         no Invalidate Request queue, host     deadlock  ``inv_eight_outstanding``
-                              limit 8
-bad_messages_reset_pending    cache takes the invalidate-all with   done      ``reset_pending_done``
-                              an invalidation still pending         pulse
-bad_pipeline_sent_only        snapshot of SENT tags only            data      ``inv_dispatch_queue``
-bad_pipeline_pair_done        reissue clears the pair-done bits     wake      ``inv_between_pairs``
-bad_pipeline_read_stage_check stale check at the read register      data      ``inv_compare_sweep``
-bad_pipeline_early_pulse      done pulse taken only after the       deadlock  ``inv_done_before_completion``
-                              completions are in
-bad_pipeline_late_stale       STALE set through a register one edge data      ``inv_compare_sweep``
-                              after compare end, drain unchanged
-============================= ===================================== ========= ===================================
+============================== ===================================== ========= ===================================
+run                            change                                violation bench test
+============================== ===================================== ========= ===================================
+bad_messages_sent_only         snapshot of SENT tags only            data      ``inv_done_tag``
+bad_messages_no_queue          no Invalidate Request queue, host     deadlock  ``inv_eight_outstanding``
+                               limit 8
+bad_messages_reset_pending     cache takes the invalidate-all with   done      ``reset_pending_done``
+                               an invalidation still pending         pulse
+bad_pipeline_sent_only         snapshot of SENT tags only            data      ``inv_dispatch_queue``
+bad_pipeline_pair_done         reissue clears the pair-done bits     wake      ``inv_between_pairs``
+bad_pipeline_read_stage_check  stale check at the read register      data      ``inv_compare_sweep``
+bad_pipeline_early_pulse       done pulse taken only after the       deadlock  ``inv_done_before_completion``
+                               completions are in
+bad_pipeline_late_stale        STALE set through a register one edge data      ``inv_compare_sweep``
+                               after compare end, drain unchanged
+bad_pipeline_no_priority       every write wins, as in release 1.0   read wait ``streams``
+bad_pipeline_second_pair_grant the grant also over a second pair     beat lost ``streams``
+bad_pipeline_no_hold           a displaced first pair is dropped,    write     ``streams``
+                               the tracker goes on                   lost
+bad_pipeline_done_not_held     the done register not held            page map  ``latency``
+bad_pipeline_done_twice        the done pulse not masked in a hold   DONE      ``streams``
+bad_pipeline_builder_no_stall  the builder goes on past a displaced  write     ``streams``
+                               waiter write                          lost
+============================== ===================================== ========= ===================================
 
-bad_messages_sent_only (17 steps). A miss on page 0 gets tag T, and T's Translation Request is answered with one
-TLP. The host then changes page 0 and sends an Invalidate Request. T's TLP is taken and T is DONE with an outdated
+bad_messages_sent_only (16 steps). A miss on page 1 gets tag T, and T's Translation Request is answered with one
+TLP. The host then changes page 1 and sends an Invalidate Request. T's TLP is taken and T is DONE with an outdated
 entry. The request enters the slot, whose snapshot leaves T out, and the compare ends without marking T. T's fill
 passes the stale check after the compare end, so the drain does not wait for it. The cache takes ``cache_inv``
 first and T's fill after it, the done pulse returns and the Invalidate Completion goes out, with the outdated
@@ -192,51 +247,89 @@ old pulse been for slot 0, the block would have accepted misses, and later Inval
 had finished with the invalidate-all. The model therefore requires the cache to take the invalidate-all only once
 it has returned the done pulse of every invalidation it took before.
 
-bad_pipeline_sent_only (16 steps). Tag A requests page 1, and the host changes page 1 while A's completion is
-owed, so the completion carries an outdated translation. A second tag's completion is taken two cycles after A's,
-and its tracker write takes the bank from A's read, which retries. The request for page 1 enters a slot at the
-edge at which A goes DISPATCH, and the SENT-only snapshot leaves A out. A's pair passes the stale check at the
-edge at which the cache takes ``cache_inv``, reaches the cache one cycle after the invalidation, and the
-Invalidate Completion leaves with the outdated entry in the cache. In this model one lost read is enough, where
-with 64 tags queued the window is far longer.
+bad_pipeline_sent_only (21 steps). Tag A requests page 0, and the host changes page 0 while A's completion is owed,
+so the completion carries an outdated translation. The request for page 0 enters a slot at the edge at which A goes
+DISPATCH, and the SENT-only snapshot leaves A out. A waiter-store write of a second tag takes the bank from A's
+read, which retries. A's pair passes the stale check at the edge at which the cache takes ``cache_inv``, reaches
+the cache one cycle after the invalidation, and the Invalidate Completion leaves with the outdated entry in the
+cache. In this model one lost read is enough, where with 64 tags queued the window is far longer.
 
-bad_pipeline_pair_done (19 steps). Tag B holds pairs 0 and 1 and is DISPATCH. The compare of a request for page 1
+bad_pipeline_pair_done (23 steps). Tag B holds pairs 0 and 1 and is DISPATCH. The compare of a request for page 1
 ends in the edge at which B's pair 0 passes the stale check, so pair 0 is filled and woken and STALE is set. Pair
 1 is dropped at the next edge and B is requested again. With the pair-done bits cleared, the new completion fills
 and wakes pair 0 a second time.
 
-bad_pipeline_read_stage_check (16 steps). The stale check is made when the pair is read, one edge before the
+bad_pipeline_read_stage_check (20 steps). The stale check is made when the pair is read, one edge before the
 output stage. A pair that passed it before compare end is still in the read register when the drain looks at the
 fill register, so the slot offers ``cache_inv`` one cycle too early and the outdated fill reaches the cache after
 the invalidation. The check must stay at the output stage, or the drain must also cover the read register.
 
-bad_pipeline_early_pulse (21 steps). A slot waits for the completion of a matching SENT tag when the cache returns
+bad_pipeline_early_pulse (25 steps). A slot waits for the completion of a matching SENT tag when the cache returns
 its done pulse. A slot that looks for the pulse only after its completions are in misses it, and then waits for
 ever once the completion arrives. The slot must record the pulse in whatever order the two come.
 
-bad_pipeline_late_stale (22 steps, 1 slot). The compare result reaches the STALE flags through one more register,
+bad_pipeline_late_stale (24 steps, 1 slot). The compare result reaches the STALE flags through one more register,
 so the flags are set one edge after compare end, while the drain still looks only at the fill that passed at
-compare end. Tag A, with an outdated translation of page 1, waits in the DONE queue behind tag B. A's pair passes
-the stale check at the edge after compare end, because STALE is not yet visible to it, and reaches the cache
-after ``cache_inv``. With the drain moved one edge later as well (alternative_late_stale) the data property holds
-again. The rule is that the drain covers every fill that passed the stale check up to and including the edge at
-which STALE becomes visible.
+compare end. Tag A, with an outdated translation of page 0, is in dispatch, and its read loses a cycle to a tracker
+write of tag B. A's pair passes the stale check at the edge after compare end, because STALE is not yet visible to
+it, and reaches the cache after ``cache_inv``. With the drain moved one edge later as well (alternative_late_stale)
+the data property holds again. The rule is that the drain covers every fill that passed the stale check up to and
+including the edge at which STALE becomes visible.
+
+The release 1.1 variants run in the arbitration configuration. In each trace tag A is in dispatch while tag B is
+built and answered, and A's read loses its bank to writes of B and of a beat of another tag.
+
+bad_pipeline_no_priority (21 steps). A's read loses to B's last waiter write, to both pairs of the other tag's
+beat and to the first pair of B's beat, four cycles in a row. In release 1.0 nothing ends such a run while beats
+and builder writes keep coming. In release 1.1 the read gets the grant in the fourth cycle, B's first pair is
+displaced and the tracker holds.
+
+bad_pipeline_second_pair_grant (26 steps). A's read loses to B's waiter write and to the other tag's first pair,
+and it has priority while that beat's second pair is written. With the grant the second pair is displaced and the
+tracker holds, but ``ctl_cpl_ready`` was high in that cycle and B's beat is taken at the same edge, so the beat
+is lost. This is why the grant waits for a first pair or an idle write port (design review, R11).
+
+bad_pipeline_no_hold (23 steps). A's read loses to B's waiter write and to both pairs of the other tag's beat,
+and it gets the grant over the first pair of B's only beat. The pair is displaced, but the tracker goes on as if
+it had been written. B goes DONE, and B's first dispatch read finds its fragment entry unwritten.
+
+bad_pipeline_done_not_held (22 steps). The same three lost cycles end with the first pair of B's last beat
+displaced. The done register does not hold, so B goes DONE at the hold, and the dispatcher starts B at the next
+edge, while the pair is still presented again and B's page map is not complete. This is the fault of the first RTL
+draft of release 1.1, which the bench's latency run found (Release 1.1 ECO record, What failed on the way).
+
+bad_pipeline_done_twice (24 steps). As above, but the done register holds and its pulse is not masked during the
+hold. B goes DONE at the hold and is reported DONE again at the edge that writes the pair.
+
+bad_pipeline_builder_no_stall (27 steps). A has two pairs. The read of its second pair loses to the other tag's
+first pair and to B's first waiter write, and then displaces B's second waiter write. The builder goes on without
+it, B's request is sent and answered, and B's dispatch read of that pair finds no waiter record.
 
 Other variants were run and found safe, and the ``alternatives`` target keeps them:
 
 =============================== ============ ====== =========================================================
 run                             states       time   variant
 =============================== ============ ====== =========================================================
-alternative_no_completion_wait  2,705,872    62 s   the Invalidate Completion without waiting for the
+alternative_no_completion_wait  2,705,872    50 s   the Invalidate Completion without waiting for the
                                                     snapshot's completions (collide configuration)
-alternative_no_bypass           14,562,892   180 s  a completion wait set at compare end also for a tag that
+alternative_no_bypass           19,177,688   247 s  a completion wait set at compare end also for a tag that
                                                     ends its completion at that edge
-alternative_late_snapshot       11,251,529   122 s  the snapshot taken at compare end instead of slot entry
-alternative_no_drain            11,903,984   126 s  ``cache_inv`` offered at compare end with a fill still in
+alternative_late_snapshot       15,300,855   223 s  the snapshot taken at compare end instead of slot entry
+alternative_no_drain            16,079,987   205 s  ``cache_inv`` offered at compare end with a fill still in
                                                     the fill register
-alternative_late_stale          8,983,520    47 s   STALE set one edge after compare end, with the drain one
+alternative_late_stale          12,369,935   97 s   STALE set one edge after compare end, with the drain one
                                                     edge later as well (1 slot)
+alternative_own_tag_grant       19,541,703   161 s  the grant also while the tracker writes a pair of the
+                                                    read's own tag (arbitration configuration)
 =============================== ============ ====== =========================================================
+
+In the own-tag variant a read takes the banks also while the tracker writes a pair of the read's own tag. It passes
+with the same state count as pipeline_arbitration, because the case never arises in the model. A tag goes DONE only
+at the edge that writes the first pair of its last beat, held or not, and it starts dispatch no earlier than the
+edge that writes its second pair, so its first read comes after both. A separate run that reported an error in any
+cycle where the read's tag and the tracker's tag are equal also passed (pipeline_arbitration constants, not kept in
+the Makefile). The specification's own-tag rule is therefore a guard that the model never needs, and we keep it as
+specified.
 
 Without the completion wait the data property still holds, because the tags it waits for are STALE and their
 entries are dropped. We keep the wait as specified. A completion wait set for a tag that ends its completion at
@@ -312,6 +405,22 @@ plusargs run.
 - ``inv_split_change``: a page change between the two TLPs of a split response, with the request for it arriving
   before, between and after them.
 
+The release 1.1 counterexamples fall in the ``streams`` test of the collisions run, which drives completion
+streams and builder writes against waiting reads and requires at least 20 displaced first pairs and 5 reads that
+waited for a second pair, and in the latency run. From the bench and RTL sources, these checks would see them.
+We did not run the bench on RTL with these faults:
+
+- bad_pipeline_no_priority: the reference model's bound of 4 cycles between the wakes of consecutive pairs and
+  of 12 cycles from the last beat to the first fill, and the dispatcher's assertion on a read lost four cycles in
+  a row.
+- bad_pipeline_second_pair_grant: the tracker's assertion that no second pair is displaced and no write in a
+  cycle with ``ctl_cpl_ready`` high, and the drain check of the streams test for the lost beat.
+- bad_pipeline_no_hold and bad_pipeline_builder_no_stall: the reference model's check of each fill entry and of
+  each wake's sources.
+- bad_pipeline_done_not_held: the reference model's check of wake errors, as in the latency run of the first RTL
+  draft.
+- bad_pipeline_done_twice: the tag table's assertion on a completion end of a tag that is not SENT.
+
 What the models leave out
 -------------------------
 
@@ -325,22 +434,30 @@ What the models leave out
   window is closed), the two miss ports and the coalescer's rate.
 - The register block, counters and the register reset.
 - Cycle timing in the message model, where the DONE queue may also be served in any order.
-- In the pipeline model: error completions (they end a tag like a whole TLP and carry no translation),
+- In the pipeline model: error completions (they end a tag like a whole beat and carry no translation),
   ``cache_inv_ready`` and ``ctl_ic_ready`` held high, core reset, misses and windows (wakes are counted per
   pair), the context read beyond one cycle, and banks (any tracker or waiter-store write may take the read's
   bank).
-- The arbitration of release 1.1. The pipeline model describes release 1.0, in which a read may lose its bank in
-  every cycle with a tracker or builder write, and it was not extended for the read priority, the holds of the
-  tracker and the request builder, or the bound of three lost cycles. Those are left to the bench's ``streams`` test, in the run ``collisions``.
+- In the pipeline model's tracker and builder: the tracker's port and decode stages, TLPs of several beats and
+  beats of more than two pairs, the phase of ``ctl_cpl_ready`` (a beat may come after any idle cycle), the
+  builder's reissue path and its queue of closed windows. Tags outside the model appear only as completion beats,
+  only in the arbitration run and only while a read is presented. Their waiter writes and dispatch reads are
+  left out.
+- Timing bounds under traffic. Because a beat reaches the write registers at the edge that takes it, a hold of an
+  earlier beat never falls after the last beat in the model, where the RTL can have two. The model checks the
+  bound of three lost read cycles and the single hold per first pair, and leaves the 12 cycles from the last beat
+  to the first fill, the 4 cycles between the wakes of consecutive pairs and the reissue bound of 15 cycles to
+  the bench's ``streams`` test.
 - Sizes. The models stop at 2 tags, 2 pages and 2 slots, except the depth run, which has the full queue and slot
-  count with 1 tag and 1 page.
+  count with 1 tag and 1 page. The arbitration run adds the beats of tags outside the model to 2 tags and 1
+  slot.
 
 Running
 -------
 
-``make -C model`` runs the design configurations and the ``bad`` target, and ``make -C model alternatives`` the
-safe variants. ``model/run.sh`` writes a configuration's constants into a copy of the model under
-``build/model/``, generates and compiles the verifier (``cc -O2 -mcx16``), runs it and checks its result. A
-missing ``rumur``, a verifier that does not build, a run past 300 s, a missing state count or an unexpected
-result fails the target. Each run leaves its log and a trace of rule names in ``build/model/``, and a line in
+``make model`` (or ``make -C model``) runs the design configurations and the ``bad`` target, and ``make -C model
+alternatives`` the safe variants. ``model/run.sh`` writes a configuration's constants into a copy of the model
+under ``build/model/``, generates and compiles the verifier (``cc -O2 -mcx16``), runs it and checks its result. A
+missing ``rumur``, a verifier that does not build, a run past 300 s, a missing state count or an unexpected result
+fails the target. Each run leaves its log and a trace of rule names in ``build/model/``, and a line in
 ``build/model/summary.txt``. ``THREADS`` sets the verifier's threads (8 by default).

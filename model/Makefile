@@ -12,6 +12,7 @@ DEPTH := TAG_COUNT=1 PAGE_COUNT=1 SOURCE_COUNT=1 SLOT_COUNT=4 QUEUE_DEPTH=4 HOST
 SLOTS := TAG_COUNT=2 PAIR_COUNT=2 SLOT_COUNT=2 QUEUE_DEPTH=1 HOST_LIMIT=3 GROUP_MATCH=false
 GROUP := TAG_COUNT=2 PAIR_COUNT=2 SLOT_COUNT=1 QUEUE_DEPTH=1 HOST_LIMIT=2 GROUP_MATCH=true
 ONE_SLOT := TAG_COUNT=2 PAIR_COUNT=2 SLOT_COUNT=1 QUEUE_DEPTH=1 HOST_LIMIT=2 GROUP_MATCH=false
+ARBITRATION := $(ONE_SLOT) OTHER_TAGS=true
 
 STALE_TEXT := invariant "no outdated translation in the cache
 
@@ -27,6 +28,7 @@ messages:
 pipeline:
 	$(RUN) $(PIPELINE) pipeline_slots pass $(SLOTS) VARIANT=0
 	$(RUN) $(PIPELINE) pipeline_group pass $(GROUP) VARIANT=0
+	$(RUN) $(PIPELINE) pipeline_arbitration pass $(ARBITRATION) VARIANT=0
 
 # Each of these must find its violation.
 bad:
@@ -38,6 +40,12 @@ bad:
 	$(RUN) $(PIPELINE) bad_pipeline_read_stage_check '$(STALE_TEXT)' $(SLOTS) VARIANT=6
 	$(RUN) $(PIPELINE) bad_pipeline_early_pulse deadlock $(SLOTS) VARIANT=7
 	$(RUN) $(PIPELINE) bad_pipeline_late_stale '$(STALE_TEXT)' $(ONE_SLOT) VARIANT=9
+	$(RUN) $(PIPELINE) bad_pipeline_no_priority 'four consecutive cycles' $(ARBITRATION) VARIANT=10
+	$(RUN) $(PIPELINE) bad_pipeline_second_pair_grant 'beat taken at the port was lost' $(ARBITRATION) VARIANT=11
+	$(RUN) $(PIPELINE) bad_pipeline_no_hold 'entry that the tracker has not written' $(ARBITRATION) VARIANT=12
+	$(RUN) $(PIPELINE) bad_pipeline_done_not_held 'page map was complete' $(ARBITRATION) VARIANT=13
+	$(RUN) $(PIPELINE) bad_pipeline_done_twice 'DONE reported for a tag that is not SENT' $(ARBITRATION) VARIANT=14
+	$(RUN) $(PIPELINE) bad_pipeline_builder_no_stall 'record that the builder has not written' $(ARBITRATION) VARIANT=15
 
 # Other choices that the models found safe.
 alternatives:
@@ -46,6 +54,7 @@ alternatives:
 	$(RUN) $(PIPELINE) alternative_late_snapshot pass $(SLOTS) VARIANT=3
 	$(RUN) $(PIPELINE) alternative_no_drain pass $(SLOTS) VARIANT=5
 	$(RUN) $(PIPELINE) alternative_late_stale pass $(ONE_SLOT) VARIANT=8
+	$(RUN) $(PIPELINE) alternative_own_tag_grant pass $(ARBITRATION) VARIANT=16
 
 clean:
 	rm -rf ../build/model

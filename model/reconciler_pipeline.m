@@ -6,12 +6,17 @@ const
   QUEUE_DEPTH: 1;
   HOST_LIMIT: 3;        -- outstanding Invalidate Requests at the host, QUEUE_DEPTH + SLOT_COUNT
   GROUP_MATCH: false;   -- a request matches every tag of the page group, as specified
+  OTHER_TAGS: false;    -- completion beats of tags outside the model also take the tracker
 
   -- 0 as specified, 1 snapshot of SENT tags only, 2 completion wait set without the same-edge bypass,
   -- 3 snapshot taken at compare end, 4 reissue clears the pair-done bits, 5 no drain before cache_inv,
   -- 6 stale check at the read stage instead of the output stage, 7 done pulse taken only after the completions,
   -- 8 STALE set through a register one edge after compare end and the drain one edge later,
-  -- 9 STALE set one edge after compare end with the drain unchanged
+  -- 9 STALE set one edge after compare end with the drain unchanged,
+  -- 10 every write wins as in release 1.0 (no read priority), 11 the grant also over a beat's second pair,
+  -- 12 a displaced first pair is dropped instead of holding the tracker, 13 the done register not held,
+  -- 14 the done pulse not masked during a hold, 15 the request builder goes on past a displaced waiter write,
+  -- 16 the grant also on the read's own tag
   VARIANT: 0;
 
 -- TYPES
@@ -40,6 +45,8 @@ type
     pair_done: pairs_t;
     woken: pairs_t;                 -- wakes sent for this allocation
     early: pairs_t;                 -- host may have translated the pair before its last change
+    written: pairs_t;               -- fragment entry written for this response
+    waiters: pairs_t;               -- waiter record written for this allocation
   end;
 
   slot_r: record
@@ -53,9 +60,13 @@ type
 
   tlp_r: record
     valid: boolean;
+    other: boolean;                 -- beat of a tag outside the model
     tag: tag_t;
-    pairs: pairs_t;
+    pairs: pairs_t;                 -- pairs still to write
     outdated: pairs_t;
+    second: boolean;                -- the write registers hold the beat's second pair
+    last: boolean;                  -- the beat ends the tag's completion
+    again: boolean;                 -- the first pair is presented again after a hold
   end;
 
   entry_r: record
@@ -74,18 +85,22 @@ var
 
   -- block registers
   tags: array[tag_t] of tag_r;
-  tracker: tlp_r;                   -- completion TLP taken at the port
+  tracker: tlp_r;                   -- beat in the tracker's write registers
   done_count: 0..TAG_COUNT;
   done_queue: array[0..TAG_COUNT-1] of tag_t;
   dispatch_active: boolean;
   dispatch_tag: tag_t;
   dispatch_left: pairs_t;           -- pairs still to read
+  lost_count: 0..3;                 -- consecutive cycles that the read has lost
   read: entry_r;                    -- fragment store read register
   fill: entry_r;                    -- fill output register at the port
   queue_count: 0..QUEUE_DEPTH;
   queue: array[0..QUEUE_DEPTH-1] of request_t;
   slots: array[slot_t] of slot_r;
   stale_set: tags_t;                -- STALE to set at the next edge (variants 8 and 9)
+  building: boolean;                -- the request builder writes waiter records
+  build_tag: tag_t;
+  build_pair: pair_t;
 
   -- cache
   cache: array[pair_t] of cache_entry_t;
@@ -98,7 +113,7 @@ var
   -- port inputs of the current cycle
   sampled: boolean;
   in_inv: boolean;
-  in_cpl_kind: 0..2;
+  in_cpl_kind: 0..3;
   in_cpl_tag: tag_t;
 
 -- FUNCTIONS
@@ -159,7 +174,7 @@ begin
       endif;
     endif;
   endfor;
-  if tracker.valid then
+  if tracker.valid & !tracker.other then
     if tracker.pairs[p] then
       tracker.outdated[p] := true;
     endif;
@@ -179,6 +194,25 @@ begin
   endif;
 end;
 
+-- A reissue drops the entries of the response and keeps the pair-done bits and the waiter records.
+procedure reissue(t: tag_t);
+begin
+  tags[t].state := BUILD;
+  tags[t].stale := false;
+  for q: pair_t do
+    tags[t].outdated[q] := false;
+    tags[t].written[q] := false;
+    if VARIANT = 4 then
+      tags[t].pair_done[q] := false;
+    endif;
+  endfor;
+end;
+
+function completion_owed(t: tag_t): boolean;
+begin
+  return tags[t].state = SENT & !none(tags[t].owed);
+end;
+
 procedure clear_entry(var e: entry_r);
 begin
   undefine e;
@@ -193,6 +227,7 @@ begin
        & !read.valid
        & !fill.valid
        & !dispatch_active
+       & !building
        & done_count = 0
        & (forall t: tag_t do tags[t].state = FREE endforall)
        & (forall k: slot_t do slots[k].phase = SLOT_FREE & !cache_busy[k] endforall);
@@ -218,6 +253,7 @@ begin
   dispatch_active := false;
   undefine dispatch_tag;
   undefine dispatch_left;
+  lost_count := 0;
   clear_entry(read);
   clear_entry(fill);
   queue_count := 0;
@@ -230,6 +266,9 @@ begin
   for t: tag_t do
     stale_set[t] := false;
   endfor;
+  building := false;
+  undefine build_tag;
+  undefine build_pair;
   settling := false;
   sampled := false;
   undefine in_inv;
@@ -253,18 +292,24 @@ end;
 
 -- PORT INPUTS
 -- The inputs of one cycle are chosen first and taken at the clock edge that follows: a page change at the host
--- (pair change - 1), an Invalidate Request on ctl_inv, and a completion TLP on ctl_cpl (kind 1 the rest of the
--- tag, 2 its first owed pair only).
+-- (pair change - 1), an Invalidate Request on ctl_inv, and a completion beat on ctl_cpl (kind 1 the rest of the
+-- tag, 2 its first owed pair only, 3 two pairs of a tag outside the model). The tracker's port and decode
+-- stages are left out, so a beat taken at an edge is in the write registers from that edge: its first pair for
+-- one cycle, then its second pair. A beat is taken only at the edge that ends a second pair or an idle cycle,
+-- as ctl_cpl_ready is low while a first pair is written and while it is presented again after a hold. Beats of
+-- other tags come only while a dispatch read is presented, since at other times they act as a slower
+-- controller.
 ruleset
   change: 0..PAIR_COUNT;
   inv_valid: boolean;
-  cpl_kind: 0..2; cpl_tag: tag_t
+  cpl_kind: 0..3; cpl_tag: tag_t
 do
 rule "port inputs"
   !settling & !sampled
   & (change = 0 | (!pending[change - 1] & host_count + held() < HOST_LIMIT))
   & (!inv_valid | host_count > 0)
-  & (cpl_kind = 0 | (!tracker.valid & tags[cpl_tag].state = SENT))
+  & (cpl_kind = 0 | ((!tracker.valid | tracker.second) & (completion_owed(cpl_tag) | cpl_kind = 3)))
+  & (cpl_kind != 3 | (OTHER_TAGS & dispatch_active))
   & (cpl_kind != 2 | (tags[cpl_tag].state = SENT & (forall p: pair_t do tags[cpl_tag].owed[p] endforall)))
 ==>
 var
@@ -283,7 +328,7 @@ begin
   sampled := true;
   in_inv := inv_valid;
   in_cpl_kind := cpl_kind;
-  if cpl_kind != 0 then
+  if cpl_kind = 1 | cpl_kind = 2 then
     in_cpl_tag := cpl_tag;
   endif;
 end;
@@ -291,27 +336,27 @@ endruleset;
 
 -- CLOCK EDGE
 -- One rule firing is one clk edge. Its parameters are the rest of the cycle: one event of the request builder
--- (1 to 3 a window closes with that pair mask, 4 ctl_tr taken), and a done pulse on cache_inv_done for a slot
--- whose cache_inv the cache took at an earlier edge. A fragment or waiter store write in the cycle (a tracker
--- write or a window close) may take the bank from the dispatcher's read, which then retries (read_lost).
--- cache_inv_ready and ctl_ic_ready are held high. While settling, the port inputs are those of a host and
--- controller that answer at once, with the completion for settle_tag.
+-- (1 to 3 a window closes with that pair mask and the waiter writes start, 4 ctl_tr taken), a done pulse on
+-- cache_inv_done for a slot whose cache_inv the cache took at an earlier edge, and whether the tracker's write
+-- and the builder's waiter write of the cycle need the bank of the dispatcher's read (fs_conflict and
+-- ws_conflict). cache_inv_ready and ctl_ic_ready are held high. While settling, the port inputs are those of a
+-- host and controller that answer at once, with the completion for settle_tag.
 ruleset
   builder: 0..4; builder_tag: tag_t;
-  read_lost: boolean;
+  fs_conflict: boolean; ws_conflict: boolean;
   pulse: boolean; pulse_slot: slot_t;
   settle_tag: tag_t
 do
 rule "clock edge"
   (settling | sampled) & !(settling & sampled) & (settling | settle_tag = builder_tag)
   & (!pulse | cache_busy[pulse_slot])
-  & (builder = 0 | builder = 4 | (!settling & tags[builder_tag].state = FREE))
-  & (builder != 4 | tags[builder_tag].state = BUILD)
-  & (!read_lost | (dispatch_active & (tracker.valid | (builder >= 1 & builder <= 3))))
-  & (!settling | ((builder = 4) = (exists u: tag_t do tags[u].state = BUILD endexists)
+  & (builder = 0 | builder = 4 | (!settling & !building & tags[builder_tag].state = FREE))
+  & (builder != 4 | (!building & tags[builder_tag].state = BUILD))
+  & (!fs_conflict | (dispatch_active & tracker.valid))
+  & (!ws_conflict | (dispatch_active & building))
+  & (!settling | ((builder = 4) = (!building & exists u: tag_t do tags[u].state = BUILD endexists)
                & pulse = (exists k: slot_t do cache_busy[k] endexists)
-               & (tags[settle_tag].state = SENT
-                  | !(exists u: tag_t do tags[u].state = SENT endexists))))
+               & (completion_owed(settle_tag) | !(exists u: tag_t do completion_owed(u) endexists))))
 ==>
 var
   old_tags: array[tag_t] of tag_r;
@@ -334,12 +379,20 @@ var
   entered: boolean;
   inv_ready: boolean;
   inv_valid: boolean;
-  cpl_kind: 0..2;
+  cpl_kind: 0..3;
   cpl_tag: tag_t;
+  own_tag: boolean;
+  priority: boolean;
+  grant: boolean;
+  fs_displaced: boolean;
+  ws_displaced: boolean;
+  hold: boolean;
+  lost: boolean;
+  done_report: boolean;
 begin
   if settling then
     inv_valid := host_count > 0;
-    if !tracker.valid & tags[settle_tag].state = SENT then
+    if (!tracker.valid | tracker.second) & completion_owed(settle_tag) then
       cpl_kind := 1;
       cpl_tag := settle_tag;
     else
@@ -348,7 +401,7 @@ begin
   else
     inv_valid := in_inv;
     cpl_kind := in_cpl_kind;
-    if cpl_kind != 0 then
+    if cpl_kind = 1 | cpl_kind = 2 then
       cpl_tag := in_cpl_tag;
     endif;
     sampled := false;
@@ -393,46 +446,99 @@ begin
     endif;
   endfor;
 
+  -- BANK ARBITRATION
+  -- The read takes the banks after two lost cycles, except from a second pair or a write of its own tag. The
+  -- grant serves both stores, and a write that needs the read's bank then gives way.
+  own_tag := dispatch_active & tracker.valid & !tracker.other & tracker.tag = dispatch_tag;
+  priority := dispatch_active & lost_count >= 2 & VARIANT != 10;
+  grant := priority & (!(tracker.valid & tracker.second) | VARIANT = 11) & (!own_tag | VARIANT = 16);
+  fs_displaced := grant & fs_conflict;
+  ws_displaced := grant & ws_conflict;
+  hold := fs_displaced & VARIANT != 12;
+  lost := dispatch_active & ((!grant & (fs_conflict | ws_conflict)) | (own_tag & VARIANT != 16));
+
   -- FRAGMENT TRACKER
-  if old_tracker.valid then
-    t := old_tracker.tag;
-    if old_tags[t].state != SENT then
-      error "completion for a tag that is not SENT";
+  -- A held tracker keeps every register, the done register included, so DONE is reported at the edge that
+  -- writes the first pair. Variants 13 and 14 report it at the hold as well.
+  done_report := false;
+  if old_tracker.valid & hold then
+    if old_tracker.again then
+      error "a first pair displaced in two consecutive cycles";
     endif;
+    new_tracker := old_tracker;
+    new_tracker.again := true;
+    done_report := !old_tracker.other & !old_tracker.second & old_tracker.last & (VARIANT = 13 | VARIANT = 14);
+  elsif old_tracker.valid & old_tracker.other then
+    if old_tracker.second then
+      undefine new_tracker;
+      new_tracker.valid := false;
+    else
+      new_tracker := old_tracker;
+      new_tracker.second := true;
+      new_tracker.again := false;
+    endif;
+  elsif old_tracker.valid then
+    t := old_tracker.tag;
+    found := false;
     for q: pair_t do
-      if old_tracker.pairs[q] then
-        if !old_tags[t].owed[q] then
-          error "completion entry for a pair that is not owed";
-        endif;
-        tags[t].owed[q] := false;
-        tags[t].outdated[q] := old_tracker.outdated[q];
+      if !found & old_tracker.pairs[q] then
+        p := q;
+        found := true;
       endif;
     endfor;
-    if none(tags[t].owed) then
-      leaving_sent[t] := true;
-      undefine tags[t].owed;
-      if old_tags[t].stale then
-        tags[t].state := BUILD;
-        tags[t].stale := false;
-        for q: pair_t do
-          tags[t].outdated[q] := false;
-        endfor;
-        if VARIANT = 4 then
-          for q: pair_t do
-            tags[t].pair_done[q] := false;
-          endfor;
-        endif;
+
+    -- A second pair that is written after its tag went back to BUILD belongs to the dropped response.
+    if !(fs_displaced & VARIANT = 12) & old_tags[t].state != BUILD then
+      tags[t].written[p] := true;
+      tags[t].outdated[p] := old_tracker.outdated[p];
+    endif;
+
+    if !old_tracker.second then
+      done_report := old_tracker.last & !(VARIANT = 13 & old_tracker.again);
+      new_tracker := old_tracker;
+      new_tracker.pairs[p] := false;
+      new_tracker.outdated[p] := false;
+      if none(new_tracker.pairs) then
+        undefine new_tracker;
+        new_tracker.valid := false;
       else
-        tags[t].state := DONE;
-        done_queue[done_count] := t;
-        done_count := done_count + 1;
+        new_tracker.second := true;
+        new_tracker.again := false;
+        undefine new_tracker.last;
       endif;
     endif;
   endif;
 
-  if cpl_kind != 0 then
+  if done_report then
+    t := old_tracker.tag;
+    if old_tags[t].state != SENT then
+      error "DONE reported for a tag that is not SENT";
+    endif;
+    leaving_sent[t] := true;
+    undefine tags[t].owed;
+    if old_tags[t].stale then
+      reissue(t);
+    else
+      tags[t].state := DONE;
+      done_queue[done_count] := t;
+      done_count := done_count + 1;
+    endif;
+  endif;
+
+  if cpl_kind != 0 & new_tracker.valid then
+    error "a completion beat taken at the port was lost in a hold";
+  endif;
+  if cpl_kind = 3 then
     new_tracker.valid := true;
+    new_tracker.other := true;
+    new_tracker.second := false;
+    new_tracker.again := false;
+  elsif cpl_kind != 0 then
+    new_tracker.valid := true;
+    new_tracker.other := false;
     new_tracker.tag := cpl_tag;
+    new_tracker.second := false;
+    new_tracker.again := false;
     first := true;
     for q: pair_t do
       new_tracker.pairs[q] := old_tags[cpl_tag].owed[q] & (cpl_kind != 2 | first);
@@ -440,7 +546,11 @@ begin
         first := false;
       endif;
       new_tracker.outdated[q] := new_tracker.pairs[q] & old_tags[cpl_tag].early[q];
+      if new_tracker.pairs[q] then
+        tags[cpl_tag].owed[q] := false;
+      endif;
     endfor;
+    new_tracker.last := none(tags[cpl_tag].owed);
   endif;
 
   -- DISPATCHER OUTPUT STAGE
@@ -448,16 +558,7 @@ begin
   if old_read.valid then
     t := old_read.tag;
     if old_tags[t].stale & VARIANT != 6 then
-      tags[t].state := BUILD;
-      tags[t].stale := false;
-      for q: pair_t do
-        tags[t].outdated[q] := false;
-      endfor;
-      if VARIANT = 4 then
-        for q: pair_t do
-          tags[t].pair_done[q] := false;
-        endfor;
-      endif;
+      reissue(t);
       if dispatch_active & dispatch_tag = t then
         dispatch_active := false;
         undefine dispatch_tag;
@@ -480,14 +581,17 @@ begin
   endif;
 
   -- DISPATCHER READ STAGE
-  if dispatch_active & read_lost then
+  if !(dispatch_active & lost) then
+    lost_count := 0;
+  endif;
+  if dispatch_active & lost then
+    if lost_count = 3 then
+      error "a dispatch read lost its banks in four consecutive cycles";
+    endif;
+    lost_count := lost_count + 1;
   elsif dispatch_active & VARIANT = 6 & tags[dispatch_tag].stale then
     t := dispatch_tag;
-    tags[t].state := BUILD;
-    tags[t].stale := false;
-    for q: pair_t do
-      tags[t].outdated[q] := false;
-    endfor;
+    reissue(t);
     dispatch_active := false;
     undefine dispatch_tag;
     undefine dispatch_left;
@@ -500,6 +604,12 @@ begin
         found := true;
       endif;
     endfor;
+    if !old_tags[t].written[p] then
+      error "a dispatch read of a fragment entry that the tracker has not written";
+    endif;
+    if !old_tags[t].waiters[p] then
+      error "a dispatch read of a waiter record that the builder has not written";
+    endif;
     new_read.valid := true;
     new_read.tag := t;
     new_read.pair := p;
@@ -521,6 +631,9 @@ begin
     done_count := done_count - 1;
     if tags[t].state != DONE then
       error "queued tag is not DONE";
+    endif;
+    if old_tracker.valid & !old_tracker.other & old_tracker.tag = t & !old_tracker.second then
+      error "dispatch started before the tag's page map was complete";
     endif;
     tags[t].state := DISPATCH;
     dispatch_active := true;
@@ -667,6 +780,21 @@ begin
   endif;
 
   -- REQUEST BUILDER
+  -- The waiter records of every pair are written one a cycle, and a displaced write is presented again in the
+  -- next cycle. ctl_tr waits for the last of them.
+  if building & !(ws_displaced & VARIANT != 15) then
+    if !ws_displaced then
+      tags[build_tag].waiters[build_pair] := true;
+    endif;
+    if build_pair = PAIR_COUNT - 1 then
+      building := false;
+      undefine build_tag;
+      undefine build_pair;
+    else
+      build_pair := build_pair + 1;
+    endif;
+  endif;
+
   if builder >= 1 & builder <= 3 then
     tags[builder_tag].state := BUILD;
     for q: pair_t do
@@ -675,8 +803,13 @@ begin
       tags[builder_tag].pair_done[q] := false;
       tags[builder_tag].woken[q] := false;
       tags[builder_tag].early[q] := false;
+      tags[builder_tag].written[q] := false;
+      tags[builder_tag].waiters[q] := false;
     endfor;
     tags[builder_tag].stale := false;
+    building := true;
+    build_tag := builder_tag;
+    build_pair := 0;
   elsif builder = 4 & tags[builder_tag].state = BUILD then
     tags[builder_tag].state := SENT;
     tags[builder_tag].owed := tags[builder_tag].pairs;
@@ -700,5 +833,12 @@ invariant "no outdated translation in the cache after its Invalidate Completion"
 invariant "a released tag leaves nothing in the dispatcher"
   forall t: tag_t do
     tags[t].state = FREE -> (!(read.valid & read.tag = t) & !(dispatch_active & dispatch_tag = t)
-                             & !(tracker.valid & tracker.tag = t))
+                             & !(tracker.valid & !tracker.other & tracker.tag = t)
+                             & !(building & build_tag = t))
+  endforall;
+
+invariant "every completion end is reported"
+  forall t: tag_t do
+    (tags[t].state = SENT & none(tags[t].owed))
+      -> (tracker.valid & !tracker.other & tracker.tag = t & !tracker.second)
   endforall;

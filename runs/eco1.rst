@@ -4,128 +4,158 @@ Release 1.1 ECO
 Release 1.1 bounds the wait of a dispatch read for its banks, and it is made as an ECO on the routed database of
 release 1.0. The RTL change (``eco/rtl.patch``) adds a lost-cycle count to the dispatcher, a grant in the fragment
 store that both stores obey, a hold of the whole tracker when its first pair is displaced and a stall of the
-request builder when its waiter-store write is displaced. ``make eco`` synthesizes the patched copy, compares
-every compare point of the patched netlist with the 1.0 database, copies each cone that differs into the database
-and routes it (``flow/eco1_*.tcl``). This record is of the layout that commit f744961 builds. Its figures come from the
-whole sign-off run of the ECO's configuration on a clean clone of that commit (``runs/release-1.1.rst``), which
-gave SIGNOFF PASS, and from the own checks of the same clone.
+request builder when its waiter-store write is displaced. ``make eco`` synthesizes the patched copy, compares every
+compare point of the patched netlist with the 1.0 database, rebuilds what the patch changes and routes it
+(``flow/eco1_*.tcl``). This record is of the layout that the ECO flow of commit 1a012c3 builds. Its figures come
+from the sign-off groups frozen, equiv, electrical and slack on the main checkout, and are replaced by those of the
+whole runs in ``runs/release-1.1.rst`` where that record gives them.
+
+An earlier ECO flow (commit e21fc0f, the first record of release 1.1) copied the patched cone of every compare point
+that its numbering did not prove equal. It added 3,152 cells over the whole die, coalescer and reconciler included,
+for about 60 lines of RTL. This record replaces it.
 
 Change set
 ----------
 
-The patched netlist has 26,374 compare points (register data inputs, macro input pins, clock-gate enables and
-outputs). Each net of both netlists is numbered by its function down to register outputs, ports, macro outputs and
-constants. Structure decides first (buffers pass a number through, inverter pairs cancel, flavour and drive strength
-are dropped), then a random simulation with a truth-table check on a common cut of equal nets. A point that neither
-proves equal is taken as changed, which at worst copies more logic than the patch needs.
+Each net of both netlists is numbered by its function down to register outputs, ports, macro outputs and
+constants, from structure first and then from a random simulation with a proof over a common cut. A compare point
+whose numbers differ is changed, "seen to differ" when the simulation tells the two apart.
 
-The comparison (``make eco``, the patch stage's report) found 1,027 changed points. "Differs" means that the
-random simulation told the two apart, "unproved" that neither structure nor simulation proved them equal:
-
-=========================== ============= ======== =========
-unit                        point         differs  unproved
-=========================== ============= ======== =========
-coalescer                   register               31
-dispatcher                  register      106      21
-fragment store              macro pin     16       20
-fragment tracker            macro pin     5
-fragment tracker            register      12       21
-invalidation reconciler     register               75
-request builder             macro pin              1
-request builder             register      57       72
-request context             macro pin              8
-tag table                   register      1        545
-waiter store                macro pin     15       21
-=========================== ============= ======== =========
-
-The patch stage added 1,542 gates, rewired 1,144 gates of 1.0 that the copy left dead to serve as new ones, gave
-647 reused gates new inputs and removed 961. With its repair of the new nets it added 2,031 cells and marked 6,968
-nets for routing. Five timing rounds then took setup on the router's timer from -885.2 ps to -2.9 ps, hold staying
-at +9.2 ps, and routed 2,532 nets again.We did not read which path set the -885.2 ps.
-
-Three registers are new: ``u_dispatcher.lost_cycles[0..1]`` and ``u_fragment_tracker.fs_write_second``. Each sits
-on a leaf of ``clk``, the clock that the patched netlist gives it, and follows the flop nearest to it on that leaf
-in its scan chain:
+The equivalence checker settles every point. Run on release 1.0 against the patched netlist, registers paired by
+name and the three new registers standing as flops that hold 0, it finds 903 compare points that differ and leaves
+none undecided, so every other point is proved equal. The numbering marked 1,027 points, so 124 of them were equal
+all along. The finished layout against the patched netlist is proved
+equal at every point (``make eco-compare``):
 
 .. code-block:: text
 
-   eco: u_dispatcher.lost_cycles\[1\] on the clock leaf clknet_leaf_243_clk of u_dispatcher.address_valid$_SDFF_PP0_ (1.9 um away), after it in its scan chain
-   eco: u_dispatcher.lost_cycles\[0\] on the clock leaf clknet_leaf_243_clk of u_dispatcher.address_valid$_SDFF_PP0_ (0.5 um away), after it in its scan chain
-   eco: u_fragment_tracker.fs_write_second on the clock leaf clknet_leaf_238_clk of u_fragment_tracker.take_stored\[1\]$_SDFF_PP0_ (4.6 um away), after it in its scan chain
+   eco_compare: release 1.0 against the patched netlist: 903 compare points differ and none is undecided; every other point is proved equal
+   eco_compare: every compare point of build/dumai_ats_eco1/6_final.v is proved equal to build/dumai_ats_eco1/1_synth.v
 
-The tag table's 545 points that the numbering did not prove are the largest part of the copy. Its state registers
-take the DONE report, which the patch now masks with the tracker's hold, through wide and-or trees that the patched
-synthesis rebuilt in another shape. They are copied whole, which is correct but larger than the change needs.
+``make test-eco-compare`` turns one AND gate of the ECO's netlist into an OR gate, and the comparison rejects it
+(``the designs differ at u_request_context.CTX0.ren_in in frame 4``).
 
-Frozen check
-------------
+The patch stage rebuilds the change in three ways:
+
+- Units whose RTL the patch leaves as it is (coalescer, reconciler, tag table, request context, register block)
+  keep every gate. Only an input whose function changed is rebuilt: a net of such a unit in the patched netlist that
+  the database lacks, whose inputs the database holds or that come from another unit with a new function, is
+  where a changed input enters. Its value with those inputs held at 0 is found on a net of the database, and the
+  unit's loads of that net take the patched net. One such input was found: the tag table's DONE report, which in
+  1.0 comes straight from the tracker's done register and in 1.1 passes the tracker's hold. Its gates belong to the
+  top level, where synthesis names the logic that joins the stores and the tracker. Four pins of the tag table were
+  rewired, and all 546 tag-table points that the numbering had marked are proved equal after that.
+- A register that the patch only holds keeps its old data input and takes an OA22 gate in front of it
+  (``hold ? Q : old input``) with an inverter for Q. The form is found in simulation and proved over a cut of both
+  cones before it is built. 107 registers are held this way, by two holds: the waiter-store write records of the
+  request builder, held by the displaced waiter-store write, and the tracker's completion valid.
+- The other 260 changed points of the changed units take the patched cone, built from nets that the database
+  holds, with old gates reused where they serve that point alone and dead gates of the same unit rewired for new
+  ones.
+
+Compare points, cells and nets by unit (``make eco-units``, from the two final DEFs and the patch stage's
+reports). "Points changed" and "seen to differ" are the numbering's; "timing cells" are the buffers, delay cells
+and new drivers of the timing rounds; "resized" counts flavour swaps and dead gates of 1.0 that took a new function
+in their own footprint. Unnamed buffers count in the unit of the first named cell that they drive, and nets in the
+unit of their driver:
+
+.. code-block:: text
+
+   ========================= ============== ============== ============== =========== ============== ============ ======= ======= =============
+   unit                      points changed seen to differ held registers logic added repair buffers timing cells removed resized nets rerouted
+   ========================= ============== ============== ============== =========== ============== ============ ======= ======= =============
+   top                       0              0              0              18          0              0            0       0       8
+   u_coalescer               31             0              0              0           0              16           0       0       31
+   u_dispatcher              127            106            0              32          7              3            28      26      259
+   u_fragment_store          36             16             0              11          4              2            11      6       36
+   u_fragment_tracker        38             17             1              56          4              4            16      28      250
+   u_invalidation_reconciler 75             0              0              0           0              3            0       0       13
+   u_register_block          0              0              0              0           0              0            0       0       2
+   u_request_builder         130            57             106            251         54             194          31      16      1077
+   u_request_context         8              0              0              0           1              4            0       3       26
+   u_tag_table               546            1              0              0           0              0            0       62      87
+   u_waiter_store            36             15             0              10          2              6            7       0       53
+   ========================= ============== ============== ============== =========== ============== ============ ======= ======= =============
+   total                     1027           212            107            378         72             232          93      141     1842
+   ========================= ============== ============== ============== =========== ============== ============ ======= ======= =============
+
+No logic cell of the ECO lands in a unit that the patch does not change. The timing rounds still put buffers there:
+
+- 16 delay buffers in the coalescer, 3 in the reconciler and 4 in the request context sit on scan links, from a
+  register of the request builder or the dispatcher to the scan input of the next flop in its chain. The new logic
+  reads those registers, so their output nets gained loads and were routed again, and the link's hold was repaired
+  with the rounds' 5 ps margin.
+- 62 tag-table cells and 3 request-context cells changed flavour on the path from the new DONE input to the tag
+  table's DONE queue, which sets the worst setup slack (below).
+
+In the request builder, the 106 held registers bring 194 delay buffers: each new path from a register's own output
+through its inverter and OA22 back to its data input is shorter than the hold requirement.
+
+The three new registers (``u_dispatcher.lost_cycles[0..1]`` and ``u_fragment_tracker.fs_write_second``) each sit
+on a leaf of the clock that the patched netlist gives them and follow the nearest flop of that leaf in its scan
+chain.
+
+Frozen check and size goals
+---------------------------
 
 The ECO's configuration freezes ports, pins, pin order, outline, placement and the clock tree against the 1.0
-final DEF. The generated table ``signoff/dumai_ats_eco1.frozen.toml`` excepts the 961 gates of 1.0 that lost every
-load to the copied cones and the three new registers. Its goals bound the size of the ECO (``cells_added`` at most
-3,500, ``cells_moved`` 0, ``nets_rerouted`` at most 13,000).
+final DEF. The generated table ``signoff/dumai_ats_eco1.frozen.toml`` excepts the 93 gates of 1.0 that lost every
+load to the new logic and the three new registers. The size goals were derived from the patch stage's counts
+before the runs that check them, as the configuration's comment shows: 378 logic cells and 72 repair buffers, one
+more cell for each of these in the timing rounds (``cells_added`` at most 900), the 1,178 nets that the patch stage
+routes again plus 3 for each timing-round cell (``nets_rerouted`` at most 2,528), and no moved cell, since every
+cell of 1.0 is locked while new cells are legalized and repaired.
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 196 s
-   frozen placement pass 0 changes
-   frozen clock_tree pass 0 changes
-   frozen listed pass 0 frozen.except names that match no change
-   goals cells_added pass 3152 (at most 3500)
-   goals cells_moved pass 0 (at most 0)
-   goals nets_rerouted pass 11956 (at most 13000)
+   PASS  frozen       7 of 7 items passed, 152 s
+           note: placement: frozen.except allows 93 changes
+           note: clock_tree: frozen.except allows 3 changes
+   cells_added 682, cells_removed 93, cells_resized 141, cells_moved 0, nets_rerouted 2042
 
-The run's frozen figures: 3,152 cells added, 961 removed, 182 resized (flavour or drive), 0 moved, 11,956 nets
-rerouted.
+The sign-off command counts 2,042 nets rerouted, 200 more than the unit table above, which compares pins and wires
+of each net in the DEF text.
 
-Before and after
-----------------
+Worst setup path after routing
+------------------------------
 
-=============================== ============== ============== ================================================
-figure                          release 1.0    release 1.1    note
-=============================== ============== ============== ================================================
-setup slack, func, SS           +26.6 ps       +19.1 ps       estimate on paths through the macros
-hold slack, func, FF            +7.7 ps        +7.8 ps        estimate on paths through the macros
-setup slack, shift, SS          +6.50 ns       +6.50 ns
-power, workload, TT             55.65 mW       55.89 mW       estimate, macros at the specification's power
-static IR drop, VDD             1.57%          1.57%          estimate
-utilization                     56.29%         56.8%          own floorplan check
-instances (no fill or taps)     73,773         75,964         own Vt-share check
-SLVT share                      2.8%           2.8%           own Vt-share check
-cells at synthesis              61,308         61,554         sign-off record
-completion to first fill        7 cycles       7 cycles       bench latency run, RTL and netlists
-translations per kcycle per tag 8.73           8.73           bench workload run (418.9 per kcycle at 48 tags)
-mutants caught                  29/30, 20/20   29/30, 20/20   survivor 17 in both
-coverage, lines and branches    100%, 99.75%   100%, 99.77%
-=============================== ============== ============== ================================================
-
-Release 1.0's column is its release run (``runs/release-1.0.rst``), except the power, which is the whole run on
-main in this session (55.648 mW, the same layout).
-
-Worst paths through the changed logic
--------------------------------------
-
-The worst setup path of release 1.1 at SS runs through the new arbitration. It starts at the tracker's write tag
-register, compares it with the read tag (the own-tag check), forms the grant with the dispatcher's priority, masks
-the DONE report with the hold, and ends in the tag table's DONE queue, 37 cells in 1.0 ns. In release 1.0 the worst
-path was a register-block counter at +26.6 ps.
+The first timing round reads the routed patch with its extracted parasitics. With the earlier flow it started at
+-885.2 ps, and that path had not been read. We rebuilt the earlier flow's patch and routing from commit e21fc0f and
+read it: the path ran from the dispatcher's address tag through the new grant and the tracker's hold, then through
+the copied cones of the tag table, which had been stitched onto gates reused from the tracker and the reconciler.
+It wandered back and forth over the tag table and the tracker, 28 cells and 518 um from end to end, with slews of 140 to 240 ps on weak AND5 and
+NAND2 gates driving long wires:
 
 .. code-block:: text
 
-   report_worst_paths: slow worst setup slack 18.5 ps, u_fragment_tracker.fs_write_tag[1]$_DFF_P_/QN to u_tag_table.queue_write[3]$_SDFFE_PP0P_/D
-   report_worst_paths: fast worst hold slack 7.8 ps, reg_rst_n to reg_rst_n_q$_DFF_P_/D
+   before (commit e21fc0f), slow corner, routed patch
+   u_dispatcher.address_tag[3]$_DFFE_PP_/QN (139.3, 131.2)               0.437 ns
+   eco1_22, eco1_19, u_fragment_tracker._03929_ (grant, hold)            0.987 ns
+   u_tag_table.eco1_55 (107.7, 132.8) ... u_tag_table._5141_ (159.7, 138.8)
+   u_fragment_tracker._05253_ (102.8, 148.0), u_invalidation_reconciler._3121_ (79.2, 147.7)
+   u_tag_table.eco1_2479 (105.2, 132.8)                                  2.210 ns
+   u_tag_table.queue_write[3]$_SDFFE_PP0P_/D (65.5, 137.4)               2.216 ns   slack -885.2 ps
 
-   sign-off, func, SS:
-   u_fragment_tracker.fs_write_tag[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)   0.3711
-   u_fragment_store._193_/Y (INVx1_ASAP7_75t_SL)                         0.4049   own-tag compare
-   u_dispatcher._05736_/Y (AO32x1_ASAP7_75t_SL)                          0.4897   grant
-   eco1_20/Y (AO221x2_ASAP7_75t_SL), eco1_19/Y (OR5x2_ASAP7_75t_SL)      0.5929   copied cone
-   u_fragment_tracker._03929_/Y (OA211x2_ASAP7_75t_SL)                   0.6575   hold on the DONE report
-   u_tag_table ... eco1_2479/Y (AO33x2_ASAP7_75t_SL)                     1.3216
-   u_tag_table.queue_write[3]$_SDFFE_PP0P_/D                             1.3265   required 1.3456, slack +19.1 ps
+The cause was the copied tag-table cones, not the placement of single cells. With the tag table keeping its own
+logic, the same start now reaches the new DONE input at 0.995 ns, and the rest of the path is the tag table's 1.0
+chain to its DONE queue: 26 cells and 302 um.
 
-``make eco-worst-paths`` reads the router's timer with the sign-off run's parasitics and gives +18.5 ps on the same
-path. Hold is unchanged from 1.0 (``reg_rst_n`` to its port register).
+.. code-block:: text
+
+   after (commit 1a012c3), slow corner, routed patch
+   u_dispatcher.address_tag[3]$_DFFE_PP_/QN                              0.431 ns
+   rebuffer337, rebuffer338, rebuffer339 (1.0 buffers of the tag)       0.681 ns
+   eco1_7, eco1_4, eco1_2, eco1_1 (own-tag compare, grant, hold)         0.901 ns
+   rebuffer2009, remap8662 (DONE masked by the hold)                     0.995 ns
+   u_tag_table._3339_ ... u_tag_table._4528_ (1.0 DONE chain)            1.628 ns
+   u_tag_table.queue[101]$_DFFE_PP_/D                                    slack -293.5 ps
+
+What remains is the logic that the patch adds: 1.0 launched the tag table's DONE chain from a register, and 1.1
+puts the grant in front of it. The timing rounds swap flavours and size cells on paths through the new cells only:
+a cell or net of 1.0 off those paths is kept from every change (70,579 cells and 65,208 nets). Three rounds took
+setup from -293.5 ps to +10.6 ps on the router's timer with hold at +9.2 ps, and the sign-off group slack reads
++26.6 ps setup at SS and +7.7 ps hold at FF. The repair sequences that the rounds name (``vt_swap``; ``size``,
+``buffer``, ``swap``) are the spellings that the router's own help gives.
 
 Layout
 ------
@@ -133,45 +163,39 @@ Layout
 .. image:: ../doc/eco1_layout.png
    :width: 720
 
-``make doc/eco1_layout.png`` draws the ECO's final DEF with the cells that the ECO added marked in black (from
-``scripts/list_added_cells.tcl``). The 3,152 added cells spread over the whole die. Besides the tracker, the tag
-table, the dispatcher and the stores' arbitration, the unproved cones of the coalescer and the reconciler and the
-buffers of the timing rounds put cells into every unit.
+``make doc/eco1_layout.png`` draws the ECO's final DEF with the 682 cells that the ECO added marked in black (from
+``scripts/list_added_cells.tcl``). They gather in the tracker and dispatcher in the centre and along the request
+builder's cells, which lie in strands inside the coalescer's area on the left.
 
 What failed on the way
 ----------------------
 
-- A first whole run of the ECO's configuration, on a layout before the two fixes below, failed ``electrical`` and
-  ``record`` (no record yet), with setup at +7.7 ps on a register-block counter; every other check passed there.
+- Rewiring the tag table's DONE input alone, with the other changed units still copied, gave the first layout
+  that the checker proved equal. The copies' nearest-copy step then made a loop once: a new gate took its input
+  from a hold buffer that the new gate itself drove. Copies driven from a new cell are no longer taken.
+- The first form of the held registers was chosen from simulation alone, and the checker found 9 tracker points
+  that differ. The form is now proved over a cut before it is built, and 80 forms that simulation suggested stayed
+  unproved and were copied instead.
+- Frozen placement failed on 9 cells of 1.0 shifted by one or two sites. The electrical repair of the patch stage
+  shifts neighbours to make room for its buffers, even cells kept from sizing. The cells of 1.0 are now locked
+  during that repair too.
+- The electrical group failed once with ``port_buffers: 1 ports meet logic with no buffer or pad between:
+  ctl_cpl_valid``. The held form of the completion valid had been put in front of the port's own buffer. The
+  search for buffers in front of a point now stops at a port's buffer.
+- A first restriction of the timing rounds kept only cells off the changed paths. The hold repair then still put
+  buffers on 1.0 paths of the coalescer and the reconciler whose hold slack was under the 5 ps margin on the
+  router's timer (positive at sign-off). Nets off the changed paths are now kept from buffering as well.
 
-- The released bench failed every run on the patched RTL with ``ctl_cpl_ready 0 in two cycles in a row``, which is
-  the 1.0 rule. The bench patch checks the 1.1 rule.
-- The first RTL draft held the tracker but not its DONE report. The tag table then queued a tag one cycle before
-  its final map, the dispatcher took the incomplete stored map, and the bench failed with ``wake port 0 reports page
-  ... failed, but no delivered response for it fails that page`` in the latency run. The done register now holds
-  with the rest and is shown only when no hold is on.
-- The latency run fell to 9 uncontended samples against its own minimum of 12, because two-tag cases now see reads
-  displace writes. Six single-tag cases were added, which give 15 samples. The minimum was not changed.
-- The sign-off command takes twelve bench runs at most, so the streams test runs inside the run ``collisions``,
-  ahead of that run's 1.0 part. Run after it, it failed with ``streams: not drained after 1500 cycles``.
-- The reference model had no answer for a failed page's wake when a new window repeats a tag's previous request.
-  Verilator's random seed 2 showed it on the patched RTL. The model now resolves such wakes as it already did for
-  filled pages.
-- The first whole run of the ECO failed ``electrical`` with ``port_buffers: 1 ports meet logic with no buffer or
-  pad between: ctl_cpl_valid``. The copied cone of ``cpl_valid`` took the port's own net. An input port's number now
-  points at its port buffer's output.
-- Frozen placement failed with 9, then 2, cells of 1.0 shifted by one site. The sizing repair legalizes around each
-  cell that it sizes up. The cells of 1.0 are now locked while the timing rounds size and buffer. Locking them for
-  the flavour swap as well left setup at -292 ps on the router's timer, so the flavour swap runs before the lock.
+Not done, and weak points
+-------------------------
 
-Not checked, and weak points
-----------------------------
-
-- The change set is larger than the patch needs (3,152 cells added for about 60 lines of RTL), because the numbering
-  leaves 545 tag-table points unproved. A stronger proof of equal cones would shrink it.
-- An extra mutant draw (seed 2, outside sign-off) left three survivors in released logic, among them
-  ``tag_table.sv:112`` (``pair_done_set`` stuck at 0), which looks like a gap in the wakes or reissue tests. The
-  sign-off draw leaves only survivor 17, the page-map bit recorded as equivalent.
-- The pipeline's protocol model describes the 1.0 arbitration and was not extended for the priority and the hold.
-- The reissue bound's allowance of one cycle for each tag that starts dispatch meanwhile grows with the delay
-  itself, so the bench would pass a reissue 7 cycles late in its streams rounds; 12 cycles late fails.
+- The changed units are still partly copied: the request builder's state, queue count, request key and read
+  pointer (23 points) take 251 cells. A rectification at the builder's own pop and load signals was not tried.
+- 80 held forms that simulation suggested were not proved within the proof's limits and were copied.
+- The equivalence checker's count of differing points comes with a list of counterexamples that varies in length
+  from run to run (730 to 746 of 903 listed). The count and the undecided count are stable.
+- The comparison's failing case covers the "equal" run only. No case shows the "differs" run failing on an
+  undecided point.
+- The edits of the previous session that let cells of 1.0 size up in place were dropped without a whole run or a
+  bench run on their netlist. This ECO keeps every cell of 1.0 in its master except flavour swaps on the changed
+  paths.

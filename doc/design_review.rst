@@ -234,7 +234,7 @@ below are those of the ECO's whole sign-off run on a clean clone of f744961 and 
        write enables and addresses stay, so the tracker holds its pair while the bank still takes the write. The
        pair is written twice, and the read register captures nothing for the read that won.
      - The change set comes from every compare point of the 1.0 and patched netlists (register inputs, macro
-       inputs, clock-gate enables and outputs), and every cone that differs is copied.
+       inputs, clock-gate enables and outputs), and every point that differs is rebuilt (R15).
      - Sign-off equivalence of the ECO netlist with the patched RTL, and the ``streams`` test on the ECO
        netlist, passed (equiv 6 of 6, gatesim 24 of 24).
    * - R13
@@ -255,3 +255,26 @@ below are those of the ECO's whole sign-off run on a clean clone of f744961 and 
      - The plan's table now follows the design specification, which states the e+2 and e+3 timing
        (Completion to fill).
      - Bench run ``latency``, passed with 7 cycles on the RTL and both netlists of release 1.1.
+   * - R15
+     - medium
+     - The first ECO copied the patched cone of every compare point that its net numbering did not prove equal:
+       545 tag-table points, and the coalescer's and the reconciler's, whose RTL the patch leaves alone. It added
+       3,152 cells over the whole die for about 60 lines of RTL, and its timing rounds buffered 1.0 paths of those
+       units.
+     - Units that the patch leaves alone keep their gates and take only their changed inputs (the tag table's
+       DONE input behind the tracker's hold). Registers that the patch only holds take a proved OA22 form in front
+       of their old input. The equivalence checker leaves no point of 1.0 undecided (903 differ) and proves the
+       finished layout equal at every point. The timing rounds change only cells and nets on paths through new
+       cells, and the size goals come from the patch stage's counts.
+     - ``make eco-compare`` and its failing case, ``make eco-units`` (no logic cell in an unchanged unit), and the
+       sign-off groups frozen, equiv, electrical and slack (682 cells added, 0 moved, 2,042 nets rerouted, setup
+       +26.6 ps, hold +7.7 ps) (``runs/eco1.rst``).
+   * - R16
+     - medium
+     - The routed patch of the first ECO started the timing rounds at -885.2 ps, on a path that was not read. It
+       ran from the dispatcher's address tag through the grant and the hold into copied tag-table cones stitched
+       onto gates reused from the tracker and the reconciler, 518 um from end to end.
+     - With the tag table keeping its own logic, the same path starts the rounds at -293.5 ps, which is the grant
+       in front of the tag table's 1.0 DONE chain. Both paths are recorded.
+     - The timing rounds of ``make eco`` (+10.6 ps on the router's timer) and sign-off group slack (+26.6 ps at
+       SS) (``runs/eco1.rst``).

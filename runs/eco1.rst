@@ -190,7 +190,9 @@ Not done, and weak points
 -------------------------
 
 - The changed units are still partly copied: the request builder's state, queue count, request key and read
-  pointer (23 points) take 251 cells. A rectification at the builder's own pop and load signals was not tried.
+  pointer (23 points) take 251 cells. A trial outside the flow rebuilt the builder's own signals the way the tag
+  table's DONE input is rebuilt. It found a counterpart for 3 of the 5 changed signals, left 5 points to copy, and
+  saved 21 cells of 378; the layout it gave was proved equal, but the trial was not taken into the flow.
 - 80 held forms that simulation suggested were not proved within the proof's limits and were copied.
 - The equivalence checker's count of differing points comes with a list of counterexamples that varies in length
   from run to run (730 to 746 of 903 listed). The count and the undecided count are stable.

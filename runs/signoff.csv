@@ -22,16 +22,16 @@ dumai_ats_eco1,bench_pair_wait_cycles,4
 dumai_ats_eco1,bench_stream_holds,204
 dumai_ats_eco1,bench_tags,48
 dumai_ats_eco1,bench_translations_per_kcycle,418.9
-dumai_ats_eco1,cell_area_um2,14134
+dumai_ats_eco1,cell_area_um2,14013.2
 dumai_ats_eco1,core_area_um2,31006.8
 dumai_ats_eco1,die_area_um2,32581.3
 dumai_ats_eco1,excepted_endpoints,0
 dumai_ats_eco1,exceptions,2
-dumai_ats_eco1,hold_slack_ns,0.007799
+dumai_ats_eco1,hold_slack_ns,0.007738
 dumai_ats_eco1,period_ns,1.111
-dumai_ats_eco1,power_mw,55.8887
-dumai_ats_eco1,setup_slack_ns,0.019061
+dumai_ats_eco1,power_mw,55.7285
+dumai_ats_eco1,setup_slack_ns,0.026632
 dumai_ats_eco1,synth_cells,61554
 dumai_ats_eco1,timed_endpoints,97370
 dumai_ats_eco1,translations_per_kcycle_per_tag,8.72708
-dumai_ats_eco1,wire_length_um,749737
+dumai_ats_eco1,wire_length_um,654182

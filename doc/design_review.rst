@@ -198,13 +198,14 @@ Review of the release 1.1 change
 The release 1.1 change (a bounded dispatch read, made as an ECO on the 1.0 layout) was reviewed in the same way,
 with the requirements, the plan and the released design and interface specifications as the only input. The
 reading hunted faults at limits, errors and mode changes. It found four faults, R11 to R14, each with a failing
-case, and the plan carries each fix.
+case, and the plan carries each fix. A reading of the ECO's first hand-off found R15 and R16, which changed the
+ECO flow and not the RTL.
 
 The release 1.1 bench adds the directed test ``streams``. The sign-off command takes twelve runs at most, so
 the test runs at the start of the run ``collisions``, ahead of that run's release 1.0 part. It sends streams of
 completion beats to one half of the fragment store while a tag of that half waits for dispatch, and checks the
 bounds of the interface specification on the slot pair's wait, on completion to fill and on reissue. The results
-below are those of the ECO's whole sign-off run on a clean clone of f744961 and of that clone's own checks
+below are those of ``make release`` on a clean checkout of 4aa89b6, whose ECO whole run and own checks passed
 (release 1.1 from a clean checkout).
 
 .. list-table::

@@ -17,10 +17,10 @@ Release 1.1 keeps the ports, clocks, resets and duties of release 1.0. Its one c
 may leave a few cycles later under load, within the bounds of the interface specification. Its layout is an ECO
 on the 1.0 layout that changes cells and nets inside it and keeps the outline, pins and power grid.
 ``make views`` also writes its views, into ``build/dumai_ats_eco1/views/``, and its scan chain order goes to
-``build/dumai_ats_eco1/scan_chains.txt``. Its views passed the same comparison with the block's own timing on a
-clean clone of f744961. Figures below are release 1.0's. Release 1.1 has three more flops in the chains of
-``clk`` (23,300 in all), a setup slack of +19.1 ps at SS, a hold slack of +7.8 ps at FF and 55.89 mW on the
-workload (release 1.1 from a clean checkout).
+``build/dumai_ats_eco1/scan_chains.txt``. Its views passed the same comparison with the block's own timing in
+``make release`` on a clean checkout of 4aa89b6. Figures below are release 1.0's. Release 1.1 has three more flops
+in the chains of ``clk`` (23,300 in all), a setup slack of +26.6 ps at SS, a hold slack of +7.7 ps at FF and
+55.73 mW on the workload (release 1.1 from a clean checkout).
 
 Hand-off views
 --------------

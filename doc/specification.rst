@@ -536,19 +536,22 @@ under ``build/dumai_ats_eco1/src/``.
 - The ECO synthesizes the patched copy and compares every compare point of the 1.0 and patched netlists (register
   inputs, macro inputs, clock-gate enables and outputs). Register inputs alone would miss cones, because the
   arbitration drives the macros' enables, write enables and addresses combinationally (design review, R12).
-- Every cone that differs is copied into the 1.0 database. Each new flop is connected to a leaf of the clock net
-  that the patched netlist gives it, and is stitched into the scan chain next to a flop of that leaf (design
-  review, R13).
-- Only new and resized cells are legalized and only the nets that the ECO touched are rerouted. The ECO writes
-  its own final database and GDS.
+- Every point that differs is rebuilt in the 1.0 database (design review, R15). A unit whose RTL the patch leaves
+  as it is keeps its gates and takes only its changed inputs. A register that the patch only holds takes a gate
+  in front of its old data input. Other changed points of the changed units take the patched cone. Each new flop
+  is connected to a leaf of the clock net that the patched netlist gives it, and is stitched into the scan chain
+  next to a flop of that leaf (design review, R13).
+- Only new and resized cells are legalized, every cell of 1.0 keeps its site, and only the nets that the ECO
+  touched are rerouted. The timing rounds change only cells and nets on paths through new cells. The ECO writes
+  its own final database and GDS, which the equivalence checker proves equal to the patched netlist.
 - It is signed off under its own configuration, ``dumai_ats_eco1``, with the same locked limits as release 1.0, a
   frozen table against the 1.0 final database and its own targets on cells added, cells moved and nets rerouted.
   ``make signoff`` builds release 1.0, then the ECO, and signs off both.
 
-The ECO's whole sign-off run on a clean clone of f744961 passed (release 1.1 from a clean checkout). It added
-3,152 cells, removed 961, moved none and rerouted 11,956 nets. Setup slack at SS is +19.1 ps on a path through the
-new arbitration, hold at FF +7.8 ps, and utilization 56.8%. The record of the ECO gives the change set by unit and
-what failed on the way.
+``make release`` on a clean checkout of 4aa89b6 signed off both releases (release 1.1 from a clean checkout). The
+ECO added 682 cells, removed 93, moved none and rerouted 2,042 nets. Setup slack at SS is +26.6 ps (+27.5 ps on the
+worst path through the new arbitration), hold at FF +7.7 ps, and utilization 56.5%. The record of the ECO gives
+the change set by unit and what failed on the way.
 
 Figures and the runs that measured them
 ---------------------------------------

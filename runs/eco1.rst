@@ -154,7 +154,9 @@ What remains is the logic that the patch adds: 1.0 launched the tag table's DONE
 puts the grant in front of it. The timing rounds swap flavours and size cells on paths through the new cells only:
 a cell or net of 1.0 off those paths is kept from every change (70,579 cells and 65,208 nets). Three rounds took
 setup from -293.5 ps to +10.6 ps on the router's timer with hold at +9.2 ps, and the sign-off group slack reads
-+26.6 ps setup at SS and +7.7 ps hold at FF. The repair sequences that the rounds name (``vt_swap``; ``size``,
++26.6 ps setup at SS and +7.7 ps hold at FF. In the release run the worst setup path of the block is the 1.0
+register-block counter at +26.6 ps, and the worst through the ECO runs from the dispatcher's address tag into the
+tag table at +27.5 ps (``make eco-worst-paths``, ``runs/release-1.1.rst``). The repair sequences that the rounds name (``vt_swap``; ``size``,
 ``buffer``, ``swap``) are the spellings that the router's own help gives.
 
 Layout

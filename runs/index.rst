@@ -21,5 +21,9 @@ make signoff, 3ce909f   sign-off     +26.6 ps  0        +7.7 ps   8 edges adj.  
 worst paths, release    final        +26.6 ps  0        +7.8 ps   -             -         56.29% util  worst-paths
 release 1.0, 78034e6    sign-off     +26.6 ps  0        +7.7 ps   8 edges adj.  0         56.29% util  release-1.0
 ECO, first whole run    sign-off     +7.7 ps   0        +7.8 ps   -             0         -            eco1
-ECO, f744961, clean     sign-off     +19.1 ps  0        +7.8 ps   -             0         56.8% util   release-1.1
+ECO, f744961, clean     sign-off     +19.1 ps  0        +7.8 ps   -             0         56.8% util   eco1 (earlier flow)
+ECO rebuilt, routed     route        -293.5 ps -90.2 ns +9.2 ps   -             -         -            eco1
+ECO rebuilt, groups     sign-off     +26.6 ps  0        +7.7 ps   -             -         -            eco1
+ECO, ef0199c, clean     sign-off     +26.6 ps  0        +7.7 ps   -             0         56.5% util   release-1.1
+release 1.1, 4aa89b6    sign-off     +26.6 ps  0        +7.7 ps   -             0         56.5% util   release-1.1
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================

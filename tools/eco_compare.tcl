@@ -1,12 +1,13 @@
 source flow/setup.tcl
-lassign $argv work_dir patched layout expected
+lassign $argv work_dir patched layout expected steps
 
 # A run compares the patched synthesis netlist (golden) with a layout's netlist (candidate), registers paired by name.
 # With expected "differs" the candidate is the layout of release 1.0: the run passes when every compare point is
 # either proved equal or shown to differ, and none is left undecided. With expected "equal" it is the ECO's layout,
-# and only a proof of every point passes.
-if {$expected ni {differs equal}} {
-    puts stderr "eco_compare: FAIL usage: eco_compare.tcl WORK_DIR PATCHED_NETLIST LAYOUT_NETLIST differs|equal"
+# and only a proof of every point passes. STEPS, given only by the failing case of the "differs" run, caps the
+# search's steps so that points stay undecided.
+if {$expected ni {differs equal} || ($steps ne "" && ![string is digit -strict $steps])} {
+    puts stderr "eco_compare: FAIL usage: eco_compare.tcl WORK_DIR PATCHED_NETLIST LAYOUT_NETLIST differs|equal \[STEPS\]"
     exit 1
 }
 
@@ -100,6 +101,9 @@ set job [list \
     "log_file: 'eqcheck.log'"]
 if {$expected eq "differs"} {
     lappend job "search: points"
+}
+if {$steps ne ""} {
+    lappend job "budget_steps: $steps"
 }
 write_file $run_dir/job.yaml "[join $job \n]\n"
 

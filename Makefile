@@ -533,12 +533,15 @@ eco-units: $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def
 		$(ECO_RESULTS)/reports/7_1_changes.rpt $(ECO_RESULTS)/reports/7_1_cells.rpt > $(ECO_RESULTS)/reports/units.rst
 	cat $(ECO_RESULTS)/reports/units.rst
 
-# The comparison must reject the ECO's netlist with one gate changed
-test-eco-compare: $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/6_final.v
+# The comparison must reject the ECO's netlist with one gate changed, and the comparison of release 1.0 when its
+# search is cut short after 1,000 steps, so that compare points stay undecided
+test-eco-compare: $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v
 	@mkdir -p $(CHECKS)/cases
 	tclsh tests/cases/eco_gate_changed.tcl $(ECO_RESULTS)/6_final.v $(CHECKS)/cases/eco_gate_changed.v
 	$(call expect_failure,eco_gate_changed,^eco_compare: FAIL the layout is not proved equal to the patched netlist,\
 		$(call eco_compare,$(CHECKS)/cases/eco_gate_changed,$(ECO_RESULTS)/1_synth.v,$(CHECKS)/cases/eco_gate_changed.v,equal))
+	$(call expect_failure,eco_points_undecided,^eco_compare: FAIL [0-9]+ compare points are undecided,\
+		$(call eco_compare,$(CHECKS)/cases/eco_points_undecided,$(ECO_RESULTS)/1_synth.v,$(RESULTS)/6_final.v,differs,1000))
 
 # The same report for the ECO's layout, from its own sign-off run
 ECO_SIGNOFF_RUN := build/signoff/$(ECO)

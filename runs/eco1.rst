@@ -33,7 +33,9 @@ equal at every point (``make eco-compare``):
    eco_compare: every compare point of build/dumai_ats_eco1/6_final.v is proved equal to build/dumai_ats_eco1/1_synth.v
 
 ``make test-eco-compare`` turns one AND gate of the ECO's netlist into an OR gate, and the comparison rejects it
-(``the designs differ at u_request_context.CTX0.ren_in in frame 4``).
+(``the designs differ at u_request_context.CTX0.ren_in in frame 4``). It also runs the comparison of release 1.0
+with the search cut short after 1,000 steps, and that run is rejected because points stay undecided
+(``eco_compare: FAIL 24000 compare points are undecided``, on the main checkout).
 
 The patch stage rebuilds the change in three ways:
 
@@ -198,8 +200,6 @@ Not done, and weak points
 - 80 held forms that simulation suggested were not proved within the proof's limits and were copied.
 - The equivalence checker's count of differing points comes with a list of counterexamples that varies in length
   from run to run (730 to 746 of 903 listed). The count and the undecided count are stable.
-- The comparison's failing case covers the "equal" run only. No case shows the "differs" run failing on an
-  undecided point.
 - The edits of the previous session that let cells of 1.0 size up in place were dropped without a whole run or a
   bench run on their netlist. This ECO keeps every cell of 1.0 in its master except flavour swaps on the changed
   paths.

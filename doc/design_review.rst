@@ -199,7 +199,8 @@ The release 1.1 change (a bounded dispatch read, made as an ECO on the 1.0 layou
 with the requirements, the plan and the released design and interface specifications as the only input. The
 reading hunted faults at limits, errors and mode changes. It found four faults, R11 to R14, each with a failing
 case, and the plan carries each fix. A reading of the ECO's first hand-off found R15 and R16, which changed the
-ECO flow and not the RTL.
+ECO flow and not the RTL. A mutant draw at another seed and a reading of the bench's reissue check found R17 and
+R18, which changed the bench and the interface specification's statement of the reissue bound, and not the RTL.
 
 The release 1.1 bench adds the directed test ``streams``. The sign-off command takes twelve runs at most, so
 the test runs at the start of the run ``collisions``, ahead of that run's release 1.0 part. It sends streams of
@@ -279,3 +280,26 @@ below are those of ``make release`` on a clean checkout of 4aa89b6, whose ECO wh
        in front of the tag table's 1.0 DONE chain. Both paths are recorded.
      - The timing rounds of ``make eco`` (+10.6 ps on the router's timer) and sign-off group slack (+26.6 ps at
        SS) (``runs/eco1.rst``).
+   * - R17
+     - medium
+     - A mutant draw at another seed than sign-off's left three changes of released logic uncaught: the
+       dispatcher's key mask of page bit 28 for entries of 2^13 to 2^20 pages, the range compare's size threshold
+       of group bit 35 (requests of 2^39 to 2^46 pages), and the pair-done set of tag 42 alone. Each changes a
+       fill, a match or a wake that the interface specification defines.
+     - Three directed bench tests, no RTL change: ``large_key_sweep`` in run ``errors`` (entries of 2^13 to 2^20
+       pages with ones up to the serial), ``inv_size_sweep`` in run ``invalidation`` (every size from 2^4 to 2^51,
+       a tag that must be requested again and one that must not), and ``pair_done_sweep`` in run ``wakes`` (every
+       tag answered and hit by an Invalidate Request after its second of four slot pairs).
+     - The mutant draw at seed 2, 30 of 30 and 20 of 20, and sign-off's own draw unchanged at 29 of 30 and 20 of
+       20 (``runs/mutant-survivors.rst``).
+   * - R18
+     - medium
+     - The bench's reissue bound added a cycle for each tag whose first fill or wake left before the reissue, so
+       the allowance grew with the delay itself, and a reissue 7 cycles late passed the ``streams`` rounds. The
+       interface specification stated the same loose bound (15 cycles plus allowances).
+     - The interface specification (Invalidation) gives the bound term by term: 9 cycles after the last beat, plus
+       the tracker holds that move that beat, the cycles until the builder has finished a window taken before, and
+       the cycles in which a first slot-pair read is presented while the reissue waits for the context port. The
+       bench computes each term from the ports, so only waits that hold the reissue count.
+     - The ``streams`` and ``reissue_wait`` tests judge ten reissues, each at its bound. The fault that offers a
+       reissue one cycle late fails the collisions run under the faults check (``runs/mutant-survivors.rst``).

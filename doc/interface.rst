@@ -453,12 +453,25 @@ source is woken once for each miss. The new request covers the whole span again.
 REISSUE_COUNT when the tag goes back to BUILD.
 
 A reissue reads its tag's context through the read port that the dispatcher uses for the first slot pair of each
-tag, and yields to it only then. With ``ctl_tr_ready`` high, the Translation Request that reissues a STALE tag
-that was SENT is taken at most 15 cycles after the edge at which that tag's last completion beat was taken, under
-any completion traffic. One cycle is added for each tag whose first fill or wake leaves by then, and 7 cycles when
-a closed window waits for the request builder or is being built meanwhile, because the builder finishes that
-window first and can be held once while doing so. Release 1.0 gave 10 cycles, and only while no completion beat
-was taken and no closed window waited.
+tag, and yields to it only then. With ``ctl_tr_ready`` high and no other reissue waiting, the Translation Request
+that reissues a STALE tag that was SENT is taken at most 9 cycles after the edge e at which that tag's last
+completion beat was taken, under any completion and builder traffic, plus the following delays.
+
+- One cycle for each tracker hold that moves that beat. These are the holds from cycle e up to the cycle in which
+  the beat's first pair is written, at most two.
+- The reissue is ready 2 cycles after that first pair is written and starts then, unless the builder is finishing
+  a window that it took before. The builder takes no window once a reissue is ready. It is free again in the
+  cycle before that window's Translation Request is taken, and the reissue starts in that cycle. The cycles from
+  ready to start are added.
+- The reissue presents its context read from the cycle after it starts, and reads in the first cycle in which the
+  dispatcher presents no first slot-pair read. The cycles that it waits are added.
+
+A first slot-pair read is presented from the cycle after the dispatcher's previous read was read, or from 2
+cycles after the first pair of its tag's last beat was written if that is later. It is presented until the cycle
+in which it is read, which is 4 cycles before the wake of that pair. Tags that start dispatch at other times do
+not delay the reissue. The Translation Request is taken by the fourth edge after the cycle of the context read,
+so that with no hold and no wait it is taken by edge e+9. Release 1.0 gave 10 cycles, and only while no
+completion beat was taken and no closed window waited.
 
 Registers
 ---------

@@ -446,8 +446,9 @@ What the models leave out
 - Timing bounds under traffic. Because a beat reaches the write registers at the edge that takes it, a hold of an
   earlier beat never falls after the last beat in the model, where the RTL can have two. The model checks the
   bound of three lost read cycles and the single hold per first pair, and leaves the 12 cycles from the last beat
-  to the first fill, the 4 cycles between the wakes of consecutive pairs and the reissue bound of 15 cycles to
-  the bench's ``streams`` test.
+  to the first fill, the 4 cycles between the wakes of consecutive pairs and the reissue bound (9 cycles plus
+  the holds, the builder's window and the dispatch reads in the way) to the bench's ``streams`` test and its
+  ``reissue_wait`` test.
 - Sizes. The models stop at 2 tags, 2 pages and 2 slots, except the depth run, which has the full queue and slot
   count with 1 tag and 1 page. The arbitration run adds the beats of tags outside the model to 2 tags and 1
   slot.

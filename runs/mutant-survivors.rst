@@ -74,3 +74,146 @@ Two weaknesses came out of this work and stay open. A stream of 4-entry completi
 both banks of a tag half in every cycle, so a dispatch read of that half waits as long as the stream lasts. The
 latency bound is stated only without other traffic, so no rule is broken, but the plan's claim that dispatch
 reads cannot starve is stronger than the RTL. The reissue wait grows with completion traffic in the same way.
+
+Release 1.1: survivors of the seed-2 draw
+=========================================
+
+A mutant draw outside sign-off on the release 1.1 configuration (``signoff run signoff/dumai_ats_eco1.toml --only
+mutants --seed 2``) left three survivors, all in logic that release 1.0 already had:
+
+.. code-block:: text
+
+   survivor 6 (all): dispatcher.sv:439: 'ones[i] && ones[i - span]' stuck at 1, in the logic of
+     u_dispatcher.bank_key_bits
+   survivor 16 (all): invalidation_compare.sv:70: bit 3 of a constant inverted in 'SIZE_BITS'(j + 3) < request.size',
+     in the logic of u_invalidation_reconciler.u_compare.ignore
+   survivor 25 (all): tag_table.sv:112: u_dispatcher.pair_done_set stuck at 0 in
+     'pair_done_set && pair_done_tag == TAG_BITS'(t)', in the logic of u_tag_table.pair_done_next
+
+Each changes a fill, a match or a wake that the interface specification defines, so none was recorded as
+equivalent. We traced each one through the mutated netlist and wrote a test for it in an existing bench run. The
+RTL did not change.
+
+- Survivor 6 drops entry bits 24 to 31 from the run of ones that sets the key mask bit of physical page bit 28 in
+  the even bank. It shows only for an entry of 2^13 to 2^20 pages with ones in bits 32 to 39, where page number bit
+  28 differs from entry bit 40. The bench had one entry in that size range, with random bits there. The errors run
+  now has ``large_key_sweep``: sixteen requests in a row with entries of 2^13 to 2^20 pages whose address is all
+  ones from the size up to the serial, for pages whose number has zeros there and the serial's complement above.
+  The sixteen serials give every value of the serial's low four bits, so one entry has the ones that the mutant
+  needs.
+- Survivor 16 turns the size threshold of group bit 35 from 38 into 46, so an Invalidate Request of 2^39 to 2^46
+  pages no longer ignores page number bit 38. The bench used no size from 2^21 to 2^51. The invalidation run now
+  has ``inv_size_sweep``: for each size from 2^4 to 2^51, a SENT tag whose page number differs from the request in
+  every bit inside the range must be requested again, and a second one that differs only in the lowest bit above
+  the range must not.
+- Survivor 25 is the pair-done set of tag 42 alone. A reissue in the middle of dispatch, which the wakes run tested
+  with whatever tag the allocation gave, never used tag 42. The wakes run now has ``pair_done_sweep``: every tag is
+  SENT with its own key and a held response, and each in turn is answered and hit by an Invalidate Request whose
+  compare ends after its second of four slot pairs. The test fails if any tag's compare lands outside its dispatch,
+  and the bench fails a second wake of a waiter.
+
+Both draws were run on the main checkout with the patched bench that adds these tests (``make eco-src``), each
+with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/dumai_ats_eco1.toml --only mutants --seed 2
+   PASS  mutants      2 of 2 items passed, 295 s
+   all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+   control  100 % (at least 70), 20 of 20 caught
+   6,all,caught,test=errors
+   16,all,caught,test=invalidation
+   25,all,caught,test=wakes
+
+   signoff run signoff/dumai_ats_eco1.toml --only design,bench,coverage,mutants,faults
+   PASS  design       14 of 14 items passed, 23 s
+   PASS  bench        16 of 16 items passed, 100 s
+   PASS  coverage     3 of 3 items passed, 112 s
+   PASS  mutants      2 of 2 items passed, 295 s
+   PASS  faults       3 of 3 items passed, 196 s
+   lines 100 % (1236 of 1236), branches 99.766 % (426 of 427, invalidation_reconciler.sv:309 else)
+   all      96.667 %, 29 of 30 caught; survivor 17 (fragment_tracker.sv:546, the page-map bit)
+   control  100 %, 20 of 20 caught
+
+   signoff run signoff/dumai_ats_eco1.toml --only gatesim
+   PASS  gatesim      24 of 24 items passed, 416 s
+
+================ ================ ================
+draw             before           after
+================ ================ ================
+seed 2, all      27 of 30         30 of 30
+seed 2, control  20 of 20         20 of 20
+default, all     29 of 30         29 of 30
+default, control 20 of 20         20 of 20
+================ ================ ================
+
+The default draw's survivor 17 is the page-map bit recorded above as equivalent under the specified completion
+format. The twelve bench runs took 14.9 s together in that run (the bench check's ``rtl_simulation_s``, with the
+other two runs beside it), against 10.1 s before. The gatesim run above used the ECO build's synthesized and final
+netlists. The release record (``runs/release-1.1.rst``) gives the figures of the whole runs.
+
+Release 1.1: the reissue bound made exact
+-----------------------------------------
+
+The interface specification bounded the reissue of a STALE SENT tag by 15 cycles after its last beat, plus one
+cycle for each tag whose first fill or wake left by the reissue, plus 7 with a window in the builder. That
+allowance grew with the delay itself, so a reissue 7 cycles late still passed the streams rounds.
+
+We first measured the RTL with a scratch probe on the internal handshakes (not committed) over the twelve runs of
+the unchanged bench. Of 608 reissues of STALE SENT tags, 495 had no other reissue waiting and their request taken
+at the first edge offered, and every one of these took exactly 9 cycles plus one for each tracker hold that moved
+its last beat, the cycles until the builder had finished a window taken before, and the cycles in which the
+dispatcher presented a first slot-pair read while the reissue asked for the context port. The other 113 waited for
+another reissue or for ``ctl_tr_ready``.
+
+=================================== ============================================
+term                                measured over the 495 (cycles, count)
+=================================== ============================================
+holds on the last beat              0 (357), 1 (97), 2 (41)
+builder finishing a window          0 (202), 1 to 6 (281), 7 to 11 (12)
+first slot-pair reads in the way    0 (404), 1 to 7 (91)
+last beat to the request            9 to 23
+=================================== ============================================
+
+The builder waits of 7 to 11 cycles came from the random runs, where ``ctl_tr_ready`` is also low at times.
+
+The interface specification now gives the bound term by term, and the bench computes it from what it sees at the
+ports. Holds come from ``ctl_cpl_ready``, the builder's window from its Translation Request, and each first
+slot-pair read from its tag's last beat and the wakes, since a read is read 4 cycles before its wake and is
+presented from the cycle after the read before it. Only reads that are presented while the reissue waits for the
+port count, so the allowance no longer grows with the delay. The streams rounds and the wakes run's
+``reissue_wait`` judge every reissue this way, and the latter now has two rounds in which the builder takes a window
+just before the reissue is ready:
+
+.. code-block:: text
+
+   streams: STALE tag 39 requested again 11 cycles after its last beat, allowed 11 (9, 2 holds, 0 cycles for the builder, 0 for 0 dispatch starts)
+   streams: STALE tag 39 requested again 9 cycles after its last beat, allowed 9 (9, 0 holds, 0 cycles for the builder, 0 for 0 dispatch starts)
+   reissue wait: STALE tag 24 requested again 14 cycles after its last beat, allowed 14 (9, 1 holds, 3 cycles for the builder, 1 for 1 dispatch starts)
+   reissue wait: STALE tag 24 requested again 16 cycles after its last beat, allowed 16 (9, 1 holds, 6 cycles for the builder, 0 for 0 dispatch starts)
+
+All ten judged reissues meet the bound with no slack. The fault ``tests/faults/eco1_reissue_late.patch`` offers a
+pending reissue one cycle later, which is the smallest delay that breaks the bound. The collisions run fails it,
+and so does the wakes run:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed, 196 s
+   eco1_reissue_late | caught by bench:run/test=collisions: BENCH FAIL, after: BENCH ERROR cycle 1108: streams:
+   reissue of STALE tag 39 taken 12 cycles after its last completion beat, allowed 11 (9, 2 holds, 0 cycles for
+   the builder, 0 for 0 dispatch starts)
+
+With the bench as it was, the same fault passed the collisions and wakes runs. It failed only the invalidation
+run, whose check of a tag marked by two Invalidate Requests reads the reissue in the cycle in which it is taken.
+The fault is the third ``[[fault]]`` of the release 1.1 configuration, and the faults check above ran all three.
+
+Weak points that stay:
+
+- Of the ten reissues that the bench judges, the dispatch-read term is non-zero in one and the builder term in two
+  (the last rounds of ``reissue_wait``). The five of the ``streams`` rounds have neither.
+- The bench finds each first slot-pair read from the wake that follows it, so a read that shows no wake would not
+  be counted and would make the bound tighter than the specification's.
+- ``pair_done_sweep`` sends each Invalidate Request a fixed 2 cycles after the tag's response. A change of the
+  dispatch timing makes it fail (the compare then ends outside the dispatch), not pass.
+- The invalidation run's check of a tag marked by two Invalidate Requests still reads the reissue in the very
+  cycle in which it is taken, with no margin.

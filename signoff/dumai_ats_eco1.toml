@@ -113,9 +113,9 @@ min = 158.32
 max = 158.32
 
 # FAULTS
-# The same two acceptance checks as release 1.0, planted in the released RTL under the ECO's patch. The 256x64
-# shape goes into the upper banks only, where the patch leaves the fragment store as released, so the patch still
-# applies and the ECO's synthesis stops on the missing view.
+# The same two acceptance checks as release 1.0, and the reissue bound of release 1.1, each planted in the released
+# RTL under the ECO's patch. The 256x64 shape goes into the upper banks only, where the patch leaves the fragment
+# store as released, so the patch still applies and the ECO's synthesis stops on the missing view.
 
 [[fault]]
 name = "fragment_store_256x64"
@@ -131,6 +131,16 @@ name = "completion_two_cycles_late"
 patch = "tests/faults/completion_two_cycles_late.patch"
 build = "make eco-src"
 fails = "bench:run/test=latency"
+
+# The reissue of a STALE SENT tag is offered one cycle after it became pending: the smallest delay that breaks
+# the reissue bound (Dumai-ATS interface specification, Invalidation). The collisions run's streams rounds judge
+# every such reissue against that bound term by term.
+
+[[fault]]
+name = "eco1_reissue_late"
+patch = "tests/faults/eco1_reissue_late.patch"
+build = "make eco-src"
+fails = "bench:run/test=collisions"
 
 # ECO SIZE
 # Derived from the change that the patch stage builds (make eco, its log and reports/7_1_cells.rpt), before the

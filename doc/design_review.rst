@@ -206,7 +206,7 @@ The release 1.1 bench adds the directed test ``streams``. The sign-off command t
 the test runs at the start of the run ``collisions``, ahead of that run's release 1.0 part. It sends streams of
 completion beats to one half of the fragment store while a tag of that half waits for dispatch, and checks the
 bounds of the interface specification on the slot pair's wait, on completion to fill and on reissue. The results
-below are those of ``make release`` on a clean checkout of 4aa89b6, whose ECO whole run and own checks passed
+below are those of ``make release`` on a clean checkout of 70eb8c1, whose ECO whole run and own checks passed
 (release 1.1 from a clean checkout).
 
 .. list-table::
@@ -290,8 +290,8 @@ below are those of ``make release`` on a clean checkout of 4aa89b6, whose ECO wh
        pages with ones up to the serial), ``inv_size_sweep`` in run ``invalidation`` (every size from 2^4 to 2^51,
        a tag that must be requested again and one that must not), and ``pair_done_sweep`` in run ``wakes`` (every
        tag answered and hit by an Invalidate Request after its second of four slot pairs).
-     - The mutant draw at seed 2, 30 of 30 and 20 of 20, and sign-off's own draw unchanged at 29 of 30 and 20 of
-       20 (``runs/mutant-survivors.rst``).
+     - The mutant draw at seed 2, 30 of 30 and 20 of 20 (outside sign-off), and sign-off's own draw unchanged at
+       29 of 30 and 20 of 20 in the release run (``runs/mutant-survivors.rst``).
    * - R18
      - medium
      - The bench's reissue bound added a cycle for each tag whose first fill or wake left before the reissue, so
@@ -302,4 +302,5 @@ below are those of ``make release`` on a clean checkout of 4aa89b6, whose ECO wh
        the cycles in which a first slot-pair read is presented while the reissue waits for the context port. The
        bench computes each term from the ports, so only waits that hold the reissue count.
      - The ``streams`` and ``reissue_wait`` tests judge ten reissues, each at its bound. The fault that offers a
-       reissue one cycle late fails the collisions run under the faults check (``runs/mutant-survivors.rst``).
+       reissue one cycle late fails the collisions run under the faults check, passed in the release run (faults 3
+       of 3, ``runs/mutant-survivors.rst``).

@@ -18,7 +18,7 @@ may leave a few cycles later under load, within the bounds of the interface spec
 on the 1.0 layout that changes cells and nets inside it and keeps the outline, pins and power grid.
 ``make views`` also writes its views, into ``build/dumai_ats_eco1/views/``, and its scan chain order goes to
 ``build/dumai_ats_eco1/scan_chains.txt``. Its views passed the same comparison with the block's own timing in
-``make release`` on a clean checkout of 4aa89b6. Figures below are release 1.0's. Release 1.1 has three more flops
+``make release`` on a clean checkout of 70eb8c1. Figures below are release 1.0's. Release 1.1 has three more flops
 in the chains of ``clk`` (23,300 in all), a setup slack of +26.6 ps at SS, a hold slack of +7.7 ps at FF and
 55.73 mW on the workload (release 1.1 from a clean checkout).
 

@@ -548,7 +548,7 @@ under ``build/dumai_ats_eco1/src/``.
   frozen table against the 1.0 final database and its own targets on cells added, cells moved and nets rerouted.
   ``make signoff`` builds release 1.0, then the ECO, and signs off both.
 
-``make release`` on a clean checkout of 4aa89b6 signed off both releases (release 1.1 from a clean checkout). The
+``make release`` on a clean checkout of 70eb8c1 signed off both releases (release 1.1 from a clean checkout). The
 ECO added 682 cells, removed 93, moved none and rerouted 2,042 nets. Setup slack at SS is +26.6 ps (+27.5 ps on the
 worst path through the new arbitration), hold at FF +7.7 ps, and utilization 56.5%. The record of the ECO gives
 the change set by unit and what failed on the way.

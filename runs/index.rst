@@ -26,4 +26,5 @@ ECO rebuilt, routed     route        -293.5 ps -90.2 ns +9.2 ps   -             
 ECO rebuilt, groups     sign-off     +26.6 ps  0        +7.7 ps   -             -         -            eco1
 ECO, ef0199c, clean     sign-off     +26.6 ps  0        +7.7 ps   -             0         56.5% util   release-1.1
 release 1.1, 4aa89b6    sign-off     +26.6 ps  0        +7.7 ps   -             0         56.5% util   release-1.1
+release 1.1, 70eb8c1    sign-off     +26.6 ps  0        +7.7 ps   -             0         56.5% util   release-1.1
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================

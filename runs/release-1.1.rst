@@ -1,8 +1,54 @@
 Release 1.1 from a clean checkout
 =================================
 
-Release 1.1 is commit 4aa89b6. Its layout is the one that the ECO flow of commit 1a012c3 builds (``runs/eco1.rst``);
-the commits after 1a012c3 change the protocol model, documents and records only.
+Release 1.1 is commit 70eb8c1. It hands off the same RTL, layout and views as the first hand-off of release 1.1 at
+commit 4aa89b6, whose records follow below. The interface specification now states the reissue bound of a STALE
+SENT tag term by term (Invalidation), and the bench judges every reissue exactly against it. Three bench tests kill
+the survivors of the mutant draw at seed 2, a reissue one cycle late stands as a third fault of the ECO's
+configuration, and the netlist comparison of release 1.0 has a failing case (design review, R17 and R18;
+``runs/mutant-survivors.rst``).
+
+Release run of 70eb8c1
+----------------------
+
+We cloned commit 70eb8c1 with ``build/`` empty and ran ``make release``. It ended with exit 0 after 63 minutes
+(``signoff: releases 1.0 and 1.1 status 0``). Both final DEFs are byte-identical to those of the first hand-off
+(release 1.0 sha256 314a603cc54b, ECO 63214e048e7b), so ``runs/signoff.csv`` still holds the record of the layout,
+and the release run's record check compared every figure with it. No new record run was made.
+
+.. code-block:: text
+
+   SIGNOFF PASS dumai_ats: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  bench        16 of 16 items passed, 158 s
+   PASS  mutants      2 of 2 items passed, 681 s
+   PASS  gatesim      24 of 24 items passed, 913 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 211 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dumai_ats_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+   eco1_reissue_late | caught by bench:run/test=collisions: BENCH FAIL, after: BENCH ERROR cycle 1108: streams:
+   reissue of STALE tag 39 taken 12 cycles after its last completion beat, allowed 11 (9, 2 holds, 0 cycles for
+   the builder, 0 for 0 dispatch starts)
+
+The ECO's figures are those of the first hand-off: setup +26.6 ps, hold +7.7 ps, 654,180 um of wire, 55.73 mW, the
+same bench figures (pair wait 4, busy fill 11, busy reissue 11, 204 holds), mutants 29 of 30 and 20 of 20,
+coverage 100% of lines and 99.77% of branches. The twelve bench runs took 16.3 s together. The own checks gave the
+same lines as below, and the comparison's two failing cases were rejected:
+
+.. code-block:: text
+
+   eco_compare: FAIL the layout is not proved equal to the patched netlist (exit 1): the designs differ at u_request_context.CTX0.ren_in in frame 4; ...
+   eco_compare: FAIL 24000 compare points are undecided
+
+The mutant draw at seed 2 is not part of sign-off. It was run on the main checkout at the same bench (30 of 30 and
+20 of 20, ``runs/mutant-survivors.rst``).
+
+First hand-off at 4aa89b6
+=========================
+
+Release 1.1 was first handed off as commit 4aa89b6. Its layout is the one that the ECO flow of commit 1a012c3
+builds (``runs/eco1.rst``); the commits after 1a012c3 change the protocol model, documents and records only.
 
 Record run
 ----------
@@ -84,4 +130,5 @@ Not covered by the release run
 ------------------------------
 
 - The mutant draw at another seed, the three survivors it leaves in released logic and the exact reissue bound
-  are not part of this release (``runs/eco1.rst`` and the README list them as open).
+  were not part of the first hand-off. The release run of 70eb8c1 above covers the tests and the fault, and the
+  draw at seed 2 ran outside sign-off.

@@ -217,3 +217,24 @@ Weak points that stay:
   dispatch timing makes it fail (the compare then ends outside the dispatch), not pass.
 - The invalidation run's check of a tag marked by two Invalidate Requests still reads the reissue in the very
   cycle in which it is taken, with no margin.
+- The bench never fails on slack, so a bound that the specification overstates passes without notice.
+
+Found after the release
+-----------------------
+
+After the release, a scratch bench outside the repository added 19 rounds to ``reissue_wait`` with runs of
+single-pair tags queued ahead of the STALE tag, so that the reissue waits behind 4 or 6 first slot-pair reads. That
+bench passed the wakes run, but those reissues were taken 4 or 8 cycles inside their bound. A cycle trace of the
+dispatcher and the context port showed that the port was never granted while a first read was presented. The
+specification's rule that a first slot-pair read is presented from the cycle after the previous read was read is
+what overstates: the dispatcher takes the oldest DONE tag at most every second cycle, and a tag taken while
+another is read is issued one cycle later, so behind a run of one-pair tags a first read is presented only every
+second cycle and the reissue reads in the gap. The bound of the interface specification therefore holds, but it is
+loose by up to 8 cycles in that case. A corrected rule needs the cycle in which the dispatcher takes a tag, which
+the ports do not show for a tag taken straight from the DONE order. A model of it put 15 of 176 first reads one
+cycle late. Neither the rule, the scratch rounds nor the bench change is in this release, and the trace was not
+repeated on the released bench.
+
+The design specification's completion-to-fill table places the context read two cycles after the last beat. The same
+trace saw the dispatcher's context read four cycles after it, together with the fragment addresses of the first
+slot pair. The captured data was not traced, and the table was not changed.

@@ -116,7 +116,7 @@ compare_views = COMPARE_STEP=$(1) $(call layout_stage,scripts/compare_views.tcl)
 
 .PHONY: test-views
 
-views: $(VIEWS)/work/compared eco-views
+views: $(VIEWS)/work/compared
 
 $(STAMPS)/views.sum: $(VIEWS_INPUTS) FORCE
 	$(call write_stamp,$(VIEWS_INPUTS),$(LAYOUT_VERSION))
@@ -259,157 +259,41 @@ doc/layout.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,960,readme_image)
 
 # CI
-# The sign-off groups that CI runs on every landing, for release 1.0 and for the ECO's patched copy
+# The sign-off groups that CI runs on every landing
 CI_CHECKS := lock,design,bench,coverage,mutants
-ECO_CI_CHECKS := lock,design,bench,coverage,mutants
 
 # Every part runs even after another has failed, so one landing shows all that fails
 ci:
-	$(MAKE) -k ci-checks eco-ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown \
-		test-reset-unknown memory-map test-memory-map
+	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown test-reset-unknown \
+		memory-map test-memory-map
 
 ci-checks:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 8
 
-eco-ci-checks: eco-src
-	signoff run signoff/$(ECO).toml --only $(ECO_CI_CHECKS) -j 8
-
 # SIGN-OFF
-# Every stage from a clean checkout to GDS and views for release 1.0, the sign-off command and the project's own
-# checks, then the same for the ECO of release 1.1 built on the 1.0 database. The command's verdicts do not stop
-# the own checks or the other release, and the target passes only on SIGNOFF PASS for both with every own check
-# passed. SIGNOFF_FLAGS narrows the command's runs between layouts (--only slack,electrical), and PARTIAL then
+# Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The
+# command's verdict does not stop the own checks, and the target passes only on SIGNOFF PASS with every own check
+# passed. SIGNOFF_FLAGS narrows the command's run between layouts (--only slack,electrical), and PARTIAL then
 # counts too. make release runs the same with the release bars, under which the figures must lie within the
 # record in runs/signoff.csv, since a release can't write it.
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
 RELEASE_CHECKS := check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown \
 	test-kit-check test-views worst-paths test-worst-paths memory-map test-memory-map
-ECO_RELEASE_CHECKS := eco-checks eco-compare test-eco-compare eco-units eco-worst-paths
 
-.PHONY: release eco-ci-checks
+.PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff:
-	@mkdir -p $(LOGS) $(ECO_LOGS)
+	@mkdir -p $(LOGS)
 	status=0; \
 	$(MAKE) gds $(VIEWS)/work/compared image || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; \
 	$(MAKE) -k $(RELEASE_CHECKS) || status=1; \
 	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) ' || status=1; \
-	echo "signoff: release 1.0 status $$status"; \
-	$(MAKE) eco eco-views eco-image || status=1; \
-	signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_LOGS)/signoff.log; \
-	$(MAKE) -k $(ECO_RELEASE_CHECKS) || status=1; \
-	tail -n 1 $(ECO_LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) ' || status=1; \
-	echo "signoff: releases 1.0 and 1.1 status $$status"; \
+	echo "signoff: status $$status"; \
 	exit $$status
-
-# RELEASE 1.1 SOURCES
-# The ECO's RTL and testbench are the released ones with the patches in eco/ applied, in a copy under build/. The
-# copy is made again when the content of the released files or of a patch changes.
-ECO := dumai_ats_eco1
-ECO_RESULTS := build/$(ECO)
-ECO_SRC := $(ECO_RESULTS)/src
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SRC_INPUTS := $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)
-
-.PHONY: eco-src
-
-eco-src: $(ECO_SRC)/patched
-
-$(ECO_RESULTS)/stamps/src.sum: $(ECO_SRC_INPUTS) FORCE
-	$(call write_stamp,$(ECO_SRC_INPUTS),)
-
-$(ECO_SRC)/patched: $(ECO_RESULTS)/stamps/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	touch $@
-
-$(ECO_RTL): $(ECO_SRC)/patched
-
-include eco/eco.mk
-
-# RELEASE 1.1 VIEWS AND CHECKS
-# The ECO's layout gets the same hand-off views and the same own checks as 1.0's. eco/eco.mk builds it.
-ECO_LOGS := $(ECO_RESULTS)/logs
-ECO_VIEWS := $(ECO_RESULTS)/views
-ECO_SCAN_CHAINS := $(ECO_RESULTS)/scan_chains.txt
-ECO_VIEWS_INPUTS := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds flow/views.tcl \
-	scripts/compare_views.tcl $(SETTINGS) constraints/dumai_ats_func.sdc constraints/dumai_ats_shift.sdc
-eco_layout_stage = RESULTS_DIR=$(ECO_RESULTS) $(call layout_stage,$(1))
-
-# Under the ECO's timing the resets and registers runs leave FS2 unwritten, so the memory map is checked in the runs
-# that write all ten macros
-ECO_MEMORY_MAP_RUNS := +test=workload +test=collisions +test=errors +test=invalidation
-
-.PHONY: eco-views eco-checks eco-image
-
-eco-views: $(ECO_VIEWS)/work/compared
-
-$(ECO_RESULTS)/stamps/views.sum: $(ECO_VIEWS_INPUTS) FORCE
-	$(call write_stamp,$(ECO_VIEWS_INPUTS),$(LAYOUT_VERSION))
-
-$(ECO_VIEWS)/work/compared: $(ECO_RESULTS)/stamps/views.sum
-	$(call write_views,$(ECO_RESULTS))
-
-# Floorplan and scan, Vt share, clock trees, the 256x64 check, scan shift through the stitched chains, outputs
-# from an unknown start and the memory map, on the ECO's layout and patched copy
-eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/1_synth.v eco-src
-	@mkdir -p $(ECO_LOGS)
-	CHECK_STAGE=final $(call eco_layout_stage,scripts/check_floorplan.tcl) > $(ECO_LOGS)/check_floorplan_final.log 2>&1 \
-		|| { cat $(ECO_LOGS)/check_floorplan_final.log; exit 1; }
-	grep -E '^check_[a-z_0-9]+: ' $(ECO_LOGS)/check_floorplan_final.log
-	$(call eco_layout_stage,scripts/check_vt_share.tcl) > $(ECO_LOGS)/check_vt_share.log 2>&1 \
-		|| { cat $(ECO_LOGS)/check_vt_share.log; exit 1; }
-	grep -E '^check_[a-z_0-9]+: ' $(ECO_LOGS)/check_vt_share.log
-	$(call eco_layout_stage,scripts/check_clock_tree.tcl) > $(ECO_LOGS)/check_clock_tree.log 2>&1 \
-		|| { cat $(ECO_LOGS)/check_clock_tree.log; exit 1; }
-	grep -E '^check_[a-z_0-9]+: ' $(ECO_LOGS)/check_clock_tree.log
-	tclsh scripts/check_no_256x64.tcl $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def
-	tclsh scripts/write_frozen_table.tcl $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/frozen.toml
-	cmp -s $(ECO_RESULTS)/frozen.toml $(ECO_FROZEN_TABLE) \
-		|| { echo "eco-checks: $(ECO_FROZEN_TABLE) is not the table of this layout (make eco-frozen-table)"; exit 1; }
-	$(call simulation_check,sim_scan_shift) $(CHECKS)/eco_scan $(ECO_RESULTS)/6_final.v $(ECO_SCAN_CHAINS)
-	$(call simulation_check,sim_reset_unknown) $(CHECKS)/eco_reset_rtl $(ECO_RTL)
-	$(call simulation_check,sim_reset_unknown) $(CHECKS)/eco_reset_synth $(ECO_RESULTS)/1_synth.v
-	BENCH_DIR=$(ECO_SRC)/tb $(call simulation_check,sim_memory_map) $(CHECKS)/eco_memory_map "$(ECO_MEMORY_MAP_RUNS)" \
-		$(ECO_RTL)
-
-# The ECO's [frozen] table lists the cells of 1.0 that it removed and the registers that it added. It is written
-# from both layouts and committed, and the checks fail when the ECO's layout no longer gives the committed one.
-ECO_FROZEN_TABLE := signoff/$(ECO).frozen.toml
-
-.PHONY: eco-frozen-table
-
-eco-frozen-table: $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def
-	tclsh scripts/write_frozen_table.tcl $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_FROZEN_TABLE)
-
-doc/eco1_layout.png: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_cells.txt flow/image.py flow/setup.tcl
-	@mkdir -p $(ECO_LOGS)
-	klayout -zz -rd layout_def=$(ECO_RESULTS)/6_final.def -rd picture=$@ -rd width=960 \
-		-rd marked=$(ECO_RESULTS)/eco_cells.txt -r flow/image.py > $(ECO_LOGS)/record_image.log 2>&1 \
-		|| { tail -n 30 $(ECO_LOGS)/record_image.log; exit 1; }
-	tail -n 1 $(ECO_LOGS)/record_image.log
-
-eco-image: $(ECO_RESULTS)/6_final.png
-
-# The cells that the ECO added are marked, from its list of them
-$(ECO_RESULTS)/eco_cells.txt: $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def scripts/list_added_cells.tcl
-	tclsh scripts/list_added_cells.tcl $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $@
-
-$(ECO_RESULTS)/6_final.png: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_cells.txt flow/image.py flow/setup.tcl
-	@mkdir -p $(ECO_LOGS)
-	klayout -zz -rd layout_def=$(ECO_RESULTS)/6_final.def -rd picture=$@ -rd width=2400 \
-		-rd marked=$(ECO_RESULTS)/eco_cells.txt -r flow/image.py \
-		> $(ECO_LOGS)/6_final_image.log 2>&1 || { tail -n 30 $(ECO_LOGS)/6_final_image.log; exit 1; }
-	tail -n 1 $(ECO_LOGS)/6_final_image.log
 
 # PROTOCOL MODELS
 model:
@@ -437,8 +321,9 @@ simulation_check = SIMULATOR=$(SIMULATOR) tclsh scripts/$(1).tcl
 
 .PHONY: scan-shift reset-unknown test-scan-shift test-reset-unknown memory-map test-memory-map
 
-# Every write into the ten macros against the memory map, in the bench runs that write every macro
-MEMORY_MAP_RUNS := +test=workload +test=collisions +test=errors +test=invalidation +test=resets +test=registers
+# Every write into the ten macros against the memory map, in the bench runs that write every macro. Since the bank
+# arbitration of release 1.1 the resets and registers runs leave FS2 unwritten, so they are not among them.
+MEMORY_MAP_RUNS := +test=workload +test=collisions +test=errors +test=invalidation
 
 memory-map: $(RTL)
 	$(call simulation_check,sim_memory_map) $(CHECKS)/memory_map "$(MEMORY_MAP_RUNS)" $(RTL)
@@ -509,51 +394,6 @@ worst-paths: $(RESULTS)/6_final.odb
 		REPORT_CORNER=$$corner REPORT_RUN=$(SIGNOFF_RUN) $(call layout_stage,scripts/report_worst_paths.tcl) \
 			> $(LOGS)/worst_paths_$$corner.log 2>&1 || { tail -n 30 $(LOGS)/worst_paths_$$corner.log; exit 1; }; \
 		tail -n 1 $(LOGS)/worst_paths_$$corner.log; \
-	done
-
-# ECO COMPARISON
-# Release 1.0 against the patched netlist, where every compare point must be proved equal or shown to differ, and
-# the ECO's layout against it, where every point must be proved equal
-.PHONY: eco-compare test-eco-compare
-
-eco-compare: $(ECO_RESULTS)/1_synth.v $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v
-	@mkdir -p $(ECO_LOGS)
-	$(call eco_compare,$(CHECKS)/eco_compare_before,$(ECO_RESULTS)/1_synth.v,$(RESULTS)/6_final.v,differs) \
-		> $(ECO_LOGS)/eco_compare_before.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_compare_before.log; exit 1; }
-	tail -n 1 $(ECO_LOGS)/eco_compare_before.log
-	$(call eco_compare,$(CHECKS)/eco_compare_after,$(ECO_RESULTS)/1_synth.v,$(ECO_RESULTS)/6_final.v,equal) \
-		> $(ECO_LOGS)/eco_compare_after.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_compare_after.log; exit 1; }
-	tail -n 1 $(ECO_LOGS)/eco_compare_after.log
-
-# Compare points, cells and nets by unit
-.PHONY: eco-units
-
-eco-units: $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def
-	python3 scripts/report_eco_units.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
-		$(ECO_RESULTS)/reports/7_1_changes.rpt $(ECO_RESULTS)/reports/7_1_cells.rpt > $(ECO_RESULTS)/reports/units.rst
-	cat $(ECO_RESULTS)/reports/units.rst
-
-# The comparison must reject the ECO's netlist with one gate changed, and the comparison of release 1.0 when its
-# search is cut short after 1,000 steps, so that compare points stay undecided
-test-eco-compare: $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v
-	@mkdir -p $(CHECKS)/cases
-	tclsh tests/cases/eco_gate_changed.tcl $(ECO_RESULTS)/6_final.v $(CHECKS)/cases/eco_gate_changed.v
-	$(call expect_failure,eco_gate_changed,^eco_compare: FAIL the layout is not proved equal to the patched netlist,\
-		$(call eco_compare,$(CHECKS)/cases/eco_gate_changed,$(ECO_RESULTS)/1_synth.v,$(CHECKS)/cases/eco_gate_changed.v,equal))
-	$(call expect_failure,eco_points_undecided,^eco_compare: FAIL [0-9]+ compare points are undecided,\
-		$(call eco_compare,$(CHECKS)/cases/eco_points_undecided,$(ECO_RESULTS)/1_synth.v,$(RESULTS)/6_final.v,differs,1000))
-
-# The same report for the ECO's layout, from its own sign-off run
-ECO_SIGNOFF_RUN := build/signoff/$(ECO)
-
-.PHONY: eco-worst-paths
-
-eco-worst-paths: $(ECO_RESULTS)/6_final.odb
-	@mkdir -p $(ECO_LOGS) $(ECO_RESULTS)/reports
-	for corner in $(REPORT_CORNERS); do \
-		REPORT_CORNER=$$corner REPORT_RUN=$(ECO_SIGNOFF_RUN) $(call eco_layout_stage,scripts/report_worst_paths.tcl) \
-			> $(ECO_LOGS)/worst_paths_$$corner.log 2>&1 || { tail -n 30 $(ECO_LOGS)/worst_paths_$$corner.log; exit 1; }; \
-		tail -n 1 $(ECO_LOGS)/worst_paths_$$corner.log; \
 	done
 
 # The report must refuse a run folder that holds no parasitics

@@ -13,15 +13,8 @@ puts [join [concat $cell_lefs $macro_lefs] " "]
 lines = subprocess.run(["tclsh"], input=query, capture_output=True, text=True, check=True).stdout.splitlines()
 lef_files = lines[0].split()
 
-# klayout -rd layout_def=FILE -rd picture=FILE -rd width=PIXELS [-rd marked=FILE]
+# klayout -rd layout_def=FILE -rd picture=FILE -rd width=PIXELS
 picture_width = int(width)
-
-# An ECO's picture marks the cells that it added, listed one name a line
-marked_names = set()
-marked_file = globals().get("marked", "")
-if marked_file:
-    with open(marked_file) as listing:
-        marked_names = {line.strip() for line in listing if line.strip()}
 
 # Units in the order of the data flow, named by their top-level instance
 units = [
@@ -142,7 +135,7 @@ def place_master(master, x, y, orientation):
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
-layer_names = ["die", "legend", "macro_pin", "pin", "text", "other", "marked"]
+layer_names = ["die", "legend", "macro_pin", "pin", "text", "other"]
 layer_names += [instance for instance, label, color in units]
 layer_names += [f"macro {instance}" for instance, label, color in units]
 layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(layer_names)}
@@ -166,10 +159,8 @@ def write(text, x, y, height, anchor="left", vertical=False, layer="text"):
 draw("die", pya.DBox(die_left, die_bottom, die_right, die_top))
 
 # CELLS AND MACROS
-# A marked cell is drawn as a square of at least 2 um, since most cells are below a pixel
 counts = {}
 macros = []
-marked_found = 0
 for words in statements["COMPONENTS"]:
     name = words[1].replace("\\", "")
     master = masters.get(words[2])
@@ -194,14 +185,6 @@ for words in statements["COMPONENTS"]:
         layer = "other"
     counts[layer] = counts.get(layer, 0) + 1
     draw(layer, outline)
-    if name in marked_names:
-        marked_found += 1
-        centre = outline.center()
-        half = max(1.0, outline.width() / 2, outline.height() / 2)
-        draw("marked", pya.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
-
-if marked_file and marked_found != len(marked_names):
-    fail(f"{len(marked_names) - marked_found} of the {len(marked_names)} marked cells are not in {layout_def}")
 
 # Macros carry their leaf name, and a bar along the edge that holds their signal pins
 for name, unit, master, transform, outline in macros:
@@ -275,8 +258,6 @@ for prefix, interface in interfaces:
 # Below the die, three columns. The viewer marks each text origin with a dot, so a legend text starts inside its
 # swatch, on a layer drawn beneath the swatches.
 legend = [(instance, label) for instance, label, color in units] + [("other", "buffers, clock tree, other")]
-if marked_names:
-    legend.append(("marked", "cells added by the ECO"))
 columns = 3
 column_width = (die_right - die_left + 2 * gap) / columns
 row_pitch = 5.5
@@ -327,7 +308,6 @@ styles += [(f"macro {instance}", blend(color, 0.3), 0x303030) for instance, labe
 styles += [
     ("macro_pin", 0x303030, 0x303030),
     ("pin", 0x303030, 0x303030),
-    ("marked", 0x000000, 0x000000),
     ("text", 0x000000, 0x000000),
 ]
 for name, fill, frame in styles:
@@ -346,5 +326,4 @@ view.zoom_box(area)
 view.save_image_with_options(picture, picture_width, picture_height, 0, 3, 1.0 / 6, area, False)
 
 summary = ", ".join(f"{layer} {count}" for layer, count in sorted(counts.items()))
-marked_summary = f", {marked_found} marked" if marked_names else ""
-print(f"image: {picture}, {picture_width} x {picture_height} px, {len(macros)} macros, cells {summary}{marked_summary}")
+print(f"image: {picture}, {picture_width} x {picture_height} px, {len(macros)} macros, cells {summary}")

@@ -130,3 +130,12 @@ says = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
 name = "completion_two_cycles_late"
 patch = "tests/faults/completion_two_cycles_late.patch"
 fails = "bench:run/test=latency"
+
+# The reissue of a STALE SENT tag is offered one cycle after it became pending: the smallest delay that breaks
+# the reissue bound (Dumai-ATS interface specification, Invalidation). The collisions run's streams rounds judge
+# every such reissue against that bound term by term.
+
+[[fault]]
+name = "reissue_late"
+patch = "tests/faults/reissue_late.patch"
+fails = "bench:run/test=collisions"

@@ -21,7 +21,3 @@ layout_stage = $(LAYOUT) -exit $(1)
 # EQUIVALENCE
 # $(1) work folder, $(2) netlist, $(3) stages folder of its synthesis, $(4) 1 if scan is stitched, $(5) RTL files
 prove_equal = tclsh tools/equiv.tcl $(1) $(2) $(3) $(4) $(5)
-
-# $(1) work folder, $(2) patched synthesis netlist, $(3) layout netlist, $(4) differs (release 1.0) or equal (the ECO),
-# $(5) a cap on the search's steps, for a failing case only
-eco_compare = tclsh tools/eco_compare.tcl $(1) $(2) $(3) $(4) $(5)

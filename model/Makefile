@@ -46,6 +46,7 @@ bad:
 	$(RUN) $(PIPELINE) bad_pipeline_done_not_held 'page map was complete' $(ARBITRATION) VARIANT=13
 	$(RUN) $(PIPELINE) bad_pipeline_done_twice 'DONE reported for a tag that is not SENT' $(ARBITRATION) VARIANT=14
 	$(RUN) $(PIPELINE) bad_pipeline_builder_no_stall 'record that the builder has not written' $(ARBITRATION) VARIANT=15
+	$(RUN) $(PIPELINE) bad_pipeline_early_dispatch 'tracker write of its own tag' $(ARBITRATION) VARIANT=17
 
 # Other choices that the models found safe.
 alternatives:
@@ -55,6 +56,7 @@ alternatives:
 	$(RUN) $(PIPELINE) alternative_no_drain pass $(SLOTS) VARIANT=5
 	$(RUN) $(PIPELINE) alternative_late_stale pass $(ONE_SLOT) VARIANT=8
 	$(RUN) $(PIPELINE) alternative_own_tag_grant pass $(ARBITRATION) VARIANT=16
+	$(RUN) $(PIPELINE) alternative_early_dispatch pass $(ARBITRATION) VARIANT=17 OWN_TAG_CHECK=false
 
 clean:
 	rm -rf ../build/model

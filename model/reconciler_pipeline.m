@@ -7,6 +7,7 @@ const
   HOST_LIMIT: 3;        -- outstanding Invalidate Requests at the host, QUEUE_DEPTH + SLOT_COUNT
   GROUP_MATCH: false;   -- a request matches every tag of the page group, as specified
   OTHER_TAGS: false;    -- completion beats of tags outside the model also take the tracker
+  OWN_TAG_CHECK: true;  -- no dispatch read is presented while the tracker writes a pair of the same tag
 
   -- 0 as specified, 1 snapshot of SENT tags only, 2 completion wait set without the same-edge bypass,
   -- 3 snapshot taken at compare end, 4 reissue clears the pair-done bits, 5 no drain before cache_inv,
@@ -16,7 +17,7 @@ const
   -- 10 every write wins as in release 1.0 (no read priority), 11 the grant also over a beat's second pair,
   -- 12 a displaced first pair is dropped instead of holding the tracker, 13 the done register not held,
   -- 14 the done pulse not masked during a hold, 15 the request builder goes on past a displaced waiter write,
-  -- 16 the grant also on the read's own tag
+  -- 16 the grant also on the read's own tag, 17 a tag starts dispatch at the edge at which it goes DONE
   VARIANT: 0;
 
 -- TYPES
@@ -620,7 +621,7 @@ begin
       undefine dispatch_tag;
       undefine dispatch_left;
     endif;
-  elsif old_done_count > 0 then
+  elsif old_done_count > 0 | (VARIANT = 17 & done_count > 0) then
     t := done_queue[0];
     for j: 0..TAG_COUNT-1 do
       if j + 1 < done_count then
@@ -632,7 +633,9 @@ begin
     if tags[t].state != DONE then
       error "queued tag is not DONE";
     endif;
-    if old_tracker.valid & !old_tracker.other & old_tracker.tag = t & !old_tracker.second then
+    -- Variant 17 takes the page map with the done report of the same edge.
+    if old_tracker.valid & !old_tracker.other & old_tracker.tag = t & !old_tracker.second
+       & !(VARIANT = 17 & done_report) then
       error "dispatch started before the tag's page map was complete";
     endif;
     tags[t].state := DISPATCH;
@@ -836,6 +839,10 @@ invariant "a released tag leaves nothing in the dispatcher"
                              & !(tracker.valid & !tracker.other & tracker.tag = t)
                              & !(building & build_tag = t))
   endforall;
+
+invariant "no dispatch read meets a tracker write of its own tag"
+  OWN_TAG_CHECK
+    -> !(dispatch_active & tracker.valid & !tracker.other & tracker.tag = dispatch_tag);
 
 invariant "every completion end is reported"
   forall t: tag_t do

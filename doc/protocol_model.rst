@@ -162,6 +162,8 @@ For release 1.1 the model also checks these rules:
   invariant requires that a SENT tag that owes no beat has its last beat's first pair in the tracker.
 - A tag starts dispatch only after the edge that writes its last beat's first pair, at which the tracker's page
   map of the tag is complete.
+- No dispatch read of a tag is presented in a cycle in which the tracker writes a pair of that tag. This invariant
+  (``OWN_TAG_CHECK``) shows that the grant's own-tag rule is never used (see Own-tag rule below).
 
 The pipeline model runs with 2 tags, 2 slot pairs, 2 slots, a queue of 1 and a host limit of 3 (pipeline_slots).
 A second run with 1 slot, a queue of 1 and a host limit of 2 matches every request against every tag, as the
@@ -194,6 +196,10 @@ Each run stays under five minutes. The message model takes 181 s in all and the 
 each run to the limit, and each of the pipeline model's three runs covers one part: two slots, the group match,
 and the arbitration under the beats of other tags.
 
+The own-tag invariant was added after these runs. It adds no state, and a later ``make -C model pipeline bad`` with
+8 threads (load average about 14 to 22) gave the same three state counts in 238 s, 92 s and 164 s. Every bad
+variant found its violation, bad_pipeline_early_dispatch included, and the target took 11 min 19 s.
+
 Counterexamples
 ---------------
 
@@ -225,6 +231,8 @@ bad_pipeline_done_not_held     the done register not held            page map  `
 bad_pipeline_done_twice        the done pulse not masked in a hold   DONE      ``streams``
 bad_pipeline_builder_no_stall  the builder goes on past a displaced  write     ``streams``
                                waiter write                          lost
+bad_pipeline_early_dispatch    a tag starts dispatch at the edge at  own tag   none, no fault at the ports
+                               which it goes DONE
 ============================== ===================================== ========= ===================================
 
 bad_messages_sent_only (16 steps). A miss on page 1 gets tag T, and T's Translation Request is answered with one
@@ -305,6 +313,11 @@ bad_pipeline_builder_no_stall (27 steps). A has two pairs. The read of its secon
 first pair and to B's first waiter write, and then displaces B's second waiter write. The builder goes on without
 it, B's request is sent and answered, and B's dispatch read of that pair finds no waiter record.
 
+bad_pipeline_early_dispatch (9 steps). A window closes with both pairs of tag A, its waiter records are written
+and its request is sent and answered with one beat. At the edge that writes the beat's first pair, A goes DONE and
+the dispatcher takes it at once, so A's first read is presented while the tracker writes A's second pair. With the
+own-tag rule the read only loses that cycle, so no bench check would see this change.
+
 Other variants were run and found safe, and the ``alternatives`` target keeps them:
 
 =============================== ============ ====== =========================================================
@@ -321,15 +334,17 @@ alternative_late_stale          12,369,935   97 s   STALE set one edge after com
                                                     edge later as well (1 slot)
 alternative_own_tag_grant       19,541,703   161 s  the grant also while the tracker writes a pair of the
                                                     read's own tag (arbitration configuration)
+alternative_early_dispatch      20,982,525   168 s  a tag starts dispatch at the edge at which it goes DONE,
+                                                    with the own-tag invariant off (arbitration configuration)
 =============================== ============ ====== =========================================================
 
+alternative_early_dispatch was added with the own-tag invariant and run on its own, with the figures above, under a
+load average of about 14. alternative_own_tag_grant, run again with the invariant on, gave the same state count in
+151 s.
+
 In the own-tag variant a read takes the banks also while the tracker writes a pair of the read's own tag. It passes
-with the same state count as pipeline_arbitration, because the case never arises in the model. A tag goes DONE only
-at the edge that writes the first pair of its last beat, held or not, and it starts dispatch no earlier than the
-edge that writes its second pair, so its first read comes after both. A separate run that reported an error in any
-cycle where the read's tag and the tracker's tag are equal also passed (pipeline_arbitration constants, not kept in
-the Makefile). The specification's own-tag rule is therefore a guard that the model never needs, and we keep it as
-specified.
+with the same state count as pipeline_arbitration, because the own-tag invariant holds and the variant's change
+never acts. The early-dispatch variant is described below.
 
 Without the completion wait the data property still holds, because the tags it waits for are STALE and their
 entries are dropped. We keep the wait as specified. A completion wait set for a tag that ends its completion at
@@ -343,6 +358,46 @@ drain. The specification keeps the snapshot at slot entry. Offering ``cache_inv`
 as the fill register is the only register between the stale check and the port, since the cache applies the
 invalidation after the fill of the same cycle. The specification's drain rule costs at most one cycle and keeps
 that margin.
+
+Own-tag rule
+------------
+
+The grant's own-tag rule (interface specification, Dispatcher, Bank conflicts) is never used in the model. The
+own-tag invariant checks this in every state of the three pipeline runs. The argument does not depend on the
+model's size:
+
+- The tracker writes a pair of a tag only for a beat that it took while the tag was SENT. The last such pair is
+  the second pair of the tag's last beat, and a second pair is never displaced.
+- The tag goes DONE at the edge that writes the first pair of that beat, held or not. It starts dispatch no
+  earlier than the edge that writes the second pair, and its first read is presented in the cycle after that
+  edge, one cycle after the tag's last write.
+- A STALE tag leaves the dispatcher at the output stage and goes back to BUILD, and a released tag leaves nothing
+  in it, before the tag's next Translation Request is sent. A new response thus never meets an old read.
+
+The model's timing here is that of the RTL with the release 1.1 patch, read from the sources. A beat taken at edge
+e has its first pair written in cycle e+2, in which the done pulse is shown, and its second pair in cycle e+3, in
+which the final page map is valid. The dispatcher issues the head of the DONE order from the final map in cycle
+e+3, and its address register presents the read in cycle e+4. This is also the earliest cycle that the interface
+specification gives for a first slot-pair read (Invalidation), two cycles after the first pair of the tag's last
+beat was written. A head that waits in the upcoming register is read later. A hold of the first pair moves the
+done pulse, the final map and the second pair by one cycle together, and a hold before it moves the whole beat. A
+beat for a tag that is not SENT, or whose done register is set, is dropped and writes nothing. We found no path in
+the RTL on which a read of a tag meets a write of that tag, so the rule is a guard there as well. No bench check
+looks at the fragment store's own-tag compare, so this rests on the model and on reading the RTL.
+
+The margin is one cycle, the dispatcher's address register. Two variants start a tag one edge earlier, at the
+edge at which it goes DONE, with its page map taken from that edge's done report. This is what a dispatcher
+without the address register would do:
+
+- bad_pipeline_early_dispatch fails the own-tag invariant. Its start is exempt from the page-map check, because
+  at that edge the tracker still holds the tag's first pair, and the check would stop the run before the read is
+  presented.
+- alternative_early_dispatch is the same start with the invariant off (``OWN_TAG_CHECK=false``), and it passes.
+  The read loses the cycle of the second pair by the own-tag rule and still ends within three lost cycles. The
+  model does not tell which entries a read needs, so this run shows only that the rule's lost cycle fits the
+  arbitration, not that a faster dispatcher would need the rule.
+
+We keep the own-tag rule as specified.
 
 Decisions
 ---------

@@ -15,12 +15,16 @@ macros have typical timing views only (see Macro views).
 Release 1.1 keeps the ports, clocks, resets and duties of release 1.0. Its one change that the chip sees is that
 ``ctl_cpl_ready`` may stay low for two cycles (see Controller duties), and fills, wakes and Translation Requests
 may leave a few cycles later under load, within the bounds of the interface specification. Its layout is an ECO
-on the 1.0 layout that changes cells and nets inside it and keeps the outline, pins and power grid.
-``make views`` also writes its views, into ``build/dumai_ats_eco1/views/``, and its scan chain order goes to
+on the 1.0 layout that changes cells and nets inside it and keeps the outline, pins and power grid. A checkout of
+70eb8c1 builds both releases: ``make views`` there writes release 1.0's views into ``build/dumai_ats/views/``, and
+``make eco-views`` release 1.1's into ``build/dumai_ats_eco1/views/``, with its scan chain order in
 ``build/dumai_ats_eco1/scan_chains.txt``. Its views passed the same comparison with the block's own timing in
 ``make release`` on a clean checkout of 70eb8c1. Figures below are release 1.0's. Release 1.1 has three more flops
 in the chains of ``clk`` (23,300 in all), a setup slack of +26.6 ps at SS, a hold slack of +7.7 ps at FF and
 55.73 mW on the workload (release 1.1 from a clean checkout).
+
+The main line now builds the 1.1 function from its RTL at 900 MHz as the start of the 1 GHz speed grade, and is
+not a release. Until that grade is released, chip integration takes the views of release 1.1.
 
 Hand-off views
 --------------

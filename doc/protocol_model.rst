@@ -374,7 +374,7 @@ model's size:
 - A STALE tag leaves the dispatcher at the output stage and goes back to BUILD, and a released tag leaves nothing
   in it, before the tag's next Translation Request is sent. A new response thus never meets an old read.
 
-The model's timing here is that of the RTL with the release 1.1 patch, read from the sources. A beat taken at edge
+The model's timing here is that of the RTL of release 1.1, read from the sources. A beat taken at edge
 e has its first pair written in cycle e+2, in which the done pulse is shown, and its second pair in cycle e+3, in
 which the final page map is valid. The dispatcher issues the head of the DONE order from the final map in cycle
 e+3, and its address register presents the read in cycle e+4. This is also the earliest cycle that the interface

@@ -13,9 +13,11 @@ seen at the ports and registers is specified in the interface specification, whi
 the two differ, the interface specification holds. The memory map from old banks to new and the integration
 notes are separate documents.
 
-Release 1.0 (commit 78034e6) is signed off. Release 1.1 bounds how long a dispatch read can wait for its banks
-and changes nothing else, and it is made as an ECO on the routed 1.0 layout (Release 1.1). Sizes, layout figures
-and runs in this document are those of release 1.0 unless a line says otherwise.
+Release 1.0 (commit 78034e6) and release 1.1 (commit 70eb8c1) are signed off at 900 MHz. Release 1.1 bounds how
+long a dispatch read can wait for its banks and changes nothing else, and it was made as an ECO on the routed 1.0
+layout (Release 1.1). Its RTL and testbench are now the source, at 900 MHz, for the 1 GHz speed grade of release
+2.0 (Release 2.0). The main line is not a release. Sizes, layout figures and runs in this document are those of
+release 1.0 unless a line says otherwise.
 
 The plan's figures were derived from the requirements, the kit's LEF and Liberty views and the structure given
 here. Each measured figure below names the run that made it, by the title of its record in the runs table. We keep
@@ -393,7 +395,8 @@ data now holds while its own valid is low, a done pulse before the cache has tak
 and a window that opens while a compare runs is no longer closed on the key its index held before. The outline
 stayed as it was.
 
-Release 1.1 changes the RTL only through the patch of its ECO (Release 1.1).
+Release 1.1 changed the RTL only through the patch of its ECO (Release 1.1). That patch is now applied to the
+source, so the RTL is the 1.1 function, and the next RTL change needs a reason in the same way.
 
 The outline is fixed at freeze from the first full pass, with a routed cell area of 13,891 um2 and a macro area of
 3,357 um2 (whole sign-off run). With the tap cells they need a core of about 31,000 um2 at 56% utilization. A die
@@ -528,30 +531,52 @@ Release 1.1
 -----------
 
 Release 1.1 bounds the wait of a dispatch read for its banks (Memories) and changes nothing else, because release
-1.0 gave no fill or reissue bound while completions arrived. The change is made as an ECO on the routed 1.0
-database. The 1.0 RTL, testbench, constraints and flow scripts stay as released, so make still rebuilds the 1.0
-database exactly. The RTL and bench changes are patches in ``eco/``, which ``make eco-src`` applies to a copy
-under ``build/dumai_ats_eco1/src/``.
+1.0 gave no fill or reissue bound while completions arrived. It was made as an ECO on the routed 1.0 database, so
+that the 1.0 RTL, testbench, constraints and flow scripts stayed as released and make still rebuilt the 1.0
+database exactly. The RTL and bench changes were patches, which the ECO applied to a copy.
 
-- The ECO synthesizes the patched copy and compares every compare point of the 1.0 and patched netlists (register
+- The ECO synthesized the patched copy and compared every compare point of the 1.0 and patched netlists (register
   inputs, macro inputs, clock-gate enables and outputs). Register inputs alone would miss cones, because the
   arbitration drives the macros' enables, write enables and addresses combinationally (design review, R12).
-- Every point that differs is rebuilt in the 1.0 database (design review, R15). A unit whose RTL the patch leaves
-  as it is keeps its gates and takes only its changed inputs. A register that the patch only holds takes a gate
-  in front of its old data input. Other changed points of the changed units take the patched cone. Each new flop
-  is connected to a leaf of the clock net that the patched netlist gives it, and is stitched into the scan chain
-  next to a flop of that leaf (design review, R13).
-- Only new and resized cells are legalized, every cell of 1.0 keeps its site, and only the nets that the ECO
-  touched are rerouted. The timing rounds change only cells and nets on paths through new cells. The ECO writes
-  its own final database and GDS, which the equivalence checker proves equal to the patched netlist.
-- It is signed off under its own configuration, ``dumai_ats_eco1``, with the same locked limits as release 1.0, a
+- Every point that differed was rebuilt in the 1.0 database (design review, R15). A unit whose RTL the patch left
+  as it was kept its gates and took only its changed inputs. A register that the patch only holds took a gate in
+  front of its old data input. Other changed points of the changed units took the patched cone. Each new flop was
+  connected to a leaf of the clock net that the patched netlist gives it, and stitched into the scan chain next
+  to a flop of that leaf (design review, R13).
+- Only new and resized cells were legalized, every cell of 1.0 kept its site, and only the nets that the ECO
+  touched were rerouted. The equivalence checker proved the ECO's final layout equal to the patched netlist.
+- It was signed off under its own configuration, ``dumai_ats_eco1``, with the same locked limits as release 1.0, a
   frozen table against the 1.0 final database and its own targets on cells added, cells moved and nets rerouted.
-  ``make signoff`` builds release 1.0, then the ECO, and signs off both.
 
 ``make release`` on a clean checkout of 70eb8c1 signed off both releases (release 1.1 from a clean checkout). The
 ECO added 682 cells, removed 93, moved none and rerouted 2,042 nets. Setup slack at SS is +26.6 ps (+27.5 ps on the
 worst path through the new arbitration), hold at FF +7.7 ps, and utilization 56.5%. The record of the ECO gives
-the change set by unit and what failed on the way.
+the change set by unit and what failed on the way. That checkout still builds both releases, with ``make eco`` for
+1.1, and its scripts, patches and configuration are no longer on the main line.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block's 1 GHz speed grade. Its source is the function of release 1.1, built as a full
+implementation from RTL under the configuration ``dumai_ats``, and it keeps the outline, pin edges, pin order and
+positions, macro set and supply pins of 1.0, so that it drops into the chip in the same place.
+
+=================================== ================================= =================================
+item                                releases 1.0 and 1.1              release 2.0
+=================================== ================================= =================================
+``clk`` at SS 0.63 V 100 C, 5% OCV  1.111 ns                          1.000 ns
+``reg_clk``, divided by two         2.222 ns                          2.000 ns
+``shift``                           10 ns                             10 ns
+uncertainty, port budgets           33 and 8 ps, 0.5, 0.445, 1.0 ns   the same
+port register skew from the mean    55 ps                             50 ps
+macro power for IR                  1.0 and 1.3 mW                    1.111 and 1.444 mW
+host round trip in the workload     1 us, 900 cycles                  1 us, 1,000 cycles
+=================================== ================================= =================================
+
+Every other target stands, and every latency and bound of the interface specification stays as in 1.1. The
+testbench that judges 2.0 is fixed before the timing work starts, with its fixed latencies judged exactly and its
+round trip taken from the period, so that a cycle added at a port fails it. Until the timing work starts the
+sign-off limits stay at 900 MHz, and the main line is the 1.1 function at that clock.
 
 Figures and the runs that measured them
 ---------------------------------------

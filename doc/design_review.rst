@@ -6,7 +6,8 @@ were worked through it step by step (area and pins against the floorplan, timing
 the clock and power plans, and the block's own hazards), and only faults that could be shown with a failing case
 were kept. Findings R1 to R10 came from that reading, and the plan carries each fix. A second reading of the
 amended plan raised five more cases, S1 to S5, and the interface specification carries how each was settled. No
-requirement was eased. The release 1.1 change got a review of its own (Review of the release 1.1 change).
+requirement was eased. The release 1.1 change got a review of its own (Review of the release 1.1 change), and so
+did the plan of release 2.0 (Review of release 2.0).
 
 Bench runs are named by their plusargs (``+test=NAME``). The directed tests from the protocol models'
 counterexamples are tasks inside those runs (``inv_done_tag``, ``inv_dispatch_queue`` and
@@ -304,3 +305,63 @@ below are those of ``make release`` on a clean checkout of 70eb8c1, whose ECO wh
      - The ``streams`` and ``reissue_wait`` tests judge ten reissues, each at its bound. The fault that offers a
        reissue one cycle late fails the collisions run under the faults check, passed in the release run (faults 3
        of 3, ``runs/mutant-survivors.rst``).
+
+Review of release 2.0
+---------------------
+
+The plan of release 2.0, the 1 GHz speed grade in the same outline, was reviewed with the requirements, the plan
+and the released documents and records as the only input. The reading recomputed the budgets at 1.000 ns. It found
+two serious and three minor faults, R19 to R23, and the plan carries each fix. No target was eased. The timing
+and layout work of 2.0 has not started, so no row below has been run on a 2.0 layout yet. The bench that will
+judge it is fixed first, at 900 MHz on the 1.1 function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run that covers it
+   * - R19
+     - high
+     - The plan let utilization rise 2 points to 58.5% in the fixed outline. The floorplan check fails a routed
+       design beyond 56% plus or minus 1, and release 1.1 routed at 56.5% of the 31,007 um2 core, so only about
+       155 um2 (about 425 scan flops) is left. Registers for the 512 slot clock-gate enables alone would take
+       187 um2.
+     - 2.0 stays within 56% plus or minus 1 in the same outline. The 155 um2 goes only to path classes that fail
+       at 1.0 ns, and classes that still pass (slot enables, free tag, ``ctl_inv_valid``, invalidation match,
+       cache outputs) get flavour swaps and placement.
+     - The floorplan check on the placed and routed 2.0 layout. Not run yet. The 1.1 source placed at 900 MHz
+       gives 53.4% before the clock tree (CI flow, floorplan check at placement).
+   * - R20
+     - high
+     - The slack table left out ``reg_clk`` to ``clk`` transfers. Their budget at 1.0 ns is 1,000 - 33 - 60 - 28
+       = 879 ps, and the window age against the age limit measured about +60 ps at 1.111 ns on the first full
+       pass, so about -51 ps at 1.0 ns.
+     - The class has its row, and the fix at the cause is a ``clk``-domain copy of the limit. The interface
+       specification first states the time from an AGE_LIMIT write to the first window that the new limit closes
+       as a bound that both the 1.1 RTL and the copy meet, and the bench judges that bound.
+     - The bench's registers run against the stated bound, on the 1.1 RTL. Sign-off timing in ``func`` at SS on
+       2.0 is not run yet.
+   * - R21
+     - low
+     - The plan's IR contingency tightened the stripes over the tracker and dispatcher, but the worst drop on both
+       rails is at CTX1 (166.18, 100.32 um) and the macros draw 41 of 55.6 mW, so that change would not lower the
+       peak. The projection of 12.2 mV (1.75%) against 14 mV holds.
+     - If the drop passes 1.9%, the grid is reinforced over and around the two regfiles.
+     - The IR group of the 2.0 sign-off run, with the peak's location recorded. Not run yet.
+   * - R22
+     - low
+     - The plan called the 0 to 60 ps ``reg_clk`` phase window a source latency. The released constraints apply it
+       as inter-clock uncertainty (93 ps setup and 68 ps hold), because a source latency would replace the
+       generated clock's measured tree latency and take about 96 ps of minimum path out of the hold repair at FF.
+     - The plan states the uncertainty form, which the constraints keep.
+     - Sign-off hold at FF on the ``clk`` to ``reg_clk`` transfers of 2.0. Not run yet.
+   * - R23
+     - low
+     - The plan's port register skew bar of 55 ps is 5% of 1.111 ns. At 1 GHz 5% of the period is 50 ps. The
+       released figure is 10.5 ps.
+     - The plan states 50 ps.
+     - The sign-off clocks check at 1.0 ns on 2.0. Not run yet.

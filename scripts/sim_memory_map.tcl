@@ -26,6 +26,21 @@ if {![info exists env(FLOW_HOME)]} {
     verdict FAIL "FLOW_HOME is not set, so the kit's cell models are not found"
 }
 
+# The runs take the core clock's period from the design file, as the sign-off command's runs do
+package require json
+set handle [open design.json]
+set clocks [dict get [json::json2dict [read $handle]] clocks]
+close $handle
+set period_ns ""
+foreach clock $clocks {
+    if {[dict get $clock port] eq "clk"} {
+        set period_ns [dict get $clock period_ns]
+    }
+}
+if {![string is double -strict $period_ns] || $period_ns <= 0} {
+    verdict FAIL "design.json gives no period for clk"
+}
+
 # RUN FILES
 file mkdir $work
 write_cell_models $env(FLOW_HOME)/platforms/asap7/verilog/stdcell $work/asap7_cells.v
@@ -44,7 +59,7 @@ set summaries {}
 foreach run $runs {
     set name [string map {+ "" " " _} $run]
     set log $work/$name.log
-    if {[catch {simulate memory_map_tb $work/sources.f $log [list {*}$run +period_ns=1.111]} status]} {
+    if {[catch {simulate memory_map_tb $work/sources.f $log [list {*}$run +period_ns=$period_ns]} status]} {
         verdict FAIL $status
     }
     set in [open $log]

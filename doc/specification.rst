@@ -186,10 +186,11 @@ cycle step
 0     last beat taken at the port, first pair of the first beat written
 1     last beat's header decoded, bytes owed reach zero, entries into the write buffer, second
       pair of the first beat written
-2     first pair of the last beat written, tag queued, context read issued
-3     second pair written, context captured
-4     fragment and waiter read addresses of slot pair 0-1 presented
-5     bank read and bank select, captured at the end of the cycle
+2     first pair of the last beat written, tag DONE and queued
+3     second pair written, tag at the head of the DONE order with its final page map, slot
+      pair 0-1 issued
+4     fragment, waiter and context read addresses of slot pair 0-1 presented
+5     bank and context read, bank select, captured at the end of the cycle
 6     fill entries formatted into the output register
 7     ``cache_fill_valid`` high at the port
 ===== ======================================================================================
@@ -199,6 +200,10 @@ The write port is busy from cycle 0 to cycle 3, one pair a cycle, and the first 
 single-beat completion writes its pairs in cycles 2 and 3 too, and so does the last beat of a longer split
 completion, because the write buffer never holds more than one beat. Two beats taken on consecutive edges, which
 would push the last write into cycle 4 and the fill into cycle 8, cannot occur.
+
+The context is read with the tag's first slot pair, through the read port that a reissue shares, and held for the
+tag's later pairs. A signal trace of the RTL in the latency run (bench of commit 72c9589), for a full window
+returned in two beats with no other traffic, showed each step of the table in its cycle.
 
 Each beat has its first pair written two cycles and its second pair three cycles after the edge that took it, so
 the first beat (edge -2) writes in cycles 0 and 1 and the last beat (edge 0) in cycles 2 and 3. The arbitration

@@ -466,12 +466,36 @@ completion beat was taken, under any completion and builder traffic, plus the fo
 - The reissue presents its context read from the cycle after it starts, and reads in the first cycle in which the
   dispatcher presents no first slot-pair read. The cycles that it waits are added.
 
-A first slot-pair read is presented from the cycle after the dispatcher's previous read was read, or from 2
-cycles after the first pair of its tag's last beat was written if that is later. It is presented until the cycle
-in which it is read, which is 4 cycles before the wake of that pair. Tags that start dispatch at other times do
-not delay the reissue. The Translation Request is taken by the fourth edge after the cycle of the context read,
-so that with no hold and no wait it is taken by edge e+9. Release 1.0 gave 10 cycles, and only while no
-completion beat was taken and no closed window waited.
+The dispatcher takes DONE tags one at a time in the order in which they became DONE, and never in two
+consecutive cycles. It takes a tag in the first cycle that is all of these:
+
+- at least one cycle after the first pair of the tag's last beat was written,
+- at least 2 cycles after it took the tag before,
+- no earlier than the cycle before the first slot-pair read of the tag before was presented.
+
+A tag taken in the cycle right after the first pair of its last beat was written presents its first slot-pair
+read from the next cycle. Any other tag waits a cycle in a register and presents it from the second cycle after
+its take. Either way the read is presented no earlier than the cycle after the dispatcher's previous read was
+read, and no earlier than the second cycle after the dispatcher drops a pair of a STALE tag at its output stage.
+It is presented until the cycle in which it is read, which is 4 cycles before the wake of that pair. Tags that
+start dispatch at other times do not delay the reissue. The Translation Request is taken by the fourth edge after
+the cycle of the context read, so that with no hold and no wait it is taken by edge e+9. Release 1.0 gave 10
+cycles, and only while no completion beat was taken and no closed window waited.
+
+Behind a run of one-pair tags the dispatcher therefore presents a first read only in every second cycle, and the
+reissue reads in a gap between two of them.
+
+The ports show every take as long as each read of the tags ahead of the reissue leaves a wake. Two kinds of read
+leave none. A pair that was done before a reissue is read again but not woken, and a pair that the dispatcher
+drops because its tag is STALE gives neither fill nor wake, while the drop moves the next first read. A bound
+computed from the ports without the drop is loose by the cycles that the drop adds. A first read that is dropped
+also holds the context port without showing at the ports, so there the bound cannot be computed from the ports.
+
+A signal trace of the RTL over the twelve bench runs of commit 72c9589 found each of 6,476 first slot-pair reads
+presented from the cycle that this rule gives, leaving out two tags taken as a core reset began. Of these, 84
+came behind a dropped pair, 1 to 3 cycles after the cycle that the rule gives without the drop, so a bound
+computed from the ports there is loose by up to 3 cycles for each drop. The bench judges the bound only for
+reissues with no such read ahead, and each of the 35 that it judges meets its bound with no slack.
 
 Registers
 ---------

@@ -238,3 +238,128 @@ repeated on the released bench.
 The design specification's completion-to-fill table places the context read two cycles after the last beat. The same
 trace saw the dispatcher's context read four cycles after it, together with the fragment addresses of the first
 slot pair. The captured data was not traced, and the table was not changed.
+
+The dispatcher's takes in the reissue bound
+-------------------------------------------
+
+We landed the scratch rounds and traced the dispatcher again on the bench of 72c9589, with a probe on its internal
+signals outside the repository. The trace confirmed what the scratch work had seen. The dispatcher takes the oldest
+DONE tag into a register, never in two consecutive cycles, and a tag that waits there presents its first slot-pair
+read a cycle after the read before it at the earliest, from the second cycle after its take. Behind a run of
+one-pair tags that leaves a free cycle between two first reads, and the reissue reads in it:
+
+.. code-block:: text
+
+   cycle  take    address stage (tag, slot pair)   context port A  reissue read_b  grant_b
+   28863  tag 19  tag 17, pair 0, first, read      1               0               0
+   28864  -       tag 18, pair 0, first, read      1               1               0
+   28865  tag 20  tag 19, pair 0, first, read      1               1               0
+   28866  -       empty                            0               1               1
+   28867  tag 21  tag 20, pair 0, first, read      1               0               0
+   28869  tag 22  tag 21, pair 0, first, read      1               0               0
+
+The former rule presented the read of tag 20 from cycle 28866 and counted that cycle against the reissue. The
+interface specification (Invalidation) now states the take: the first cycle at least one cycle after the first
+pair of the tag's last beat was written, at least 2 cycles after the take before, and no earlier than the cycle
+before the first read of the tag before was presented. A tag taken in the cycle right after that write presents
+its read from the next cycle, any other from the second cycle after its take, and a pair that the dispatcher drops
+for a STALE tag holds off the next read until the second cycle after the drop. Over the twelve runs the rule gave
+the cycle of each of 6,476 first reads (two tags taken as a core reset began left out). 84 of them came behind a
+dropped pair, 1 to 3 cycles later than the rule without the drop.
+
+The bench rebuilds the takes from the ports, tag by tag in the order of the last beats, from each tag's last beat
+and holds and from the wakes, and fails where a first read is read before the cycle that the rule allows. A scratch
+copy of the bench with one more cycle between takes failed the wakes run that way. A response ahead of the reissue
+whose reads may not all leave a wake (a pair dropped as STALE, or a pair done before a reissue) makes the judge fail
+instead of guessing. The bench prints ``bound reissue: least slack N cycles over M judged`` with the count of each
+term, in every run that judges the bound, and fails a test in which some term never meets its bound with no slack.
+
+``signoff run signoff/dumai_ats.toml --only design,bench`` on the bench of 72c9589:
+
+.. code-block:: text
+
+   collisions    bound reissue: least slack 0 cycles over 10 judged, largest 0; holds in 9 (9 at no slack),
+                 builder in 2 (2 at no slack), first slot-pair reads in 4 (4 at no slack)
+   invalidation  bound reissue: least slack 0 cycles over 1 judged, largest 0; holds in 0 (0 at no slack),
+                 builder in 0 (0 at no slack), first slot-pair reads in 0 (0 at no slack)
+   wakes         bound reissue: least slack 0 cycles over 24 judged, largest 0; holds in 24 (24 at no slack),
+                 builder in 6 (6 at no slack), first slot-pair reads in 11 (11 at no slack)
+
+The 19 new ``reissue_wait`` rounds, which the former rule left 4 or 8 cycles loose, now meet the bound with no
+slack, as do all 35 judged reissues. The twelve runs took 18.4 s together (``rtl_simulation_s``), against 15.5 s
+before. The figure ``busy_reissue_cycles`` of the collisions run rose from 11 to 16, since its new rounds wait for
+the builder.
+
+Closed from the weak points above:
+
+- The streams rounds have five more STALE tags, deeper in the dispatch queue and two of them behind a window in the
+  builder, so that the collisions run judges the builder term twice and the dispatch-read term four times.
+- ``pair_done_sweep`` takes its delay from trial tags of its own shape, sent alone with the Invalidate Request 0, 1,
+  2 and more cycles after the last beat, until one has exactly its first two slot pairs woken. It chose 2 cycles. A
+  scratch copy whose trials missed their tag failed with the message for no such delay, and the seed-2 survivor 25
+  (pair-done set of tag 42 stuck at 0), put into a scratch copy of the RTL, still fails the wakes run.
+- The invalidation run judges the reissue of a tag marked twice against its bound, after the largest bound that
+  applies without other traffic (9 cycles, two holds and seven for the builder), not at the handshake.
+- A bound that overstates a term now fails the test that judges it, where before it passed without notice.
+
+Still open:
+
+- The bench cannot judge a reissue behind a read that leaves no wake, and no run judges one. The bound there
+  rests on the trace alone.
+- A single reissue with slack does not fail, only a test in which a term never meets its bound. Every judged
+  reissue met it with no slack in this run.
+- The STALE tags of the streams rounds hit a first read or the builder by the phase of the stream, found by a sweep
+  of the stale tag's place and the window's timing. A change of the tracker's or dispatcher's timing can move them
+  off, which fails the collisions run on the term check rather than passing it.
+
+The fault ``reissue_late`` is still caught, by the collisions run first and also by the wakes and invalidation
+runs:
+
+.. code-block:: text
+
+   signoff run signoff/dumai_ats.toml --only faults
+   PASS  faults       3 of 3 items passed, 318 s
+   reissue_late | caught by bench:run/test=collisions: BENCH FAIL, after: BENCH ERROR cycle 1108: streams: reissue of
+   STALE tag 39 taken 12 cycles after its last completion beat, allowed 11 (9, 2 holds, 0 cycles for the builder, 0
+   for 0 first slot-pair reads)
+
+Five of the ten streams reissues and nine of the 24 ``reissue_wait`` reissues fail under the fault. In the others the
+reissue waits for the builder or a read anyway, which absorbs the cycle.
+
+Coverage and mutants on the same bench, ``signoff run signoff/dumai_ats.toml --only coverage,mutants``:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 183 s
+   PASS  mutants      2 of 2 items passed, 360 s
+   lines 100 % (1236 of 1236), branches 99.766 % (426 of 427, invalidation_reconciler.sv:309 else)
+   all      96.667 %, 29 of 30 caught; survivor 17 (fragment_tracker.sv:546, the page-map bit)
+   control  100 %, 20 of 20 caught
+
+Survivor 17 is the page-map bit recorded above as equivalent under the specified completion format.
+
+The completion-to-fill table
+----------------------------
+
+The design specification's table put the context read in cycle 2 and its capture in cycle 3. A VCD of the RTL in
+the latency run (bench of 72c9589, Verilator, outside the repository) for a full window returned in two beats with
+no other traffic, the last beat taken at edge 1479:
+
+.. code-block:: text
+
+   cycle  cpl v/r  fs write    done  final  head  issue  address stage             access  output  fill
+   1478   1/1      -           0     0      0     0      -                         0       0       00
+   1479   0/0      slots 0-1   0     0      0     0      -                         0       0       00
+   1480   0/1      slots 2-3   0     0      0     0      -                         0       0       00
+   1481   0/0      slots 4-5   1     0      0     0      -                         0       0       00
+   1482   0/1      slots 6-7   0     1      1     1      -                         0       0       00
+   1483   0/0      -           0     0      1     1      pair 0-1, ctx_read 1      0       0       00
+   1484   0/1      -           0     0      0     1      pair 2-3                  1       0       00
+   1485   0/0      -           0     0      0     1      pair 4-5                  1       1       00
+   1486   0/1      -           0     0      0     0      pair 6-7                  1       1       11
+
+The context is read with the fragment and waiter reads of slot pair 0-1 in cycle 4 and captured with them at the
+end of cycle 5 (``access_first``), since the dispatcher presents it only with a tag's first pair. The fill still
+leaves in cycle 7, so the table was wrong and the RTL meets the bound. We corrected the table from the trace: cycle
+2 queues the tag, cycle 3 brings it to the head of the DONE order with its final page map and issues pair 0-1, and
+the context read moves to cycles 4 and 5. No other text rested on the old cycles.

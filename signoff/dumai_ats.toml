@@ -131,6 +131,13 @@ name = "completion_two_cycles_late"
 patch = "tests/faults/completion_two_cycles_late.patch"
 fails = "bench:run/test=latency"
 
+# One cycle more between the last completion beat and the first fill passes the bound of 8; the latency run judges the exact 7
+
+[[fault]]
+name = "completion_one_cycle_late"
+patch = "tests/faults/completion_one_cycle_late.patch"
+fails = "bench:run/test=latency"
+
 # The reissue of a STALE SENT tag is offered one cycle after it became pending: the smallest delay that breaks
 # the reissue bound (Dumai-ATS interface specification, Invalidation). The collisions run's streams rounds judge
 # every such reissue against that bound term by term.

@@ -138,6 +138,13 @@ name = "completion_one_cycle_late"
 patch = "tests/faults/completion_one_cycle_late.patch"
 fails = "bench:run/test=latency"
 
+# A copy of the age limit one stage deeper than the interface specification allows; the registers run bounds when a new limit applies
+
+[[fault]]
+name = "age_limit_three_cycles_late"
+patch = "tests/faults/age_limit_three_cycles_late.patch"
+fails = "bench:run/test=registers"
+
 # The reissue of a STALE SENT tag is offered one cycle after it became pending: the smallest delay that breaks
 # the reissue bound (Dumai-ATS interface specification, Invalidation). The collisions run's streams rounds judge
 # every such reissue against that bound term by term.

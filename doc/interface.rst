@@ -71,7 +71,8 @@ Register reset alone (``reg_rst_n``):
 - The AXI4-Lite port and the configuration registers return to their reset values. A transfer in progress on the
   port is lost, so the AXI4-Lite master must be reset with ``reg_rst_n``.
 - The core keeps running, with the reset values of the configuration from the first ``clk`` cycle in which the
-  registered ``reg_rst_n`` is low. A command in flight is either carried out once or not at all.
+  registered ``reg_rst_n`` is low. The reset value of AGE_LIMIT reaches the windows within the bound that Registers
+  gives for a new limit. A command in flight is either carried out once or not at all.
 
 Ports
 -----
@@ -290,7 +291,8 @@ of its misses, an age and up to four waiters (source IDs) for each page. There a
 
 - A miss whose key matches an open window joins it as a waiter of its page.
 - A miss that matches no open window opens one. Two misses of one cycle that open the same new key share one
-  window.
+  window, unless AGE_LIMIT is 0 or 1. The miss of port 1 is then placed after the one-cycle window has closed,
+  and it opens a window of its own.
 - Two misses of one cycle for the same page both join it if there is room, port 0 first.
 - A window closes when all eight pages have a waiter (full), when its age reaches register AGE_LIMIT cycles, when
   a miss finds its page's four waiters taken (the miss then opens a new window), when a new key needs a window and
@@ -302,12 +304,19 @@ The coalescer places one miss a cycle, port 0 first, through a queue of six. Bot
 and are decided a cycle ahead, so under two misses every cycle they alternate. ``cache_miss_ready`` is also low
 while CTRL.enable is 0, and after core reset until the invalidate-all is done.
 
-- A window stays open exactly max(AGE_LIMIT, 1) cycles. A new limit applies to windows already open.
+- A window stays open exactly max(AGE_LIMIT, 1) cycles. A new limit applies to windows already open (Registers).
 - Under window pressure the oldest window by opening order closes. While any closed window still waits for the
   request builder, no further window is closed for pressure and the miss waits.
 - Closed windows go to the request builder one a cycle, oldest first. Reissues go ahead of new windows.
 - ``ctl_tr_header`` and ``ctl_tr_ohc`` keep their last value while ``ctl_tr_valid`` is low.
 - The read-access bit of a miss record is not used, since every access needs a read translation.
+
+Window timing is counted in edges of the miss port. A window opens at the edge that takes its first miss and
+closes at an edge C. It takes the misses taken before C, and a miss taken at C or later opens a new window. A
+window that its age closes has C = max(AGE_LIMIT, 1) edges after the one that opened it. These edges hold for
+misses that find the queue empty, and a miss behind others in the queue is placed one cycle later for each of
+them. The flush command, a new AGE_LIMIT (Registers) and an Invalidate Request (Invalidation) give their edge C in
+the same terms.
 
 Request builder
 ---------------
@@ -359,9 +368,14 @@ never come in two consecutive cycles.
 Completion to fill
 ------------------
 
-With no other traffic, the first fill entry of a tag is valid at ``cache_fill_valid`` at most 8 ``clk`` edges
-after the edge at which the tag's last completion beat was taken. The wake of a slot pair leaves one cycle after
-its fill, and never before it. The bench measures the bound at the ports on the RTL and on both netlists.
+With no other traffic, the first fill entry of a tag's first response is valid at ``cache_fill_valid`` exactly 7
+``clk`` edges after the edge at which the tag's last completion beat was taken, when its lowest requested slot pair
+holds a translated page. The requirement is at most 8. The wake of a slot pair leaves one cycle after its fill,
+and never before it, and the following requested pairs leave in consecutive cycles (Dispatcher). A requested pair
+with no translated page keeps its cycle without a fill, so each fully failed pair ahead of the first translated
+one moves the first fill one cycle later, and the first wake of every first response leaves exactly 8 edges after
+its last beat. A response with an error status is such a response with every pair failed. The bench judges these
+cycles at the ports on the RTL and on both netlists.
 
 Under any completion and request-builder traffic, and with no other tag in DONE or DISPATCH ahead of it, the first
 fill entry of a tag is valid at ``cache_fill_valid`` at most 12 ``clk`` edges after the edge at which its last
@@ -418,15 +432,21 @@ PASID. A window matches in the same way. On entry to a slot it takes a snapshot 
 tag that is SENT, DONE or DISPATCH. A snapshot bit clears when its tag returns to FREE, or to BUILD for a
 reissue, since that request is sent after the invalidation. The compare ends two cycles after a request enters
 its slot. The request is compared
-against every tag's range and every open window. At the end of the compare:
+against every tag's range and every open window.
+
+A request taken at edge a enters its slot at edge a+2 when no request waits ahead of it in the queue and a slot is
+free, and later otherwise. Its compare then ends at edge a+4, and its range is offered on ``cache_inv`` from edge
+a+7 at the earliest. At the miss port (Coalescer, window timing) this compare closes every matching window that
+was opened at edge a-2 or earlier with C = a+2, so it takes the misses taken up to edge a+1. A matching window
+opened at edge a-1 or later is left open. At the end of the compare:
 
 - STALE is set on every matching tag whose snapshot bit is still set. Tags outside the snapshot were not yet sent
   and get fresh translations.
 - Every matching open window closes, and its request goes out with fresh translations.
 - The slot waits for every fill that passed the stale check before this point to leave the port, then offers the
   range on ``cache_inv``, no earlier than three cycles after the compare ends and only after a cycle with no fill
-  valid at the port. ``cache_inv`` and ``ctl_ic`` take a new entry only while their port register is empty, lowest
-  slot first, so their transfers are at least a cycle apart.
+  valid at the port, counted from the compare end on. ``cache_inv`` and ``ctl_ic`` take a new entry only while
+  their port register is empty, lowest slot first, so their transfers are at least a cycle apart.
 - The slot sends the Invalidate Completion once ``cache_inv`` was taken, the done pulse for the slot has returned,
   and every matching snapshot tag that was SENT has received its whole outstanding completion. Completions to
   several slots may leave in any order.
@@ -504,11 +524,31 @@ address name                 kind reset      fields
 0x04C   WAKE_COUNT           RO   0          wakes sent (valid wake ports)
 ======= ==================== ==== ========== ==========================================================
 
-A command written on ``reg_clk`` acts in the core exactly once, in the ``clk`` cycle before the ``reg_clk`` edge
-that ends the ``reg_clk`` cycle after the write. A clear or reset wins over counter events of the same cycle, and
-events reach the counters one cycle after they happen. Each AXI ready is high for one cycle and low the next, and
-one write and one read may be in progress at a time. A write and a read may be in progress together,
-and the read returns either the old or the new value. A write to a read-only register is ignored with OKAY.
+A write is done at the ``reg_clk`` edge that writes the register, after which ``axi_bvalid`` rises. Below, that
+edge is B, counted in ``clk`` edges. A command written on ``reg_clk`` acts in the core exactly once, in the ``clk``
+cycle before the ``reg_clk`` edge that ends the ``reg_clk`` cycle after the write, which is the cycle from edge B+1
+to B+2.
+
+- A flush closes every open window with C = B (Coalescer, window timing), so a window takes the misses taken up
+  to edge B-1.
+- A clear or reset wins over counter events of the same cycle, and events reach the counters one cycle after they
+  happen. A miss is an event of the cycle that starts at the edge after the one that takes it, so MISS_COUNT counts
+  again from the misses taken at edge B+1.
+- A counter is read as it stands in the ``clk`` cycle before the ``reg_clk`` edge that samples it, which is the
+  second edge after the edge R that takes the read's address. MISS_COUNT then holds the misses taken up to edge
+  R-2.
+
+A new AGE_LIMIT applies to every window, open or not, from an edge T of the miss port no earlier than B-1 and no
+later than B+1. The misses taken before T are placed by the old limit and those from T on by the new one, so a
+window that is already older than a smaller new limit closes with C = T. After a register reset the reset value
+applies within the same bound, with B the ``reg_clk`` edge that first samples ``reg_rst_n`` low. Release 1.1 gives
+T = B-1. The bench's registers run saw T at B-1 in every round, 2 cycles inside the latest end, and the bound
+keeps those 2 cycles for a ``clk``-domain copy of the limit, which takes the register's value into a ``clk``
+register before the age compare.
+
+Each AXI ready is high for one cycle and low the next, and one write and one read may be in progress at a time. A
+write and a read may be in progress together, and the read returns either the old or the new value. A write to a
+read-only register is ignored with OKAY.
 
 Integration requirements
 ------------------------

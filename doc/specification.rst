@@ -205,9 +205,13 @@ the first beat (edge -2) writes in cycles 0 and 1 and the last beat (edge 0) in 
 of release 1.1 rests on this timing. Under other traffic, tracker holds and lost reads add cycles, and the
 interface specification bounds that case (Completion to fill).
 
-The bench's latency run measured 7 cycles on the RTL (whole sign-off run). The bench's reference model fails any
-run in which an uncontended tag takes more than 8 cycles, and in the same sign-off run every bench run passed on
-the RTL and on both netlists.
+The bench's latency run measured 7 cycles on the RTL (whole sign-off run). The bench judges the table exactly at
+the ports. A first response without other traffic must fill at cycle 7, one cycle later for each fully failed
+requested pair ahead of the first translated one, and wake at cycle 8. In the latency run each following requested
+pair must leave in the next cycle. The latency run covers one and two beats, split and large responses, several
+waiters a page, failed leading pairs and error responses, one window a case. Before this, the reference model
+failed only a tag that took more than 8 cycles, so a stage added anywhere on the path passed. The sign-off fault
+``completion_one_cycle_late`` adds one stage behind the dispatcher's outputs and fails the latency run.
 
 The waiter store stands farther from the fill port, so its data passes one more register and each wake leaves one
 cycle after its fill. The wake is not part of the bound, and a wake never leaves before its fill.
@@ -215,23 +219,32 @@ cycle after its fill. The wake is not part of the bound, and a wake never leaves
 Throughput
 ----------
 
-A tag is busy for about 920 cycles, which is the host round trip of 1 us (900 cycles at 1.111 ns) and about 20
-cycles of building, tracking and dispatch. With eight pages a window:
+A tag is busy for one host round trip and for the block's own share of a round, its building, tracking and
+dispatch. The host round trip is 1 us, which is 900 cycles at 1.111 ns and 1,000 cycles at the 1.0 ns of release
+2.0. A tag translates eight pages a round, so per 1,000 cycles it gives 8,000 divided by the cycles of its round.
+The workload run measured three rounds of one tag in 2,750 cycles at 1.111 ns and in 3,050 cycles at 1.0 ns, so
+the block's share is about 17 cycles at either period:
 
-======== ===================== ================================ ======================================
-tags     translations a cycle  translations per 1,000 cycles    per 1,000 cycles and tag
-======== ===================== ================================ ======================================
-64       64 x 8 / 920 = 0.56   556                              8.7
-48       48 x 8 / 920 = 0.42   417                              8.7
-======== ===================== ================================ ======================================
+========= ================= ============== ================================ ===============================
+period    host round trip   tag's round    per 1,000 cycles and tag         per 1,000 cycles, 48 / 64 tags
+========= ================= ============== ================================ ===============================
+1.111 ns  900 cycles        916.7 cycles   8,000 / 916.7 = 8.73             419 / 559
+1.0 ns    1,000 cycles      1,016.7 cycles 8,000 / 1,016.7 = 7.87           378 / 504
+========= ================= ============== ================================ ===============================
 
-The bench's workload run measured 419.2 translations per 1,000 cycles with 48 tags, which is 8.73 per tag (whole
-sign-off run), against the 417 and 8.7 derived here.
+The bench's workload run holds the round trip at 1 us at the period of the run (``+period_ns``). Its controller
+model takes 4 of those cycles itself: the cycle in which a Translation Request is offered, a cycle in which the
+first completion beat may wait for ``ctl_cpl_ready``, and the two cycles to the second beat of a full window. Its
+host model therefore answers 896 cycles after the Translation Request is taken at 1.111 ns and 996 cycles at
+1.0 ns. The workload run measured 418.9 translations per 1,000 cycles with 48 tags, 8.73 per tag, at 1.111 ns
+(release 1.1, and again in bench at 1 GHz) and 377.7, or 7.87 per tag, at 1.0 ns (bench at 1 GHz).
 
 The locked goal is 7.8 translations per 1,000 cycles and tag, which is one translation every two cycles at 64
-tags. It holds while a tag turns round in fewer than 8,000 / 7.8 = 1,026 cycles, so the block's own share may grow
-from about 20 to about 126 cycles. At 920 cycles the goal needs an average of 7.2 filled pages a request, so it is
-a statement about full windows, and the sustained workload run sends full windows.
+tags. It holds while a tag turns round in fewer than 8,000 / 7.8 = 1,026 cycles. At 1.111 ns the host takes 900
+of these, so the block's share may grow from about 17 to 126 cycles. At 1.0 ns the host takes 1,000, so the
+block's share may grow from about 17 to 26 cycles, and a stage added on the round's path costs one of those nine
+cycles. The goal is a statement about full windows, since a round of 1,000 cycles needs 7.8 filled pages a
+request, and the sustained workload run sends full windows.
 
 No unit comes near its limit at 64 tags, where a tag closes every 14.4 cycles (derived):
 
@@ -314,7 +327,8 @@ transfer                  check   budget
 A path from a ``clk`` flop into a ``reg_clk`` flop therefore needs about 100 ps of delay, and the short ones get
 hold buffers. Only the register block's boundary carries such paths, so there are few. In the first full pass the
 worst transfer between the clocks was the ``reg_clk`` to ``clk`` path from the window age to the age limit, at
-about +60 ps of setup slack with the 93 ps of uncertainty in it.
+about +60 ps of setup slack with the 93 ps of uncertainty in it. The interface specification bounds the edges
+until a new limit applies, with two cycles to spare for a ``clk``-domain copy of the limit (Registers).
 
 Transfers between the domains go only through the register block. A ``reg_clk`` flop that toggles on every edge is
 sampled on ``clk`` and gives the core the phase. Events are counted in the core domain, a value moves to
@@ -568,6 +582,8 @@ completion to fill                 7 cycles                   7 cycles, RTL     
                                                                                           bench run ``latency``
 translations per 1,000 cycles      8.7                        8.73                        whole sign-off run,
 and tag                                                                                   bench run ``workload``
+translations per 1,000 cycles      7.84                       7.87                        bench at 1 GHz,
+and tag at 1.0 ns                                                                         bench run ``workload``
 setup slack, ``func``, SS                                     +31.2 ps (estimate)         whole sign-off run
 hold slack, ``func``, FF                                      +8.5 ps (estimate)          whole sign-off run
 clock latency and skew             about 300 ps (estimate)    284 ps, 19.8 ps             whole sign-off run

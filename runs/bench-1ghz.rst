@@ -88,6 +88,15 @@ miss counter event one cycle later                          registers           
 With the first copy, the bench of 339512b passed the latency run with ``cpl_to_fill_cycles`` 8: its bound of 8
 let the added cycle through.
 
+Faults, coverage and mutants
+----------------------------
+
+``signoff run signoff/dumai_ats.toml --only faults -j 4`` caught all five faults, each in the run that its entry
+names. ``--only coverage,mutants -j 4`` on the bench of e52587c gave 100% of lines and 99.8% of branches (426 of
+427, the one branch left as before) and caught 29 of 30 mutants and 20 of 20 in control logic. The survivor is
+survivor 17 of the mutant survivors record, the bit of the tracker's page-map read that we take as equivalent
+under the specified completion format.
+
 Not run
 -------
 

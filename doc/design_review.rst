@@ -343,8 +343,9 @@ judge it is fixed first, at 900 MHz on the 1.1 function.
      - The class has its row, and the fix at the cause is a ``clk``-domain copy of the limit. The interface
        specification first states the time from an AGE_LIMIT write to the first window that the new limit closes
        as a bound that both the 1.1 RTL and the copy meet, and the bench judges that bound.
-     - The bench's registers run against the stated bound, on the 1.1 RTL. Sign-off timing in ``func`` at SS on
-       2.0 is not run yet.
+     - The bench's registers run against the stated bound (B-1 to B+1), passed on the 1.1 RTL at B-1 and on a
+       trial copy of the limit at B+1, and a copy one stage deeper fails it as a sign-off fault (runs, The 1.1
+       function as source). Sign-off timing in ``func`` at SS on 2.0 is not run yet.
    * - R21
      - low
      - The plan's IR contingency tightened the stripes over the tracker and dispatcher, but the worst drop on both

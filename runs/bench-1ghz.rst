@@ -29,7 +29,8 @@ per 1,000 cycles and tag        8.73         7.87         goal at least 7.8
 three rounds of the tag         2,750        3,050        cycles, so 916.7 and 1,016.7 a round
 completion to fill              7            7            cycles, latency run
 pair wait, busy fill            4, 11        4, 11        cycles, bounds 4 and 12
-reissue under traffic           11           11           cycles, collisions run
+reissue under traffic           16           16           cycles, collisions run (11 before the
+                                                          builder rounds of the reissue bound)
 ============================== ============ ============ ==================================================
 
 The plan expected about 7.84 translations per 1,000 cycles and tag at 1.0 ns, from a block share of about 21
@@ -55,7 +56,7 @@ cache_inv_offer            ``cache_inv`` no earlier than 7 after request  0     
 cache_inv_drain            no-fill cycle from the earliest compare end    1            every run with requests
 age_limit_apply_earliest   new AGE_LIMIT from B-1 at the earliest         0            registers
 age_limit_apply_latest     new AGE_LIMIT from B+1 at the latest           2            registers
-reissue                    term-by-term reissue bound                     0            collisions (streams line)
+reissue                    term-by-term reissue bound                     0            collisions, wakes, invalidation
 ========================== ============================================== ============ ========================
 
 Only the latest end of the AGE_LIMIT bound is never approached within one cycle. It keeps two cycles for a
@@ -64,7 +65,8 @@ register block checked both ends: a copy two ``clk`` stages deep passed all 12 r
 the latest end, and a copy three stages deep failed the registers run at that end, as the sign-off fault
 ``age_limit_three_cycles_late`` now does.
 
-The reissue bound is printed by the collisions run's streams line, not by a ``bound`` line.
+The reissue bound prints its own line, ``bound reissue: least slack N cycles over M judged``, with a count for
+each of its terms (holds, builder and first slot-pair reads).
 
 Checks seen to fail
 -------------------
@@ -87,6 +89,15 @@ miss counter event one cycle later                          registers           
 
 With the first copy, the bench of 339512b passed the latency run with ``cpl_to_fill_cycles`` 8: its bound of 8
 let the added cycle through.
+
+Merged bench
+------------
+
+With the reissue bound's rounds of the same release merged in, we ran the whole bench again at both periods on
+the merged main line, the run at 1.0 ns from a scratch copy of the design file and configuration as above. Both
+passed 16 of 16 items, in 17.6 s at 1.111 ns and 18.3 s at 1.0 ns of simulation. The figures stayed at 418.9 and
+377.7 translations per 1,000 cycles, completion to fill 7, pair wait 4 and busy fill 11, and the busy reissue
+rose to 16 cycles at both periods. Every run that judges the reissue bound printed a least slack of 0.
 
 Faults, coverage and mutants
 ----------------------------

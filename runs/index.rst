@@ -27,4 +27,8 @@ ECO rebuilt, groups     sign-off     +26.6 ps  0        +7.7 ps   -             
 ECO, ef0199c, clean     sign-off     +26.6 ps  0        +7.7 ps   -             0         56.5% util   release-1.1
 release 1.1, 4aa89b6    sign-off     +26.6 ps  0        +7.7 ps   -             0         56.5% util   release-1.1
 release 1.1, 70eb8c1    sign-off     +26.6 ps  0        +7.7 ps   -             0         56.5% util   release-1.1
+1.1 source, 45f120e     placement    +16.5 ps  0        -12.1 ps  -             -         53.4% util   source-1.1
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
+
+The placement row is timed with ideal clocks, and its hold figure is before the clock tree. The bench at 1 GHz
+(bench-1ghz) ran no layout.

@@ -365,13 +365,24 @@ case_rtl = $(addprefix $(CHECKS)/cases/$(1)/,$(notdir $(RTL)))
 # FS1 and FS2 wired to each other's place, which the ports can't see
 test-memory-map: $(RTL)
 	rm -rf $(CHECKS)/cases/memory_map_swapped_banks
+	@mkdir -p $(CHECKS)/cases
+	python3 tests/cases/design_without_clk_period.py $(CHECKS)/cases/design_without_clk_period.json
+	$(call expect_failure,memory_map_no_clk_period,^memory_map: FAIL .*design_without_clk_period.json gives no period for clk$$,\
+		DESIGN_FILE=$(CHECKS)/cases/design_without_clk_period.json \
+		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_no_clk_period_run "+test=errors" $(RTL))
 	tclsh tests/cases/memory_map_swapped_banks.tcl $(CHECKS)/cases/memory_map_swapped_banks $(RTL)
 	$(call expect_failure,memory_map_swapped_banks,^memory_map: FAIL .*FS2 row,\
 		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_swapped_banks_run "+test=errors" \
 		$(call case_rtl,memory_map_swapped_banks))
 
+# A design file whose clk has no period stops the check before any run
 test-reset-unknown: $(RTL)
 	rm -rf $(CHECKS)/cases/reset_lost_tr_valid $(CHECKS)/cases/reset_bvalid_set
+	@mkdir -p $(CHECKS)/cases
+	python3 tests/cases/design_without_clk_period.py $(CHECKS)/cases/design_without_clk_period.json
+	$(call expect_failure,reset_no_clk_period,^reset_unknown: FAIL .*design_without_clk_period.json gives no period for clk$$,\
+		DESIGN_FILE=$(CHECKS)/cases/design_without_clk_period.json \
+		$(call simulation_check,sim_reset_unknown) $(CHECKS)/cases/reset_no_clk_period_run $(RTL))
 	tclsh tests/cases/reset_lost_tr_valid.tcl $(CHECKS)/cases/reset_lost_tr_valid $(RTL)
 	$(call expect_failure,reset_lost_tr_valid,^reset_unknown: FAIL readies 0: [0-9]+ samples unknown .* such as ctl_tr_valid ,\
 		$(call simulation_check,sim_reset_unknown) $(CHECKS)/cases/reset_lost_tr_valid_run $(call case_rtl,reset_lost_tr_valid))

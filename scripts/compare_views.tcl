@@ -180,7 +180,13 @@ close $wrapper
 read_verilog $work/compare_top.v
 link_design ${design_name}_top
 
-create_clock -name clk -period 1111 [get_ports clk]
+# The period is the flow's own, read from its constraints
+set handle [open $sdc_file]
+if {![regexp -line {^create_clock -name clk -period (\S+) } [read $handle] -> flow_period]} {
+    error "compare_views: $sdc_file creates no clk"
+}
+close $handle
+create_clock -name clk -period $flow_period [get_ports clk]
 create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 2 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 33 [all_clocks]

@@ -27,18 +27,9 @@ if {![info exists env(FLOW_HOME)]} {
 }
 
 # The runs take the core clock's period from the design file, as the sign-off command's runs do
-package require json
-set handle [open design.json]
-set clocks [dict get [json::json2dict [read $handle]] clocks]
-close $handle
-set period_ns ""
-foreach clock $clocks {
-    if {[dict get $clock port] eq "clk"} {
-        set period_ns [dict get $clock period_ns]
-    }
-}
-if {![string is double -strict $period_ns] || $period_ns <= 0} {
-    verdict FAIL "design.json gives no period for clk"
+source scripts/design_period.tcl
+if {[catch {design_period_ns clk} period_ns]} {
+    verdict FAIL $period_ns
 }
 
 # RUN FILES

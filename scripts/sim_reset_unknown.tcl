@@ -21,6 +21,12 @@ foreach file $design {
 if {![info exists env(FLOW_HOME)]} {
     verdict FAIL "FLOW_HOME is not set, so the kit's cell models are not found"
 }
+# The clock runs at the core clock's period in the design file
+source scripts/design_period.tcl
+if {[catch {design_period_ns clk} period_ns]} {
+    verdict FAIL $period_ns
+}
+set period_ps [expr {round($period_ns * 1000)}]
 set name [expr {[llength $design] == 1 ? [lindex $design 0] : "the RTL in [file dirname [lindex $design end]]"}]
 set started [clock seconds]
 
@@ -39,7 +45,7 @@ set failures {}
 set samples 0
 foreach readies {0 1} {
     set log $work/reset_unknown_readies$readies.log
-    if {[catch {simulate reset_unknown_tb $work/sources.f $log [list +period_ps=1111 +idle_cycles=64 +readies=$readies]} status]} {
+    if {[catch {simulate reset_unknown_tb $work/sources.f $log [list +period_ps=$period_ps +idle_cycles=64 +readies=$readies]} status]} {
         verdict FAIL $status
     }
     set in [open $log]
@@ -67,4 +73,4 @@ set seconds [expr {[clock seconds] - $started}]
 if {[llength $failures]} {
     verdict FAIL "[join $failures {, }] in $name"
 }
-verdict PASS "$name: 24 valid and ready bits known in $samples samples over two runs (readies low, readies high) from an unknown start, low in reset, $seconds s"
+verdict PASS "$name: 24 valid and ready bits known in $samples samples over two runs (readies low, readies high) from an unknown start, low in reset, at $period_ps ps, $seconds s"

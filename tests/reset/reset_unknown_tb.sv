@@ -152,10 +152,13 @@ module reset_unknown_tb;
     bit  core_in_reset;
     bit  register_in_reset;
 
-    period_ps = 1111;
     idle_cycles = 64;
     readies = 1'b0;
-    void'($value$plusargs("period_ps=%d", period_ps));
+    // The period comes from the design file through the script; a run without it stops
+    if (!$value$plusargs("period_ps=%d", period_ps) || period_ps <= 0) begin
+      $display("ERROR: no +period_ps");
+      $finish;
+    end
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("readies=%d", readies));
     half_period = period_ps / 2000.0;

@@ -1,0 +1,9 @@
+"""Writes a copy of the design file whose clk entry has no period, for the checks that take the period from it."""
+import json
+import sys
+
+design = json.load(open("design.json"))
+for clock in design["clocks"]:
+    if clock["port"] == "clk":
+        del clock["period_ns"]
+json.dump(design, open(sys.argv[1], "w"), indent=2)

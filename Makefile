@@ -279,7 +279,7 @@ ci-checks:
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
 RELEASE_CHECKS := check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown \
-	test-kit-check test-views worst-paths test-worst-paths memory-map test-memory-map
+	test-kit-check test-views worst-paths test-worst-paths path-classes test-path-classes memory-map test-memory-map
 
 .PHONY: release
 release:
@@ -406,6 +406,30 @@ worst-paths: $(RESULTS)/6_final.odb
 			> $(LOGS)/worst_paths_$$corner.log 2>&1 || { tail -n 30 $(LOGS)/worst_paths_$$corner.log; exit 1; }; \
 		tail -n 1 $(LOGS)/worst_paths_$$corner.log; \
 	done
+
+# The worst path of each path class in func mode: at placement with ideal clocks, and on the final layout with the
+# parasitics of the last whole sign-off run at both corners
+.PHONY: path-classes path-classes-placed test-path-classes
+
+path-classes-placed: $(RESULTS)/3_place.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	CLASS_STAGE=place CLASS_CORNER=slow $(call layout_stage,scripts/report_path_classes.tcl) \
+		> $(LOGS)/path_classes_place_slow.log 2>&1 || { tail -n 30 $(LOGS)/path_classes_place_slow.log; exit 1; }
+	tail -n 1 $(LOGS)/path_classes_place_slow.log
+
+path-classes: $(RESULTS)/6_final.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	for corner in $(REPORT_CORNERS); do \
+		CLASS_STAGE=final CLASS_CORNER=$$corner REPORT_RUN=$(SIGNOFF_RUN) $(call layout_stage,scripts/report_path_classes.tcl) \
+			> $(LOGS)/path_classes_final_$$corner.log 2>&1 || { tail -n 30 $(LOGS)/path_classes_final_$$corner.log; exit 1; }; \
+		tail -n 1 $(LOGS)/path_classes_final_$$corner.log; \
+	done
+
+test-path-classes: $(RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)/cases/path_classes_no_spef
+	$(call expect_failure,path_classes_no_spef,^report_path_classes: FAIL no file .*/parasitics/SS\.spef$$,\
+		CLASS_STAGE=final CLASS_CORNER=slow REPORT_RUN=$(CHECKS)/cases/path_classes_no_spef REPORT_DIR=$(CHECKS)/cases \
+		$(call layout_stage,scripts/report_path_classes.tcl))
 
 # The report must refuse a run folder that holds no parasitics
 test-worst-paths: $(RESULTS)/6_final.odb

@@ -1,0 +1,163 @@
+source flow/setup.tcl
+set_thread_count 4
+
+# CLASS_STAGE is place (placement estimate, ideal clocks) or final (the routed layout with the parasitics of a
+# sign-off run, REPORT_RUN, clocks propagated). CLASS_CORNER is slow (setup) or fast (hold).
+proc fail {reason} {
+    puts "report_path_classes: FAIL $reason"
+    exit 1
+}
+
+set stage [expr {[info exists env(CLASS_STAGE)] ? $env(CLASS_STAGE) : ""}]
+set corner [expr {[info exists env(CLASS_CORNER)] ? $env(CLASS_CORNER) : "slow"}]
+if {$stage ni {place final} || $corner ni {slow fast}} {
+    fail "CLASS_STAGE is '$stage' and CLASS_CORNER '$corner', not place or final and slow or fast"
+}
+set side [dict get {slow max fast min} $corner]
+set run [expr {[info exists env(REPORT_RUN)] ? $env(REPORT_RUN) : "build/signoff/$design_name"}]
+set report_dir [expr {[info exists env(REPORT_DIR)] ? $env(REPORT_DIR) : "$results_dir/reports"}]
+set report_file $report_dir/path_classes_${stage}_$corner.txt
+file mkdir $report_dir
+file delete -force $report_file
+
+# DESIGN
+set database $results_dir/[dict get {place 3_place.odb final 6_final.odb} $stage]
+if {![file isfile $database]} {
+    fail "no file $database"
+}
+read_db $database
+define_corners $corner
+foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+}
+
+# PARASITICS
+# The routed layout takes sign-off's extraction, and only from a run that read this very DEF
+if {$stage eq "final"} {
+    set def $results_dir/6_final.def
+    set spef [file join $run parasitics [dict get $corner_tags $corner].spef]
+    set record [file join $run report.json]
+    foreach file [list $def $spef $record] {
+        if {![file isfile $file] || [file size $file] == 0} {
+            fail "no file $file"
+        }
+    }
+    set channel [open $record]
+    set record_text [read $channel]
+    close $channel
+    if {![regexp "\"[string map {. \\.} $def]\": \"(\[0-9a-f\]{64})\"" $record_text -> signed_checksum]} {
+        fail "$record names no checksum of $def"
+    }
+    if {[lindex [exec sha256sum $def] 0] ne $signed_checksum} {
+        fail "$spef belongs to another layout than $def"
+    }
+    read_spef -corner $corner $spef
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    read_sdc $func_sdc_file
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $sdc_file
+    read_sdc $func_sdc_file
+    source $rc_script
+    estimate_parasitics -placement
+}
+
+# CLASSES
+# Each class is the worst path into its endpoints, or from its start points, in func mode
+proc registers_of {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet $pattern] {
+            if {[get_property $cell is_sequential]} {
+                lappend found $cell
+            }
+        }
+    }
+    return $found
+}
+
+proc data_pins {cells} {
+    set pins {}
+    foreach cell $cells {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            if {[get_name [get_property $pin liberty_port]] in {D ENA}} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+set register_clock_starts [all_registers -clock reg_clk -clock_pins]
+set core_clock_ends [data_pins [all_registers -clock clk -cells]]
+set classes [list \
+    "register-block event counters" [list -to [data_pins [registers_of {u_register_block.counter*}]]] \
+    "tag table DONE queue and states" [list -to [data_pins [registers_of {u_tag_table.queue* u_tag_table.state* u_tag_table.pair_done*}]]] \
+    "reg_clk to clk, age limit" [list -from [get_pins -quiet u_register_block.age_value*/CLK] -to $core_clock_ends] \
+    "reg_clk to clk, other" [list -from $register_clock_starts -to $core_clock_ends] \
+    "clk to reg_clk" [list -from [all_registers -clock clk -clock_pins] -to [data_pins [all_registers -clock reg_clk -cells]]] \
+    "tracker address-error count" [list -to [data_pins [registers_of {u_fragment_tracker.count_address_error*}]]] \
+    "coalescer open-window count" [list -to [data_pins [registers_of {u_coalescer.open_windows*}]]] \
+    "slot clock-gate enables" [list -to [get_pins -quiet -hierarchical *slot_gate*/ENA]] \
+    "tag table free tag" [list -to [data_pins [registers_of {u_tag_table.free_tag*}]]] \
+    "ctl_inv_valid input" [list -from [get_ports ctl_inv_valid]] \
+    "invalidation match" [list -to [data_pins [registers_of {u_invalidation_reconciler.u_compare.window_match* u_invalidation_reconciler.u_compare.tag_match*}]]] \
+    "controller inputs" [list -from [get_ports ctl_* -filter "direction == input"]] \
+    "controller outputs" [list -to [get_ports ctl_* -filter "direction == output"]] \
+    "cache inputs" [list -from [get_ports cache_* -filter "direction == input"]] \
+    "cache outputs" [list -to [get_ports cache_* -filter "direction == output"]] \
+    "AXI4-Lite ports" [list -from [get_ports axi_* -filter "direction == input"] -to [get_ports axi_* -filter "direction == output"]] \
+    "whole design" {}]
+
+proc path_cells {path} {
+    set count 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            incr count
+        }
+    }
+    return [expr {max($count - 1, 0)}]
+}
+
+set lines {}
+set missing {}
+lappend lines [format "%-32s %9s %5s  %s" class "slack ps" cells "start -> end"]
+foreach {name selection} $classes {
+    set arguments $selection
+    if {[lindex $name 0] eq "AXI4-Lite"} {
+        set paths [concat \
+            [find_timing_paths -path_delay $side -from [lindex $selection 1] -group_path_count 1] \
+            [find_timing_paths -path_delay $side -to [lindex $selection 3] -group_path_count 1]]
+    } elseif {[llength $selection] && [lsearch -exact [lmap item $selection { llength $item }] 0] >= 0} {
+        set paths {}
+    } else {
+        set paths [find_timing_paths -path_delay $side {*}$arguments -group_path_count 1]
+    }
+    set worst {}
+    foreach path $paths {
+        if {$worst eq "" || [$path slack] < [$worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        lappend lines [format "%-32s %9s %5s  %s" $name "-" "-" "no timed path"]
+        lappend missing $name
+        continue
+    }
+    set start [get_full_name [$worst startpoint]]
+    set end [get_full_name [$worst endpoint]]
+    lappend lines [format "%-32s %9.1f %5d  %s -> %s" $name [sta::time_sta_ui [$worst slack]] [path_cells $worst] $start $end]
+}
+
+set heading "Worst $side paths by class, $stage stage, $corner corner, func mode ([expr {$stage eq "final" ? "parasitics of $run" : "placement estimate, ideal clocks"}])"
+set channel [open $report_file w]
+puts $channel [join [concat [list $heading ""] $lines] \n]
+close $channel
+puts [join [concat [list $heading] $lines] \n]
+# A class that names no object or no timed path means the names have moved, not that the class is clean
+if {[llength $missing]} {
+    fail "no timed path in [join $missing {, }]"
+}
+puts "report_path_classes: $stage $corner written to $report_file"

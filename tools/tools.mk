@@ -3,10 +3,11 @@ LAYOUT := laypnr
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 
-# A new version of a tool makes its stages run again
+# A new version of a tool makes its stages run again, and the simulator's its cached traces
 SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>&1)
 LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>&1)
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>&1)
+SIMULATION_VERSION := $(shell $(SIMULATOR) --version 2>&1)
 
 # SYNTHESIS
 # $(1) netlist, $(2) stages folder, $(3) reports folder, $(4) RTL files, $(5) log

@@ -265,7 +265,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 # Every part runs even after another has failed, so one landing shows all that fails
 ci:
 	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown test-reset-unknown \
-		memory-map test-memory-map
+		memory-map test-memory-map port-trace test-port-trace
 
 ci-checks:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 8
@@ -319,7 +319,8 @@ SCAN_NETLIST := $(RESULTS)/6_final.v
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
 simulation_check = SIMULATOR=$(SIMULATOR) tclsh scripts/$(1).tcl
 
-.PHONY: scan-shift reset-unknown test-scan-shift test-reset-unknown memory-map test-memory-map
+.PHONY: scan-shift reset-unknown test-scan-shift test-reset-unknown memory-map test-memory-map port-trace \
+	test-port-trace
 
 # Every write into the ten macros against the memory map, in the bench runs that write every macro. Since the bank
 # arbitration of release 1.1 the resets and registers runs leave FS2 unwritten, so they are not among them.
@@ -374,6 +375,54 @@ test-memory-map: $(RTL)
 	$(call expect_failure,memory_map_swapped_banks,^memory_map: FAIL .*FS2 row,\
 		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_swapped_banks_run "+test=errors" \
 		$(call case_rtl,memory_map_swapped_banks))
+
+# Every port of the block in every bench run, cycle for cycle, against the release 1.1 RTL with the trial clk-domain
+# copy of AGE_LIMIT. The reference is a copy of tests/trace/rtl_1.1 with that patch applied, and its traces are
+# recorded again when the content of an input changes.
+PORT_TRACE := $(CHECKS)/port_trace
+TRACE_REFERENCE := $(PORT_TRACE)/reference
+TRACE_REFERENCE_PATCH := tests/cases/age_limit_core_copy.patch
+TRACE_REFERENCE_FILES := $(addprefix $(TRACE_REFERENCE)/source/rtl/,dumai_ats_pkg.sv clock_gate.sv fragment_store.sv \
+	waiter_store.sv request_context.sv miss_window.sv coalescer.sv request_builder.sv fragment_tracker.sv dispatcher.sv \
+	tag_table.sv invalidation_compare.sv invalidation_slot.sv invalidation_reconciler.sv register_block.sv dumai_ats.sv)
+TRACE_REFERENCE_INPUTS := $(wildcard tests/trace/rtl_1.1/*.sv) $(TRACE_REFERENCE_PATCH) tests/trace/port_trace_tb.sv \
+	$(wildcard tb/*.sv) $(wildcard models/*.sv) $(wildcard $(KIT_SOURCE)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+	scripts/sim_port_trace.tcl scripts/design_period.tcl tests/gates/cell_models.tcl tools/simulate.tcl design.json
+
+$(STAMPS)/port_trace_reference.sum: $(TRACE_REFERENCE_INPUTS) FORCE
+	$(call write_stamp,$(TRACE_REFERENCE_INPUTS),$(SIMULATION_VERSION))
+
+$(TRACE_REFERENCE)/recorded: $(STAMPS)/port_trace_reference.sum
+	rm -rf $(TRACE_REFERENCE)
+	@mkdir -p $(TRACE_REFERENCE)/source/rtl
+	cp tests/trace/rtl_1.1/*.sv $(TRACE_REFERENCE)/source/rtl/
+	patch -d $(TRACE_REFERENCE)/source -p1 --no-backup-if-mismatch --quiet < $(TRACE_REFERENCE_PATCH)
+	$(call simulation_check,sim_port_trace) record $(TRACE_REFERENCE) $(TRACE_REFERENCE_FILES)
+	touch $@
+
+port-trace: $(TRACE_REFERENCE)/recorded $(RTL)
+	$(call simulation_check,sim_port_trace) compare $(TRACE_REFERENCE) $(PORT_TRACE)/design $(RTL)
+
+# One more register stage behind the fill and wake outputs, which the bench also fails, and one on the cache's done
+# pulse, which the workload run lets through. A design file whose clk has no period stops the check before any run.
+test-port-trace: $(TRACE_REFERENCE)/recorded $(RTL)
+	rm -rf $(CHECKS)/cases/port_trace_fill_late $(CHECKS)/cases/port_trace_late_done
+	@mkdir -p $(CHECKS)/cases/port_trace_fill_late
+	cp --parents $(RTL) $(CHECKS)/cases/port_trace_fill_late/
+	patch -d $(CHECKS)/cases/port_trace_fill_late -p1 --no-backup-if-mismatch --quiet \
+		< tests/faults/completion_one_cycle_late.patch
+	$(call expect_failure,port_trace_fill_late,\
+		^port_trace: FAIL .*test=latency: [^;]*in known values first at cycle [0-9]+: cache_fill_valid ,\
+		$(call simulation_check,sim_port_trace) compare $(TRACE_REFERENCE) $(CHECKS)/cases/port_trace_fill_late_run \
+		$(addprefix $(CHECKS)/cases/port_trace_fill_late/,$(RTL)))
+	tclsh tests/cases/port_trace_late_done.tcl $(CHECKS)/cases/port_trace_late_done $(RTL)
+	$(call expect_failure,port_trace_late_done,^port_trace: FAIL test=workload: first difference at cycle [0-9]+: cache_miss_ready ,\
+		$(call simulation_check,sim_port_trace) compare $(TRACE_REFERENCE) $(CHECKS)/cases/port_trace_late_done_run \
+		$(call case_rtl,port_trace_late_done))
+	python3 tests/cases/design_without_clk_period.py $(CHECKS)/cases/design_without_clk_period.json
+	$(call expect_failure,port_trace_no_clk_period,^port_trace: FAIL .*design_without_clk_period.json gives no period for clk$$,\
+		DESIGN_FILE=$(CHECKS)/cases/design_without_clk_period.json $(call simulation_check,sim_port_trace) compare \
+		$(TRACE_REFERENCE) $(CHECKS)/cases/port_trace_no_clk_period_run $(RTL))
 
 # A design file whose clk has no period stops the check before any run
 test-reset-unknown: $(RTL)

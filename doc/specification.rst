@@ -597,6 +597,27 @@ testbench that judges 2.0 is fixed before the timing work starts, with its fixed
 round trip taken from the period, so that a cycle added at a port fails it. Until the timing work starts the
 sign-off limits stay at 900 MHz, and the main line is the 1.1 function at that clock.
 
+The bench still judges some rules loosely. The counters other than MISS_COUNT keep a tolerance, and a register
+stage on ``ctl_ic`` or on the cache's done pulse passes it. Those are the rules that counter and reconciler fixes
+could move, so every RTL change of release 2.0 must also leave every port of the block as it is, cycle for cycle,
+against a fixed reference. The reference is the RTL of release 1.1 with the trial ``clk``-domain copy of
+AGE_LIMIT. A copy of the 1.1 RTL is kept in ``tests/trace/rtl_1.1/``, and the trial patch is applied to a copy of
+it under ``build/``, which lets a checkout without history rebuild the reference.
+
+``make port-trace`` runs the twelve bench runs of the design file at its ``clk`` period, on the reference and on
+``rtl/``. A top of its own around the bench records every input and output of the block except the two clocks,
+in four states, as each rising ``clk`` edge arrives and before the registers update at it. The two records of
+each run must be equal in every cycle, and each design run must end with BENCH PASS. A difference fails the check
+with the run, the cycle and the port that differ first, and it is a change of the specification that needs its
+own review. ``make test-port-trace`` shows the check failing on the sign-off fault ``completion_one_cycle_late``
+and on a register stage on the done pulse, which the bench's workload run passes.
+
+The RTL as it stands does not hold the copy of AGE_LIMIT yet, and ``make port-trace`` fails on it in two runs.
+In the registers run and the random run of seed 1 a window closed by age after an AGE_LIMIT write leaves as a
+Translation Request 2 and 3 cycles earlier than with the copy (cycles 9,071 and 4,063 against 9,073 and 4,066).
+The other ten runs are equal in every port and cycle. Without the trial patch the reference gives the same
+records as ``rtl/`` in all twelve runs.
+
 Figures and the runs that measured them
 ---------------------------------------
 

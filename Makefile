@@ -233,6 +233,9 @@ test-placed-checks: $(RESULTS)/3_place.odb
 		^check_floorplan: scan_chains +FAIL.*mixes,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_scan_enable_cut,tests/cases/floorplan_scan_enable_cut.tcl,\
 		^check_floorplan: scan_enable +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
+	$(call expect_reject,case_floorplan_far_port_register,tests/cases/floorplan_far_port_register.tcl,\
+		^check_floorplan: port_registers +FAIL .*worst [0-9.]+ um .ctl_cpl_ready to,\
+		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 
 test-final-checks: final
 	$(call expect_reject,case_vt_share_slvt,tests/cases/vt_share_slvt.tcl,^check_vt_share: FAIL,\

@@ -345,6 +345,89 @@ set gates [llength [lmap inst [$block getInsts] {
 result scan_enable [expr {$enabled == [dict size $scan_flops] + $gates && !$inverted}] \
     "scan_en reaches $enabled SE pins of [expr {[dict size $scan_flops] + $gates}] expected ([dict size $scan_flops] scan flops and $gates clock gates), $inverted inverted"
 
+# PORT REGISTERS
+# A port register takes its data input from a ctl_ or cache_ input through buffers and inverters alone, or drives
+# such an output so. Each is held within 20 um of its pin, Manhattan from the pin's centre to the register's.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+# The register that drives a net through buffers and inverters, or none
+proc driving_register {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        set driver [$net getFirstDriverTerm]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+set pairs {}
+set port_count 0
+set unregistered {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match ctl_* $name] && ![string match cache_* $name]} continue
+    incr port_count
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [um [$box xCenter]]
+    set pin_y [um [$box yCenter]]
+    set registers {}
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach load [buffer_loads $net] {
+                lassign $load kind term
+                if {$kind eq "pin" && [[$term getMTerm] getName] eq "D" && [is_register [$term getInst]]} {
+                    lappend registers [$term getInst]
+                }
+            }
+        } else {
+            set register [driving_register $net]
+            if {$register ne ""} {
+                lappend registers $register
+            }
+        }
+    }
+    if {![llength $registers]} {
+        lappend unregistered $name
+    }
+    foreach inst $registers {
+        set cell [$inst getBBox]
+        set distance [expr {abs([um [$cell xCenter]] - $pin_x) + abs([um [$cell yCenter]] - $pin_y)}]
+        lappend pairs [list $distance $name [$inst getName]]
+    }
+}
+set pairs [lsort -real -decreasing -index 0 $pairs]
+set register_count [llength [lsort -unique [lmap pair $pairs { lindex $pair 2 }]]]
+if {![llength $pairs]} {
+    result port_registers 0 "no port register found on $port_count ctl_ and cache_ pins"
+} else {
+    set distances [lsort -real [lmap pair $pairs { lindex $pair 0 }]]
+    set count [llength $distances]
+    set median [lindex $distances [expr {int(ceil(0.5 * $count)) - 1}]]
+    set upper_quartile [lindex $distances [expr {int(ceil(0.75 * $count)) - 1}]]
+    set far [lmap pair $pairs { if {[lindex $pair 0] <= 20.0} break; format "%s %.1f um" [lindex $pair 1] [lindex $pair 0] }]
+    lassign [lindex $pairs 0] worst worst_port worst_register
+    result port_registers [expr {![llength $far]}] [format "%d registers on %d of %d ctl_ and cache_ pins, %d pins\
+reached through logic alone; pin to register %.1f um median, %.1f um 75th percentile, worst %.1f um (%s to %s),\
+%d over 20 um %s" $register_count [expr {$port_count - [llength $unregistered]}] $port_count [llength $unregistered] \
+        $median $upper_quartile $worst $worst_port $worst_register [llength $far] [lrange $far 0 4]]
+}
+
 # ROUTING LAYERS
 # The flow's settings keep signals on M7 and below; a routed design is held to it wire by wire
 set settings {}

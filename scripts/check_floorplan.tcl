@@ -420,7 +420,12 @@ if {![llength $pairs]} {
     set count [llength $distances]
     set median [lindex $distances [expr {int(ceil(0.5 * $count)) - 1}]]
     set upper_quartile [lindex $distances [expr {int(ceil(0.75 * $count)) - 1}]]
-    set far [lmap pair $pairs { if {[lindex $pair 0] <= 20.0} break; format "%s %.1f um" [lindex $pair 1] [lindex $pair 0] }]
+    set far {}
+    foreach pair $pairs {
+        lassign $pair distance port
+        if {$distance <= 20.0} break
+        lappend far [format "%s %.1f um" $port $distance]
+    }
     lassign [lindex $pairs 0] worst worst_port worst_register
     result port_registers [expr {![llength $far]}] [format "%d registers on %d of %d ctl_ and cache_ pins, %d pins\
 reached through logic alone; pin to register %.1f um median, %.1f um 75th percentile, worst %.1f um (%s to %s),\

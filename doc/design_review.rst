@@ -311,9 +311,9 @@ Review of release 2.0
 
 The plan of release 2.0, the 1 GHz speed grade in the same outline, was reviewed with the requirements, the plan
 and the released documents and records as the only input. The reading recomputed the budgets at 1.000 ns. It found
-two serious and three minor faults, R19 to R23, and the plan carries each fix. No target was eased. The timing
-and layout work of 2.0 has not started, so no row below has been run on a 2.0 layout yet. The bench that will
-judge it is fixed first, at 900 MHz on the 1.1 function.
+two serious and three minor faults, R19 to R23, and the plan carries each fix. No target was eased. The bench
+that judges 2.0 was fixed first, on the 1.1 function. Rows R19, R20 and R22 have their first figures from the
+layouts at 1.0 ns (``runs/timing-1ghz.rst``); R21 and R23 wait for the first whole sign-off run of 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +333,9 @@ judge it is fixed first, at 900 MHz on the 1.1 function.
      - 2.0 stays within 56% plus or minus 1 in the same outline. The 155 um2 goes only to path classes that fail
        at 1.0 ns, and classes that still pass (slot enables, free tag, ``ctl_inv_valid``, invalidation match,
        cache outputs) get flavour swaps and placement.
-     - The floorplan check on the placed and routed 2.0 layout. Not run yet. The 1.1 source placed at 900 MHz
-       gives 53.4% before the clock tree (CI flow, floorplan check at placement).
+     - The floorplan check on the placed and routed 2.0 layout. The 1.1 RTL routed at 56.9% at 1.0 ns, and no
+       path class failed, so no fix took room. With the AGE_LIMIT copy, the port registers at their pins and
+       ``scan_en`` held at 0 in setup repair, the layout routed at 56.1% (run C, commit dae0ac6).
    * - R20
      - high
      - The slack table left out ``reg_clk`` to ``clk`` transfers. Their budget at 1.0 ns is 1,000 - 33 - 60 - 28
@@ -343,9 +344,12 @@ judge it is fixed first, at 900 MHz on the 1.1 function.
      - The class has its row, and the fix at the cause is a ``clk``-domain copy of the limit. The interface
        specification first states the time from an AGE_LIMIT write to the first window that the new limit closes
        as a bound that both the 1.1 RTL and the copy meet, and the bench judges that bound.
-     - The bench's registers run against the stated bound (B-1 to B+1), passed on the 1.1 RTL at B-1 and on a
-       trial copy of the limit at B+1, and a copy one stage deeper fails it as a sign-off fault (runs, The 1.1
-       function as source). Sign-off timing in ``func`` at SS on 2.0 is not run yet.
+     - The bench's registers run against the stated bound (B-1 to B+1), passed on the 1.1 RTL at B-1 and on
+       the copy at B+1, and a copy one stage deeper fails it as a sign-off fault. On the 1.1 RTL at 1.0 ns the
+       window age against the limit had +148.3 ps at SS, not the -51 ps estimated, because the tree step holds
+       the two trees' mean arrivals within 15 ps. 2.0 carries the copy (commit 504c7b2), which makes the
+       ``reg_clk`` part a register-to-register move, and sign-off timing in ``func`` passed at SS (+14.8 ps
+       worst, on another path; run C).
    * - R21
      - low
      - The plan's IR contingency tightened the stripes over the tracker and dispatcher, but the worst drop on both
@@ -359,7 +363,8 @@ judge it is fixed first, at 900 MHz on the 1.1 function.
        as inter-clock uncertainty (93 ps setup and 68 ps hold), because a source latency would replace the
        generated clock's measured tree latency and take about 96 ps of minimum path out of the hold repair at FF.
      - The plan states the uncertainty form, which the constraints keep.
-     - Sign-off hold at FF on the ``clk`` to ``reg_clk`` transfers of 2.0. Not run yet.
+     - Sign-off hold at FF on the ``clk`` to ``reg_clk`` transfers of 2.0: +33.8 ps worst on the 1.1 RTL at
+       1.0 ns, and hold passed at every corner on run C (+9.4 ps worst at FF, on a ``clk`` path).
    * - R23
      - low
      - The plan's port register skew bar of 55 ps is 5% of 1.111 ns. At 1 GHz 5% of the period is 50 ps. The

@@ -566,9 +566,9 @@ A new AGE_LIMIT applies to every window, open or not, from an edge T of the miss
 later than B+1. The misses taken before T are placed by the old limit and those from T on by the new one, so a
 window that is already older than a smaller new limit closes with C = T. After a register reset the reset value
 applies within the same bound, with B the ``reg_clk`` edge that first samples ``reg_rst_n`` low. Release 1.1 gives
-T = B-1. The bench's registers run saw T at B-1 in every round, 2 cycles inside the latest end, and the bound
-keeps those 2 cycles for a ``clk``-domain copy of the limit, which takes the register's value into a ``clk``
-register before the age compare.
+T = B-1. Release 2.0 keeps a ``clk``-domain copy of the limit, which takes the register's value into a ``clk``
+register in the cycle before a ``reg_clk`` edge, and gives T = B+1, the latest end of the bound. Its registers run
+meets the bound with no cycle to spare at that end.
 
 Each AXI ready is high for one cycle and low the next, and one write and one read may be in progress at a time. A
 write and a read may be in progress together, and the read returns either the old or the new value. A write to a

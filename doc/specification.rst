@@ -490,6 +490,11 @@ Floorplan
    * - keep-outs
      - Macros keep a halo and lie on a 2.16 um step, so their M4 pins land on tracks. The gaps between stacked
        macros carry no pins and get soft placement blockages.
+   * - port registers
+     - From release 2.0, each register that a controller or cache input reaches through buffers alone, or that
+       drives such an output, is put in the free site nearest its pin before the first placement and held there
+       through both placements, so that the logic behind it is built inward. The floorplan check holds each within
+       20 um of its pin.
 
 Each macro input needs about 50 ps of hold (from the typical-only view, an estimate), so the 868 macro inputs (8 x
 73 and 2 x 142) get hold buffers, which the channel and the macro halos must leave room for.
@@ -594,8 +599,8 @@ host round trip in the workload     1 us, 900 cycles                  1 us, 1,00
 
 Every other target stands, and every latency and bound of the interface specification stays as in 1.1. The
 testbench that judges 2.0 is fixed before the timing work starts, with its fixed latencies judged exactly and its
-round trip taken from the period, so that a cycle added at a port fails it. Until the timing work starts the
-sign-off limits stay at 900 MHz, and the main line is the 1.1 function at that clock.
+round trip taken from the period, so that a cycle added at a port fails it. The sign-off limits are those of
+2.0, and the main line is the 1.1 function at 1.0 ns with the one RTL change below.
 
 The bench still judges some rules loosely. The counters other than MISS_COUNT keep a tolerance, and a register
 stage on ``ctl_ic`` or on the cache's done pulse passes it. Those are the rules that counter and reconciler fixes
@@ -612,11 +617,17 @@ with the run, the cycle and the port that differ first, and it is a change of th
 own review. ``make test-port-trace`` shows the check failing on the sign-off fault ``completion_one_cycle_late``
 and on a register stage on the done pulse, which the bench's workload run passes.
 
-The RTL as it stands does not hold the copy of AGE_LIMIT yet, and ``make port-trace`` fails on it in two runs.
-In the registers run and the random run of seed 1 a window closed by age after an AGE_LIMIT write leaves as a
-Translation Request 2 and 3 cycles earlier than with the copy (cycles 9,071 and 4,063 against 9,073 and 4,066).
-The other ten runs are equal in every port and cycle. Without the trial patch the reference gives the same
-records as ``rtl/`` in all twelve runs.
+The one RTL change of 2.0 is that copy of AGE_LIMIT, a 16-bit ``clk`` register behind its own clock gate in the
+register block (review R20). With it ``rtl/`` is the reference itself, and ``make port-trace`` passes in all
+twelve runs (147,520 cycles of 1,703 port bits). The 1.1 RTL without the copy differs from the reference in two
+runs. In the registers run and the random run of seed 1 a window closed by age after an AGE_LIMIT write leaves as
+a Translation Request 2 and 3 cycles earlier than with the copy (cycles 9,071 and 4,063 against 9,073 and 4,066).
+
+The first layout at 1.0 ns found no failing path class, so the other fixes that the plan named (the counters'
+carry, the own-tag compare, the address-error decode and the open-window count) were not made, and the room in
+the outline is kept. The port registers of the controller and cache interfaces stand within 20 um of their pins,
+placed there before the first placement and checked by the floorplan check. ``runs/timing-1ghz.rst`` has the
+path classes against the plan's estimates and the runs that decided this.
 
 Figures and the runs that measured them
 ---------------------------------------

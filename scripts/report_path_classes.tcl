@@ -56,6 +56,7 @@ if {$stage eq "final"} {
     read_sdc $sdc_file
     read_sdc $func_sdc_file
     set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
 } else {
     read_sdc $sdc_file
     read_sdc $func_sdc_file

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source scripts/port_registers.tcl
 
 # The placed design by default; CHECK_STAGE=final holds the routed one to the same targets and adds the routing
 # layers of its wires. CHECK_CASE names a script from tests/cases that breaks the design before the checks.
@@ -230,28 +231,6 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Loads of a net seen through buffers and inverters, each with the count of inversions on the way
-proc buffer_loads {net {inversions 0}} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[regexp {^(BUF|HB|INV|CKINV)} [$master getName] -> kind]} {
-            set output [[$iterm getInst] findITerm Y]
-            set inverted [expr {$inversions + ($kind in {INV CKINV})}]
-            if {[$output getNet] ne "NULL"} {
-                lappend loads {*}[buffer_loads [$output getNet] $inverted]
-            }
-        } else {
-            lappend loads [list pin $iterm $inversions]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        lappend loads [list port $bterm $inversions]
-    }
-    return $loads
-}
-
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -346,62 +325,17 @@ result scan_enable [expr {$enabled == [dict size $scan_flops] + $gates && !$inve
     "scan_en reaches $enabled SE pins of [expr {[dict size $scan_flops] + $gates}] expected ([dict size $scan_flops] scan flops and $gates clock gates), $inverted inverted"
 
 # PORT REGISTERS
-# A port register takes its data input from a ctl_ or cache_ input through buffers and inverters alone, or drives
-# such an output so. Each is held within 20 um of its pin, Manhattan from the pin's centre to the register's.
-proc is_register {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
-}
-
-# The register that drives a net through buffers and inverters, or none
-proc driving_register {net} {
-    for {set step 0} {$step < 64} {incr step} {
-        set driver [$net getFirstDriverTerm]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {[is_register $inst]} {
-            return $inst
-        }
-        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-            return ""
-        }
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
-}
-
+# Each is held within 20 um of its pin, Manhattan from the pin's centre to the register's
 set pairs {}
 set port_count 0
 set unregistered {}
-foreach bterm [$block getBTerms] {
+foreach entry [port_registers $block] {
+    lassign $entry bterm registers
     set name [$bterm getName]
-    if {![string match ctl_* $name] && ![string match cache_* $name]} continue
     incr port_count
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [um [$box xCenter]]
     set pin_y [um [$box yCenter]]
-    set registers {}
-    set net [$bterm getNet]
-    if {$net ne "NULL"} {
-        if {[$bterm getIoType] eq "INPUT"} {
-            foreach load [buffer_loads $net] {
-                lassign $load kind term
-                if {$kind eq "pin" && [[$term getMTerm] getName] eq "D" && [is_register [$term getInst]]} {
-                    lappend registers [$term getInst]
-                }
-            }
-        } else {
-            set register [driving_register $net]
-            if {$register ne ""} {
-                lappend registers $register
-            }
-        }
-    }
     if {![llength $registers]} {
         lappend unregistered $name
     }

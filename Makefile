@@ -237,11 +237,19 @@ test-placed-checks: $(RESULTS)/3_place.odb
 		^check_floorplan: port_registers +FAIL .*worst [0-9.]+ um .ctl_cpl_ready to,\
 		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 
+# The port register case moves one register well ahead of the mean and one well behind it, and each must be named
+port_register_skew_rejected := ^check_clock_tree: FAIL (slow|fast) +port registers .* earliest -[0-9.]+ ps at \
+	u_invalidation_reconciler\.cache_inv_valid.* latest \+[0-9.]+ ps at u_fragment_tracker\.ctl_cpl_ready.* 2 beyond
+
 test-final-checks: final
 	$(call expect_reject,case_vt_share_slvt,tests/cases/vt_share_slvt.tcl,^check_vt_share: FAIL,\
 		$(call layout_stage,scripts/check_vt_share.tcl))
 	$(call expect_reject,case_clock_tree_late_register_clock,tests/cases/clock_tree_late_register_clock.tcl,\
-		^check_clock_tree: FAIL,$(call layout_stage,scripts/check_clock_tree.tcl))
+		^check_clock_tree: FAIL (slow|fast) +mean arrival,$(call layout_stage,scripts/check_clock_tree.tcl))
+	$(call expect_reject,case_clock_tree_port_register_skew,tests/cases/clock_tree_port_register_skew.tcl,\
+		$(port_register_skew_rejected),$(call layout_stage,scripts/check_clock_tree.tcl))
+	test $$(grep -c -E '$(port_register_skew_rejected)' $(LOGS)/case_clock_tree_port_register_skew.log) -eq 2 \
+		|| { echo "case_clock_tree_port_register_skew: not rejected at both corners"; exit 1; }
 
 # LAYOUT PICTURE
 # Cells coloured by unit, the macros and the pin edges, drawn from the final DEF. The README takes the narrow one.

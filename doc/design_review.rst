@@ -364,7 +364,7 @@ layouts at 1.0 ns (``runs/timing-1ghz.rst``); R21 and R23 wait for the first who
        generated clock's measured tree latency and take about 96 ps of minimum path out of the hold repair at FF.
      - The plan states the uncertainty form, which the constraints keep.
      - Sign-off hold at FF on the ``clk`` to ``reg_clk`` transfers of 2.0: +33.8 ps worst on the 1.1 RTL at
-       1.0 ns, and hold passed at every corner on run C (+9.4 ps worst at FF, on a ``clk`` path).
+       1.0 ns, and hold passed at every corner on run C (+7.1 ps worst at FF, on a ``reg_clk`` input).
    * - R23
      - low
      - The plan's port register skew bar of 55 ps is 5% of 1.111 ns. At 1 GHz 5% of the period is 50 ps. The

@@ -31,7 +31,7 @@ release 1.1, 70eb8c1    sign-off     +26.6 ps  0        +7.7 ps   -             
 1 GHz, 1.1 RTL, 82be3ab sign-off     +51.9 ps  0        +11.5 ps  3 edges adj.  0         56.9% util   timing-1ghz
 1 GHz, age copy 504c7b2 sign-off     +45.0 ps  0        -3.6 ps   -             0         -            timing-1ghz
 1 GHz, ports, dae0ac6   placement    +81.7 ps  0        -9.4 ps   -             -         53% util     timing-1ghz
-1 GHz, ports, dae0ac6   sign-off     +14.8 ps  0        +9.4 ps   -             -         56.1% util   timing-1ghz
+1 GHz, ports, dae0ac6   sign-off     +14.8 ps  0        +7.1 ps   -             -         56.1% util   timing-1ghz
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The sign-off

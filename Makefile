@@ -73,9 +73,9 @@ endef
 
 $(eval $(call layout_stage_rule,2_floorplan,$(RESULTS)/1_synth.v,flow/floorplan.tcl $(wildcard flow/pdn.tcl)))
 $(eval $(call layout_stage_rule,3_place,$(RESULTS)/2_floorplan.odb,flow/place.tcl $(wildcard flow/scan.tcl)))
-$(eval $(call layout_stage_rule,4_cts,$(RESULTS)/3_place.odb,flow/cts.tcl))
+$(eval $(call layout_stage_rule,4_cts,$(RESULTS)/3_place.odb,flow/cts.tcl flow/scan.tcl))
 $(eval $(call layout_stage_rule,5_route,$(RESULTS)/4_cts.odb,flow/route.tcl))
-$(eval $(call layout_stage_rule,6_final,$(RESULTS)/5_route.odb,flow/finish.tcl $(wildcard flow/eco.tcl)))
+$(eval $(call layout_stage_rule,6_final,$(RESULTS)/5_route.odb,flow/finish.tcl $(wildcard flow/eco.tcl) flow/scan.tcl))
 
 # Each stage's DEF, and the netlists of placement and the final stage, come with its database
 $(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb
@@ -233,6 +233,9 @@ test-placed-checks: $(RESULTS)/3_place.odb
 		^check_floorplan: scan_chains +FAIL.*mixes,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_scan_enable_cut,tests/cases/floorplan_scan_enable_cut.tcl,\
 		^check_floorplan: scan_enable +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
+	$(call expect_reject,case_floorplan_moved_pin,tests/cases/floorplan_moved_pin.tcl,\
+		^check_floorplan: pin_positions +FAIL 1 of [0-9]+ signal pins off the positions of release 1.0 ctl_tr_valid,\
+		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_far_port_register,tests/cases/floorplan_far_port_register.tcl,\
 		^check_floorplan: port_registers +FAIL .*worst [0-9.]+ um .ctl_cpl_ready to,\
 		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))

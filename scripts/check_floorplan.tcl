@@ -204,6 +204,35 @@ foreach bterm [$block getBTerms] {
 result pin_edges [expr {![llength $misplaced]}] \
     "[llength $misplaced] off their edge or layer [lrange $misplaced 0 4], per edge: $edges"
 
+# PIN POSITIONS
+# Each signal pin on the layer and rectangle of release 1.0, as flow/pin_positions.txt lists them
+set handle [open flow/pin_positions.txt]
+set expected_pins {}
+foreach line [split [string trim [read $handle]] \n] {
+    if {[string match #* $line]} continue
+    lassign $line name layer left bottom right top
+    dict set expected_pins $name [list $layer {*}[lmap value [list $left $bottom $right $top] { expr {round($value * $microns)} }]]
+}
+close $handle
+set moved {}
+set compared 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![dict exists $expected_pins $name] || $shapes ne [list [dict get $expected_pins $name]]} {
+        lappend moved $name
+    }
+    incr compared
+}
+result pin_positions [expr {![llength $moved] && $compared == [dict size $expected_pins]}] \
+    "[llength $moved] of $compared signal pins off the positions of release 1.0 [lrange $moved 0 4], [dict size $expected_pins] listed"
+
 # SCAN CHAINS
 # Traced through the database from each scan_in to its scan_out, through buffers that repair may have put in
 proc clock_root {iterm} {

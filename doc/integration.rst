@@ -8,10 +8,9 @@ behaviour are specified in the interface specification, and the block's sizes an
 specification. Here we give what the chip must provide and what it may rely on.
 
 This is release 2.0, the block's 1 GHz speed grade. It has the function of release 1.1 and is a full
-implementation from RTL with ``clk`` at 1.000 ns. It keeps the outline, pin edges, macro set and supply pins of
-releases 1.0 and 1.1, but its layout placed the signal pins afresh, and their positions along each edge differ from
-1.0's (see Outline, pins and layers). Chip integration takes the views of release 2.0 once it is released, and those
-of release 1.1 until then.
+implementation from RTL with ``clk`` at 1.000 ns. It keeps the outline, macro set and supply pins of releases 1.0
+and 1.1, and every signal pin lies on the layer and rectangle that it had in release 1.0 (see Outline, pins and
+layers). Chip integration takes the views of release 2.0 once it is released, and those of release 1.1 until then.
 
 Unless a line says otherwise, the figures come from the release 2.0 sign-off run (commit COMMIT2) and from the final
 layout that it checked. Figures on paths through the macros, on power and on IR drop are estimates, because both
@@ -21,12 +20,10 @@ Against release 1.1 the chip sees these changes:
 
 - ``clk`` runs at 1.000 ns and ``reg_clk`` at 2.000 ns, with the same phase window, uncertainties and port budgets
   (see Clocks and Port timing).
-- The signal pins lie at other positions along their edges, and ``scan_en`` is on M6 (see Outline, pins and
-  layers).
 - The scan chains on ``clk`` hold 1,544 or 1,545 flops, and ``scan_en`` may change only while the clocks are stopped
   (see Scan).
 - A new AGE_LIMIT applies two cycles later than in release 1.1, within the same bound (see Register port).
-- Power on the workload rises to 61.7 mW and the static IR drop to 1.72% (see Power).
+- Power on the workload rises to 61.4 mW and the static IR drop to 1.73% (see Power).
 
 Releases 1.0 and 1.1 close the block at 900 MHz and still build from their release commits, 78034e6 for release
 1.0 and 70eb8c1 for both. On a checkout of 70eb8c1, ``make views`` writes release 1.0's views into
@@ -76,11 +73,15 @@ Sign-off checked setup and hold at all three corners in both modes, and power an
 - ``make views`` reads each view back into a one-instance top with the specification's port budgets, and compares
   the worst input and output port of each check with the block's own timing at the same corner. It fails beyond
   2 ps, and writes ``compare_slow.txt``, ``compare_typical.txt`` and ``compare_fast.txt`` beside the views.
-  It also reads each mode's SDC back on the netlist and Liberty alone. On release 2.0 the views and the block's
-  own timing agree within 0.6 ps.
-- The block's own timing in ``make views`` reads the output paths 5 to 37 ps lower than sign-off for setup and 20
-  to 35 ps lower for hold (``cache_fill_valid[1]`` at the slow corner: +243.7 ps against +280.7 ps), and the input
-  paths within 3 ps of sign-off. The views are therefore pessimistic on outputs against the Port timing table,
+  It also reads each mode's SDC back on the netlist and Liberty alone.
+- On release 2.0 the comparison fails on the ``ctl_ic_ready`` input. There the views read more setup slack than the
+  block's own timing, by 9.4 ps at the slow corner (+73.5 ps against +64.0 ps, and sign-off's +65.2 ps), 5.6 ps at
+  typical and 2.6 ps at fast. This is an open inaccuracy of the views on that input, and we have not traced it. The
+  chip should take the block's figure for ``ctl_ic_ready`` from the Port timing table (the ``ctl_`` inputs, +65.2 ps
+  at the slow corner) and not from the views. Every other port that the comparison checks agrees within 0.7 ps.
+- The block's own timing in ``make views`` reads the output paths 1 to 40 ps lower than sign-off for setup and 21
+  to 38 ps lower for hold (``cache_inv_valid`` at the slow corner: +162.5 ps against +203.0 ps), and the input
+  paths within 3.1 ps of sign-off. The views are therefore pessimistic on outputs against the Port timing table,
   which gives sign-off's figures. We have not traced the difference.
 - The Liberty views model functional mode only. Shift timing in the chip is done on the netlist and SPEF with the
   ``shift`` constraints.
@@ -88,7 +89,7 @@ Sign-off checked setup and hold at all three corners in both modes, and power an
   numbers, and the file states its units (ps and fF). Port delays refer to the register nearest the mean clock
   arrival of its tree, as in the block's own constraints.
 - The kit has one set of RC rules, and the three SPEF files hold the same parasitics. Sign-off's own extraction
-  gave 96.52 pF of wire capacitance at every corner.
+  gave 94.22 pF of wire capacitance at every corner.
 - The scan chain order is not a view. It is written by the layout to ``build/dumai_ats/scan_chains.txt`` (see
   Scan).
 
@@ -132,15 +133,15 @@ the neighbours' port registers to the block's insertion delay, which from the bl
 ========= ====================== ======================
 corner    ``clk`` mean arrival   ``reg_clk`` mean arrival
 ========= ====================== ======================
-slow      281.6 ps               292.2 ps
-typical   213.0 ps               216.4 ps
-fast      174.7 ps               172.1 ps
+slow      294.1 ps               298.3 ps
+typical   222.4 ps               220.6 ps
+fast      182.0 ps               175.5 ps
 ========= ====================== ======================
 
-At the slow corner the 1,328 registers on ``clk`` port paths lie within 10.7 ps of their tree's mean, and the 87
-on ``reg_clk`` port paths within 1.4 ps, against the 50 ps (5% of the ``clk`` period) that the design specification
-allows. At the typical and fast corners the ``clk`` port registers lie within 9.4 and 9.1 ps. The clock skew is
-33.5 ps, and the clock slew is at most 27.7 ps at typical. The Liberty views carry the insertion delay of both
+At the slow corner the 1,328 registers on ``clk`` port paths lie within 9.6 ps of their tree's mean, and the 88
+on ``reg_clk`` port paths within 1.1 ps, against the 50 ps (5% of the ``clk`` period) that the design specification
+allows. At the typical and fast corners the ``clk`` port registers lie within 7.6 and 7.1 ps. The clock skew is
+25.8 ps, and the clock slew is at most 27.3 ps at typical. The Liberty views carry the insertion delay of both
 trees.
 
 In scan shift both clock ports run at 10 ns from the tester. There ``reg_clk`` is not divided, but it still rises
@@ -182,37 +183,36 @@ at the block's inputs, and each output holds its value for at least the hold sla
 the block's registers. The last two columns are the worst slack of any path through ports of the row, setup at the
 slow corner and hold at the fast corner.
 
-=================== =========== =========== ===================== ======== =================== ===========
+=================== =========== =========== ===================== ======== =================== =================
 ports               clock       outside     driver                load     setup, slow         hold, fast
-=================== =========== =========== ===================== ======== =================== ===========
-``ctl_`` inputs     ``clk``     500 ps      BUFx4_ASAP7_75t_L              +14.8 to +16.2 ps   +26.5 ps
-``ctl_`` outputs    ``clk``     500 ps                            6 fF     +113.1 ps           +54.3 ps
-``cache_`` inputs   ``clk``     445 ps      BUFx4_ASAP7_75t_L              +28.3 to +177.7 ps  +22.9 ps
-``cache_`` outputs  ``clk``     445 ps                            3 fF     +280.7 ps           +51.0 ps
-``axi_`` inputs     ``reg_clk`` 1,000 ps    BUFx4_ASAP7_75t_L              +770.4 ps           +7.7 ps
-``axi_`` outputs    ``reg_clk`` 1,000 ps                          5 fF     +763.3 ps           +57.4 ps
-``rst_n``           ``clk``     500 ps      BUFx4_ASAP7_75t_L              +14.8 ps            +33.8 ps
-``reg_rst_n``       ``reg_clk`` 500 ps      BUFx4_ASAP7_75t_L              +770.4 to +1,248 ps +7.1 ps
-``scan_in``         both        500 ps      BUFx4_ASAP7_75t_L              +105.7 ps           +19.3 ps
-``scan_out``        both        500 ps                            5 fF     +153.0 ps           +37.7 ps
-=================== =========== =========== ===================== ======== =================== ===========
+=================== =========== =========== ===================== ======== =================== =================
+``ctl_`` inputs     ``clk``     500 ps      BUFx4_ASAP7_75t_L              +65.2 ps            +12.7 ps
+``ctl_`` outputs    ``clk``     500 ps                            6 fF     +160.0 ps           +51.3 ps
+``cache_`` inputs   ``clk``     445 ps      BUFx4_ASAP7_75t_L              +97.2 to +218.6 ps  +9.5 ps
+``cache_`` outputs  ``clk``     445 ps                            3 fF     +203.0 ps           +51.9 ps
+``axi_`` inputs     ``reg_clk`` 1,000 ps    BUFx4_ASAP7_75t_L              +761.6 ps           +10.6 ps
+``axi_`` outputs    ``reg_clk`` 1,000 ps                          5 fF     +769.1 ps           +56.9 ps
+``rst_n``           ``clk``     500 ps      BUFx4_ASAP7_75t_L              +97.2 ps            +20.8 ps
+``reg_rst_n``       ``reg_clk`` 500 ps      BUFx4_ASAP7_75t_L              +761.6 to +1,229 ps +14.3 to +16.1 ps
+``scan_in``         both        500 ps      BUFx4_ASAP7_75t_L              +88.1 ps            +15.5 ps
+``scan_out``        both        500 ps                            5 fF     +152.3 ps           +33.2 ps
+=================== =========== =========== ===================== ======== =================== =================
 
 Sign-off's timing lists the worst path into each endpoint, with the port or register that it starts from, and each
-row is the worst of these that starts at the row's ports. Three setup rows give a range instead, because some
+row is the worst of these that starts at the row's ports. Three entries give a range instead, because some
 registers that their ports reach are reached by a worse path from another port, and sign-off does not list the row's
-own path into them. The ``ctl_`` and ``cache_`` inputs reach the reconciler's ``ctl_inv_ready`` and
-``cache_inv_valid`` registers, whose worst paths come from ``rst_n`` at +14.8 and +28.3 ps, and ``reg_rst_n``
-reaches the register block's ``axi_rvalid`` and ``axi_bvalid``, whose worst paths come from ``axi_rready`` and
-``axi_bready`` at +770.4 and +776.5 ps. Each range runs from the worst slack into any register that the row's ports
-reach up to the worst path listed from the row's own ports.
+own path into them. The ``cache_`` inputs reach the reconciler's ``cache_inv_valid`` register, whose worst setup
+path comes from ``rst_n`` at +97.2 ps. ``reg_rst_n`` reaches the register block's ``axi_rvalid`` and ``axi_bvalid``
+registers, whose worst setup paths come from ``axi_rready`` and ``axi_bready`` at +761.6 and +764.4 ps, and whose
+worst hold paths come from the same ports at +15.3 and +14.3 ps. Each range runs from the worst slack into any
+register that the row's ports reach up to the worst path listed from the row's own ports.
 
 The cache's outside budget is the smallest because the cache lies next to the south edge, and its 3 fF load assumes
 the same. A driver weaker than BUFx4 or a heavier load than the table's must be timed again with the Liberty views.
 ``scan_en`` is held constant in both sign-off modes (see Scan). In ``shift`` every port has 3,000 ps outside against
-both 10 ns clocks. The worst slack of any path was +14.8 ps for setup at the slow corner (``rst_n`` into the
-reconciler's ``ctl_inv_ready`` register), +7.1 ps for hold at the fast corner (``reg_rst_n`` into the register
-block's ``axi_awready`` register) and +6.51 ns for setup in ``shift``. None of the timed endpoints is under a timing
-exception.
+both 10 ns clocks. The worst slack of any path was +65.2 ps for setup at the slow corner (``ctl_ic_ready`` into
+the reconciler's ``held[2]`` register), +9.4 ps for hold at the fast corner (a scan link between two slot registers
+of the coalescer) and +6.57 ns for setup in ``shift``. None of the timed endpoints is under a timing exception.
 
 Outline, pins and layers
 ------------------------
@@ -238,51 +238,49 @@ east  scan ``scan_``                                         33     M4, M6
 ===== ===================================================== ====== =========
 
 Each signal pin is a small rectangle at the die edge, 0.069 to 0.084 um deep. Pins of one layer are at least
-0.384 um apart, and none lies within 4 um of a corner. The table below gives where each group lies along its edge,
-read from the final DEF, in um from the die's lower left corner (x on the north and south edges, y on the west and
-east edges). Most groups use both layers of their edge, and the abstract gives every pin's layer and shape.
+0.384 um apart, and none lies within 4 um of a corner.
 
-The edges, the pin count and layers of each edge and the order of the clock and reset pins are those of release
-1.0. The other positions are not, because the floorplan places the pins afresh for each netlist. ``scan_out`` moved
-from 118.9 to 123.9 um to 59.7 to 65.9 um, ``scan_en`` from 84.3 um on M4 to 77.0 um on M6, and
-``cache_wake_valid`` now lies west of ``cache_miss_valid`` and ``cache_miss_ready`` instead of east of them, so the
-order of the pins along an edge changed as well. The chip's routes to the block must follow the abstract of
-release 2.0.
+The signal pins are those of release 1.0. The floorplan places each of them on the layer and rectangle that it had
+in release 1.0's final layout, and its check holds every pin to them. On the final layout of release 2.0 none of the
+1,705 signal pins is off its release 1.0 position or layer, so the chip's routes to the block stay as they were for
+releases 1.0 and 1.1. The table below gives where each group lies along its edge, read from the final DEF, in um
+from the die's lower left corner (x on the north and south edges, y on the west and east edges). A group without
+a layer in the table uses both layers of its edge, and the abstract gives every pin's layer and shape.
 
 ============================================================ ===== ==================================
 group                                                        edge  position (um)
 ============================================================ ===== ==================================
-``ctl_inv_ohc``                                              north 4.0 to 174.5
-``ctl_inv_header``                                           north 6.0 to 171.1
-``ctl_inv_data``                                             north 25.2 to 174.5
-``ctl_inv_valid``, ``ctl_inv_ready``                         north 142.3 to 143.4
-``ctl_ic_header``                                            north 27.5 to 148.8
-``ctl_ic_valid``, ``ctl_ic_ready``                           north 145.7
-``ctl_tr_header``                                            north 29.0 to 186.4
-``ctl_tr_ohc``                                               north 65.5 to 186.4
-``ctl_tr_valid``, ``ctl_tr_ready``                           north 129.2 to 131.2, on M7
-``ctl_cpl_header``                                           north 27.1 to 201.4
-``ctl_cpl_data``                                             north 91.2 to 145.4
-``ctl_cpl_valid``, ``ctl_cpl_ready``, ``ctl_cpl_last``       north 89.7 to 97.0
-``cache_miss_data``                                          south 4.0 to 131.2
-``cache_miss_valid``, ``cache_miss_ready``                   south 65.1 to 67.8
-``cache_wake_valid``                                         south 64.7
-``cache_wake_source``, ``cache_wake_error``                  south 77.8 to 124.2
-``cache_wake_source_valid``                                  south 74.7 to 113.1
-``cache_fill_valid``                                         south 116.9
-``cache_fill_data``                                          south 134.6 to 183.4
-``cache_inv_done_valid``, ``cache_inv_done_slot``            south 132.3 to 132.7
-``cache_inv_valid``, ``cache_inv_ready``, ``cache_inv_slot`` south 131.5 to 131.9
-``cache_inv_data``                                           south 132.7 to 198.7
+``ctl_inv_ohc``                                              north 4.0 to 180.7
+``ctl_inv_header``                                           north 6.0 to 157.3
+``ctl_inv_data``                                             north 27.5 to 179.1
+``ctl_inv_valid``, ``ctl_inv_ready``                         north 145.7 to 146.1
+``ctl_ic_header``                                            north 24.0 to 153.4
+``ctl_ic_valid``, ``ctl_ic_ready``                           north 147.7 to 153.8, on M5
+``ctl_tr_header``                                            north 25.5 to 188.4
+``ctl_tr_ohc``                                               north 64.3 to 191.8
+``ctl_tr_valid``, ``ctl_tr_ready``                           north 151.5
+``ctl_cpl_header``                                           north 30.2 to 201.4
+``ctl_cpl_data``                                             north 94.3 to 143.1
+``ctl_cpl_valid``, ``ctl_cpl_ready``, ``ctl_cpl_last``       north 88.9 to 89.3
+``cache_miss_data``                                          south 4.0 to 129.6
+``cache_miss_valid``, ``cache_miss_ready``                   south 55.1 to 58.2
+``cache_wake_valid``                                         south 88.5
+``cache_wake_source``, ``cache_wake_error``                  south 104.7 to 142.7
+``cache_wake_source_valid``                                  south 111.6 to 116.6
+``cache_fill_valid``                                         south 119.6 to 120.0
+``cache_fill_data``                                          south 130.4 to 189.1
+``cache_inv_done_valid``, ``cache_inv_done_slot``            south 157.3 to 158.8
+``cache_inv_valid``, ``cache_inv_ready``, ``cache_inv_slot`` south 162.6 to 164.2
+``cache_inv_data``                                           south 159.2 to 200.3
 ``axi_wdata``, ``axi_wstrb``                                 west  4.0 to 153.4
 ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``               west  80.8 to 82.0, on M6, in this order
-``axi_awaddr``                                               west  114.6 to 153.8
-``axi_`` valid, ready and response signals                   west  118.5 to 124.6
-``axi_araddr``                                               west  124.6 to 154.2
-``axi_rdata``                                                west  125.4 to 132.7
+``axi_awaddr``                                               west  113.5 to 153.8
+``axi_`` valid, ready and response signals                   west  116.9 to 123.5
+``axi_araddr``                                               west  123.5 to 154.2
+``axi_rdata``                                                west  125.0 to 132.7
 ``scan_in``                                                  east  4.0 to 6.7
-``scan_en``                                                  east  77.0, on M6
-``scan_out``                                                 east  59.7 to 65.9
+``scan_en``                                                  east  84.3, on M4
+``scan_out``                                                 east  118.9 to 123.9
 ============================================================ ===== ==================================
 
 Power
@@ -317,20 +315,20 @@ through V9 from the kit's Pad layer, which is the only metal above M9. The drop 
 nets at the ideal supply along its whole length. The chip must therefore connect every strap along its length, not
 at one end.
 
-The sign-off power run on the bench's workload activity gives 61.7 mW at the typical corner:
+The sign-off power run on the bench's workload activity gives 61.4 mW at the typical corner:
 
 ============================================= ========================= =========================
 figure                                        VDD                       VSS
 ============================================= ========================= =========================
-current, 61.7 mW over 0.70 V                  88.1 mA                   88.1 mA
-static drop from the M9 pins                  12.0 mV, 1.72%            11.3 mV, 1.62%
+current, 61.4 mW over 0.70 V                  87.7 mA                   87.7 mA
+static drop from the M9 pins                  12.1 mV, 1.73%            11.3 mV, 1.62%
 the block's limit                             14 mV, 2%                 14 mV, 2%
 worst point                                   CTX1, (166.18, 100.32) um CTX1, (166.18, 100.32) um
 ============================================= ========================= =========================
 
-Of the 61.7 mW, the macros take 45.4 mW. Their Liberty views give 33.6 mW of it, and sign-off adds 11.8 mW on top
+Of the 61.4 mW, the macros take 45.4 mW. Their Liberty views give 33.6 mW of it, and sign-off adds 11.8 mW on top
 from the specification's figures of 1.111 mW for each 128x64 and 1.444 mW for each 64x64 macro. The clock trees take
-7.1 mW, the registers 6.7 mW and the logic 2.5 mW. Leakage is 1.3 mW of the total. The run's notes say that the
+6.9 mW, the registers 6.8 mW and the logic 2.4 mW. Leakage is 1.3 mW of the total. The run's notes say that the
 activity comes from a simulation without cell delays and leaves out glitch power, and that the macros' power is only
 what their Liberty views and the specification's figures state. Power and IR drop are therefore estimates. Only the
 average current on the workload was analyzed. Dynamic drop and current density were not judged.
@@ -338,7 +336,7 @@ average current on the workload was analyzed. Dynamic drop and current density w
 The 2% per rail is the block's own share of the chip's IR budget, measured from its M9 pins with the supply held
 ideal there. The chip's grid down to those pins adds its own drop, since the drops of the two levels add. The
 chip's budget must therefore leave the block its whole 2% on each rail, and the chip's grid may drop no more than
-the chip's limit less 2% at the block's pins. The measured 1.72% is an estimate, and the chip should plan with the
+the chip's limit less 2% at the block's pins. The measured 1.73% is an estimate, and the chip should plan with the
 2%.
 
 Scan

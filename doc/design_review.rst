@@ -312,8 +312,8 @@ Review of release 2.0
 The plan of release 2.0, the 1 GHz speed grade in the same outline, was reviewed with the requirements, the plan
 and the released documents and records as the only input. The reading recomputed the budgets at 1.000 ns. It found
 two serious and three minor faults, R19 to R23, and the plan carries each fix. No target was eased. The bench
-that judges 2.0 was fixed first, on the 1.1 function. Rows R19, R20 and R22 have their first figures from the
-layouts at 1.0 ns (``runs/timing-1ghz.rst``); R21 and R23 wait for the first whole sign-off run of 2.0.
+that judges 2.0 was fixed first, on the 1.1 function. Each row below names the 2.0 run that covered it
+(``runs/timing-1ghz.rst`` and ``runs/release-2.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,8 @@ layouts at 1.0 ns (``runs/timing-1ghz.rst``); R21 and R23 wait for the first who
        cache outputs) get flavour swaps and placement.
      - The floorplan check on the placed and routed 2.0 layout. The 1.1 RTL routed at 56.9% at 1.0 ns, and no
        path class failed, so no fix took room. With the AGE_LIMIT copy, the port registers at their pins and
-       ``scan_en`` held at 0 in setup repair, the layout routed at 56.1% (run C, commit dae0ac6).
+       ``scan_en`` held at 0 in setup repair, the layout routed at 56.1% (run C, commit dae0ac6), and at 56.1% again
+       with the pins at 1.0's places (floorplan check in the release run of d111113).
    * - R20
      - high
      - The slack table left out ``reg_clk`` to ``clk`` transfers. Their budget at 1.0 ns is 1,000 - 33 - 60 - 28
@@ -348,15 +349,17 @@ layouts at 1.0 ns (``runs/timing-1ghz.rst``); R21 and R23 wait for the first who
        the copy at B+1, and a copy one stage deeper fails it as a sign-off fault. On the 1.1 RTL at 1.0 ns the
        window age against the limit had +148.3 ps at SS, not the -51 ps estimated, because the tree step holds
        the two trees' mean arrivals within 15 ps. 2.0 carries the copy (commit 504c7b2), which makes the
-       ``reg_clk`` part a register-to-register move, and sign-off timing in ``func`` passed at SS (+14.8 ps
-       worst, on another path; run C).
+       ``reg_clk`` part a register-to-register move. Sign-off timing in ``func`` passed at SS in the release run
+       (+65.2 ps worst, on a controller input); the age limit's path has +611.5 ps at SS on run C.
    * - R21
      - low
      - The plan's IR contingency tightened the stripes over the tracker and dispatcher, but the worst drop on both
        rails is at CTX1 (166.18, 100.32 um) and the macros draw 41 of 55.6 mW, so that change would not lower the
        peak. The projection of 12.2 mV (1.75%) against 14 mV holds.
      - If the drop passes 1.9%, the grid is reinforced over and around the two regfiles.
-     - The IR group of the 2.0 sign-off run, with the peak's location recorded. Not run yet.
+     - The IR group of the 2.0 sign-off runs: 1.73% on VDD and 1.62% on VSS, both at CTX1 (166.18, 100.32) um,
+       with 1.111 and 1.444 mW for the macros (record run of 38427cc, estimate). It stayed under 1.9%, so the grid
+       was not changed.
    * - R22
      - low
      - The plan called the 0 to 60 ps ``reg_clk`` phase window a source latency. The released constraints apply it
@@ -364,10 +367,12 @@ layouts at 1.0 ns (``runs/timing-1ghz.rst``); R21 and R23 wait for the first who
        generated clock's measured tree latency and take about 96 ps of minimum path out of the hold repair at FF.
      - The plan states the uncertainty form, which the constraints keep.
      - Sign-off hold at FF on the ``clk`` to ``reg_clk`` transfers of 2.0: +33.8 ps worst on the 1.1 RTL at
-       1.0 ns, and hold passed at every corner on run C (+7.1 ps worst at FF, on a ``reg_clk`` input).
+       1.0 ns, and hold passed at every corner in the record run of 38427cc (+9.4 ps worst at FF, on a scan link).
    * - R23
      - low
      - The plan's port register skew bar of 55 ps is 5% of 1.111 ns. At 1 GHz 5% of the period is 50 ps. The
        released figure is 10.5 ps.
      - The plan states 50 ps.
-     - The sign-off clocks check at 1.0 ns on 2.0. Not run yet.
+     - The sign-off clocks check at 1.0 ns on 2.0: the port registers lie within 9.6 ps of the tree's mean at SS
+       (record run of 38427cc), and the project's clock tree check, which holds each port register to 50 ps at
+       both corners, gives -11.1 to +9.5 ps at SS.

@@ -10,10 +10,11 @@ specification. Here we give what the chip must provide and what it may rely on.
 This is release 2.0, the block's 1 GHz speed grade. It has the function of release 1.1 and is a full
 implementation from RTL with ``clk`` at 1.000 ns. It keeps the outline, macro set and supply pins of releases 1.0
 and 1.1, and every signal pin lies on the layer and rectangle that it had in release 1.0 (see Outline, pins and
-layers). Chip integration takes the views of release 2.0 once it is released, and those of release 1.1 until then.
+layers). Release 2.0 is commit d111113, and chip integration takes its views in the place of those of 1.0 and 1.1.
 
-Unless a line says otherwise, the figures come from the release 2.0 sign-off run (commit COMMIT2) and from the final
-layout that it checked. Figures on paths through the macros, on power and on IR drop are estimates, because both
+Unless a line says otherwise, the figures come from the whole sign-off run that recorded release 2.0 (commit
+38427cc) and from the final layout that it checked. ``make release`` on a clean checkout of d111113 rebuilt that
+layout byte for byte. Figures on paths through the macros, on power and on IR drop are estimates, because both
 macros have typical timing views only (see Macro views).
 
 Against release 1.1 the chip sees these changes:
@@ -176,7 +177,11 @@ given in the interface specification, Clocks and resets.
 Port timing
 -----------
 
-Every input goes straight into a register and every output comes straight from one. The outside budgets below are
+Outputs come straight from a register, or are constant where the limits list them. Most inputs go straight into a
+register, but some reach their first register through logic: ``ctl_ic_ready`` and ``ctl_inv_valid`` into the
+reconciler's count of held requests, ``rst_n`` and the cache's ready into ``cache_inv_valid``, and ``reg_rst_n``
+into the AXI4-Lite response valids. Of the 1,562 controller and cache pins, 1,283 have a port register and the
+others are unread, constant or reached through logic (floorplan check). The outside budgets below are
 the specification's, and the drivers and loads are those of the locked limits. Each budget counts from the mean
 clock arrival at the block's registers. The minimum delay is 0 in and out. The chip needs no delay outside for hold
 at the block's inputs, and each output holds its value for at least the hold slack below after the clock edge at

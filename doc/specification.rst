@@ -629,6 +629,11 @@ the outline is kept. The port registers of the controller and cache interfaces s
 placed there before the first placement and checked by the floorplan check. ``runs/timing-1ghz.rst`` has the
 path classes against the plan's estimates and the runs that decided this.
 
+Release 2.0 is commit d111113. ``make release`` on a clean checkout of it gave SIGNOFF PASS at 1.000 ns, with
++65.2 ps of setup at SS, +9.4 ps of hold at FF, 56.1% utilization and every signal pin at release 1.0's layer and
+rectangle (``runs/release-2.0.rst``). The comparison of its Liberty views with the block's own timing fails on
+one controller input, where the timing model leaves out a full adder's arc, and is listed open.
+
 Figures and the runs that measured them
 ---------------------------------------
 

@@ -32,6 +32,9 @@ release 1.1, 70eb8c1    sign-off     +26.6 ps  0        +7.7 ps   -             
 1 GHz, age copy 504c7b2 sign-off     +45.0 ps  0        -3.6 ps   -             0         -            timing-1ghz
 1 GHz, ports, dae0ac6   placement    +81.7 ps  0        -9.4 ps   -             -         53% util     timing-1ghz
 1 GHz, ports, dae0ac6   sign-off     +14.8 ps  0        +7.1 ps   -             -         56.1% util   timing-1ghz
+2.0 first pass, dca8adc sign-off     +14.8 ps  0        +7.1 ps   -             0         56.06% util  release-2.0
+2.0 record, 38427cc     sign-off     +65.2 ps  0        +9.4 ps   1 edge adj.   0         56.12% util  release-2.0
+release 2.0, d111113    sign-off     +65.2 ps  0        +9.4 ps   1 edge adj.   0         56.12% util  release-2.0
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The sign-off

@@ -13,7 +13,7 @@ SETTINGS := flow/setup.tcl constraints/dumai_ats.sdc $(KIT).manifest
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: kit synth floorplan place cts route final gds views image signoff ci ci-checks ci-flow equiv equiv-place early \
+.PHONY: kit synth floorplan test-output-arc-check place cts route final gds views image signoff ci ci-checks ci-flow equiv equiv-place early \
 	check-placed check-final test-placed-checks test-final-checks model test-kit-check FORCE
 
 FORCE:
@@ -40,6 +40,20 @@ $(KIT).manifest: $(KIT).sum
 	tclsh flow/kit.tcl $(KIT)
 	cd $(KIT) && find . -type f | LC_ALL=C sort | xargs sha256sum > $(CURDIR)/$@
 
+# CELLS WITH AN OUTPUT-TO-OUTPUT ARC
+# Listed from every corner's Liberty of the run-time kit. No netlist or layout of the flow may hold one, since
+# the timing model of the hand-off views drops such arcs.
+OUTPUT_ARC_CELLS := $(RESULTS)/output_arc_cells.txt
+check_output_arcs = tclsh scripts/check_output_arc_cells.tcl $(OUTPUT_ARC_CELLS) $(1)
+
+OUTPUT_ARC_INPUTS := scripts/list_output_arc_cells.tcl $(SETTINGS)
+
+$(STAMPS)/output_arc_cells.sum: $(OUTPUT_ARC_INPUTS) FORCE
+	$(call write_stamp,$(OUTPUT_ARC_INPUTS),)
+
+$(OUTPUT_ARC_CELLS): $(STAMPS)/output_arc_cells.sum
+	tclsh scripts/list_output_arc_cells.tcl $@
+
 # SYNTHESIS
 SYNTH_INPUTS := design.json $(RTL) tools/synth.tcl $(SETTINGS)
 
@@ -48,11 +62,12 @@ synth: $(RESULTS)/1_synth.v
 $(STAMPS)/1_synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION))
 
-$(RESULTS)/1_synth.v: $(STAMPS)/1_synth.sum
+$(RESULTS)/1_synth.v: $(STAMPS)/1_synth.sum | $(OUTPUT_ARC_CELLS)
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -rf $(RESULTS)/1_synth_stages $@.new
 	$(call synthesize,$@.new,$(RESULTS)/1_synth_stages,$(REPORTS),$(RTL),$(LOGS)/1_synth.log)
 	tclsh scripts/check_no_256x64.tcl $@.new
+	$(call check_output_arcs,$@.new)
 	cp constraints/dumai_ats.sdc $(RESULTS)/1_synth.sdc
 	mv -f $@.new $@
 
@@ -65,10 +80,12 @@ $(1)_INPUTS := $(2) $(3) $(SETTINGS)
 $(STAMPS)/$(1).sum: $$($(1)_INPUTS) FORCE
 	$$(call write_stamp,$$($(1)_INPUTS),$$(LAYOUT_VERSION))
 
-$(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum | $(OUTPUT_ARC_CELLS)
 	@mkdir -p $(LOGS)
 	$$(call layout_stage,$(firstword $(3))) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 	test -s $(RESULTS)/$(1).def
+	$$(call check_output_arcs,$(RESULTS)/$(1).def $$$$(test -f $(RESULTS)/$(1).v && echo $(RESULTS)/$(1).v)) \
+		|| { rm -f $$@; exit 1; }
 endef
 
 $(eval $(call layout_stage_rule,2_floorplan,$(RESULTS)/1_synth.v,flow/floorplan.tcl $(wildcard flow/pdn.tcl)))
@@ -86,8 +103,9 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.odb | $(OUTPUT_ARC_CELLS)
 	tclsh scripts/check_no_256x64.tcl $(RESULTS)/6_final.v $(RESULTS)/6_final.def
+	$(call check_output_arcs,$(RESULTS)/6_final.v $(RESULTS)/6_final.def)
 
 # GDS
 # The cells' GDS are merged into the routed DEF with the platform's layer map
@@ -278,7 +296,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 # Every part runs even after another has failed, so one landing shows all that fails
 ci:
-	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check reset-unknown test-reset-unknown \
+	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check test-output-arc-check reset-unknown test-reset-unknown \
 		memory-map test-memory-map port-trace test-port-trace
 
 ci-checks:
@@ -293,7 +311,7 @@ ci-checks:
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
 RELEASE_CHECKS := check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown \
-	test-kit-check test-views worst-paths test-worst-paths path-classes test-path-classes memory-map test-memory-map
+	test-kit-check test-output-arc-check test-views worst-paths test-worst-paths path-classes test-path-classes memory-map test-memory-map
 
 .PHONY: release
 release:
@@ -324,6 +342,16 @@ test-kit-check:
 		test $$status -eq 1 && grep -q 'FS0 (fakeram_256x64)' build/tests/kit_check.log || exit 1; \
 	done
 	@echo "test-kit-check: the check rejected both netlists that hold the 256x64 shape"
+
+# The output arc check must reject a netlist with one full adder, and name its unit and cell
+test-output-arc-check: $(OUTPUT_ARC_CELLS)
+	@mkdir -p build/tests
+	$(call check_output_arcs,tests/cases/count_adder_cell.v) > build/tests/output_arc_check.log; status=$$?; \
+		cat build/tests/output_arc_check.log; \
+		test $$status -eq 1 && grep -q -E '^check_output_arc_cells: FAIL .*count_adder_cell.v: 1 of 6 instances' build/tests/output_arc_check.log \
+		&& grep -q 'by cell: FAx1_ASAP7_75t_R 1$$' build/tests/output_arc_check.log \
+		|| { echo "test-output-arc-check: the check did not reject the full adder"; exit 1; }
+	@echo "test-output-arc-check: the check rejected the netlist with one full adder"
 
 # SIMULATION CHECKS
 # Scan shift through every chain of the final netlist, and the valid and ready outputs from an unknown start on

@@ -6,19 +6,10 @@ set views $results_dir/views
 set work $views/work
 file mkdir $work
 
-# The compared paths: the worst port of each group, by the block's own slack
-set rows {
-    {ctl_ input setup}
-    {ctl_ input hold}
-    {cache_ output setup}
-    {cache_ output hold}
-    {axi_ input setup}
-    {axi_ output setup}
-}
-
-# Interpolation in the view's tables and the lumped load of its pins leave well under 1 ps. A clock driver
-# counted twice moves every arc by its delay (3 to 6 ps), a derate left out moves a clock-to-output arc by 5%
-# of it (12 ps or more), and another corner's view moves one by 100 ps or more.
+# Interpolation in the view's tables and the lumped load of its pins leave under 0.8 ps on all but three ports of
+# the 2.0 layout, and at most 1.6 ps (hold from rst_n at the slow corner). A clock driver counted twice moves every
+# arc by its delay (3 to 6 ps), a derate left out moves a clock-to-output arc by 5% of it (12 ps or more), and
+# another corner's view moves one by 100 ps or more.
 set tolerance 2.0
 
 set failures 0
@@ -96,11 +87,101 @@ if {$step eq "sdc"} {
 set corner $env(VIEW_CORNER)
 set block_figures $work/compare_${corner}_block.txt
 
+# PORT GROUPS
+# The groups in the order that they are reported, with the budget of the specification for each
+proc port_group {port} {
+    foreach prefix {ctl_ cache_ axi_} {
+        if {[string match $prefix* $port]} {
+            return $prefix
+        }
+    }
+    if {$port in {rst_n reg_rst_n}} {
+        return reset
+    }
+    if {[string match scan_* $port]} {
+        return scan
+    }
+    error "compare_views: port $port belongs to no group"
+}
+set budgets {ctl_ 500 cache_ 445 axi_ 1000 reset 500 scan 500}
+
+# Masters with an arc from one output pin to another, which the timing model writer leaves out
+set output_arc_masters {^(FAx1|HAxp5)_ASAP7_75t_}
+
 # THE BLOCK'S OWN TIMING
-# The signed-off functional constraints on the final database with this corner's parasitics. For each path the
-# arrival that its port budget counts from is kept: the reference register's clock arrival, with the pessimism
-# removed between it and an output's launch clock (positive for setup, negative for hold).
+# The signed-off functional constraints on the final database with this corner's parasitics. For every signal port
+# and check the worst path is kept with the arrival that its port budget counts from: the reference register's
+# clock arrival, with the pessimism removed between it and an output's launch clock (positive for setup, negative
+# for hold).
 if {$step eq "block"} {
+    # Why a port has no timed path: a case value, no load, or a source that is no register
+    proc untimed_reason {port direction} {
+        set value [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports $port]]]
+        if {$value ne "X"} {
+            return "held at $value by case analysis in func mode"
+        }
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        if {$direction eq "input"} {
+            set loads [lmap iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+            }]
+            if {![llength $loads]} {
+                return "unread, since no cell loads it"
+            }
+            return "its [llength $loads] loads ([lindex $loads 0]) reach no check and no output"
+        }
+        set chain {}
+        while {[llength $chain] < 8} {
+            set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+            if {![llength $drivers]} {
+                return "undriven"
+            }
+            set instance [[lindex $drivers 0] getInst]
+            set inputs [lmap iterm [$instance getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+            lappend chain "[$instance getName] ([[$instance getMaster] getName])"
+            if {[llength $inputs] != 1} {
+                break
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+        set source [lindex $chain end]
+        set through [lrange $chain 0 end-1]
+        set text [expr {[llength $inputs] ? "reached from no register" : "constant"}]
+        append text ", driven by $source"
+        if {[llength $through]} {
+            append text " through [join [lreverse $through] {, }]"
+        }
+        return $text
+    }
+
+    # Cells of the path whose master has an arc between outputs, in path order, with that arc where the path takes it
+    proc output_arc_cells {path} {
+        global output_arc_masters
+        set cells {}
+        set previous {}
+        foreach point [$path points] {
+            set pin [$point pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set instance [$pin instance]
+            set master [[$instance liberty_cell] name]
+            set output [expr {[sta::pin_direction $pin] eq "output"}]
+            if {[regexp $output_arc_masters $master]} {
+                set name [get_full_name $instance]
+                if {![dict exists $cells $name]} {
+                    dict set cells $name [list $master {}]
+                }
+                if {$output && [llength $previous] && [lindex $previous 0] eq $name} {
+                    dict set cells $name [list $master "[lindex $previous 1] to [$pin port_name]"]
+                }
+            }
+            set previous [expr {$output ? [list [get_full_name $instance] [$pin port_name]] : {}}]
+        }
+        return [lmap {name cell} $cells { list $name {*}$cell }]
+    }
+
     read_db $results_dir/6_final.odb
     define_corners $corner
     foreach lib [corner_libs $corner] {
@@ -113,32 +194,62 @@ if {$step eq "block"} {
     set_propagated_clock [all_clocks]
     read_spef -corner $corner $views/${design_name}_$corner.spef
 
-    set figures [open $block_figures w]
-    foreach row $rows {
-        lassign $row prefix direction check
-        set ports [get_ports $prefix* -filter "direction == $direction"]
-        set delay [expr {$check eq "setup" ? "max" : "min"}]
-        set side [expr {$direction eq "input" ? "-from" : "-to"}]
-        set worst [lindex [lsort -real -index 0 [lmap path [find_timing_paths $side $ports -path_delay $delay \
-            -group_path_count 100] { list [$path slack] $path }]] 0 1]
-        set pin [expr {$direction eq "input" ? [$worst startpoint] : [$worst endpoint]}]
-        set port [get_full_name $pin]
-        if {$direction eq "input"} {
-            with_output_to_variable text {
-                report_checks -from [get_ports $port] -path_delay $delay -format full_clock_expanded -digits 3
-            }
-            regexp -line {^\s*\S+\s+(\S+)\s+clock (\S+) \((?:rise|fall) edge\)} $text -> edge clock
-            regexp -line {^\s*(\S+)\s+(\S+)\s+\S*\s*input external delay} $text -> budget arrival
-            set reference [expr {$arrival - $budget - $edge}]
-        } else {
-            set clock [get_name [$worst target_clk]]
-            set budget [sta::time_sta_ui [$worst margin]]
-            set crpr [sta::time_sta_ui [$worst check_crpr]]
-            set latency [sta::time_sta_ui [expr {[$worst target_clk_arrival] - [$worst target_clk_time]}]]
-            set reference [expr {$latency + $crpr}]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
         }
-        set slack [sta::time_sta_ui [$worst slack]]
-        puts $figures [list $prefix $direction $check $port $clock $budget $reference $slack]
+    }
+
+    # report_checks sets the format and digits that report_path_end keeps
+    with_output_to_variable text {
+        report_checks -group_path_count 1 -format full_clock_expanded -digits 3
+    }
+
+    set figures [open $block_figures w]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$direction in {power ground} || $name in $clock_ports} {
+            continue
+        }
+        if {$direction ni {input output}} {
+            error "compare_views: $name is an $direction port, which the comparison does not time"
+        }
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach check {setup hold} {
+            set delay [expr {$check eq "setup" ? "max" : "min"}]
+            set record [dict create port $name group [port_group $name] direction $direction check $check]
+            set paths [find_timing_paths $side $port -path_delay $delay]
+            if {![llength $paths]} {
+                dict set record untimed [untimed_reason $name $direction]
+                puts $figures $record
+                continue
+            }
+            set worst [lindex [lsort -real -index 0 [lmap path $paths { list [$path slack] $path }]] 0 1]
+            if {$direction eq "input"} {
+                with_output_to_variable text {
+                    sta::report_path_end $worst
+                }
+                if {![regexp -line {^\s*\S+\s+(\S+)\s+clock (\S+) \((?:rise|fall) edge\)} $text -> edge clock]
+                    || ![regexp -line {^\s*(\S+)\s+(\S+)\s+\S*\s*input external delay} $text -> budget arrival]} {
+                    error "compare_views: no launch edge or input delay in the $check path of $name"
+                }
+                set reference [expr {$arrival - $budget - $edge}]
+            } else {
+                set clock [get_name [$worst target_clk]]
+                set budget [sta::time_sta_ui [$worst margin]]
+                set crpr [sta::time_sta_ui [$worst check_crpr]]
+                set latency [sta::time_sta_ui [expr {[$worst target_clk_arrival] - [$worst target_clk_time]}]]
+                set reference [expr {$latency + $crpr}]
+            }
+            dict set record clock $clock
+            dict set record budget $budget
+            dict set record reference $reference
+            dict set record slack [sta::time_sta_ui [$worst slack]]
+            dict set record cells [output_arc_cells $worst]
+            puts $figures $record
+        }
     }
     close $figures
     exit
@@ -154,7 +265,6 @@ if {[info exists env(CHECK_CASE)]} {
     set table_file $work/case_compare_$corner.txt
     source $env(CHECK_CASE)
 }
-set budgets {ctl_ 500 cache_ 445 axi_ 1000}
 set driver BUFx4_ASAP7_75t_L
 set loads {ctl_ 6 cache_ 3 axi_ 5 scan_out 5}
 
@@ -199,42 +309,119 @@ dict for {prefix load} $loads {
     set_load $load [get_ports $prefix* -filter "direction == output"]
 }
 
+# Ports in the order of the groups, inputs first, each with its setup and hold
 set handle [open $block_figures]
-set compared [split [string trim [read $handle]] \n]
+set compared {}
+foreach figures [split [string trim [read $handle]] \n] {
+    set group [lsearch -exact [dict keys $budgets] [dict get $figures group]]
+    lappend compared [list $group [dict get $figures direction] [dict get $figures port] $figures]
+}
 close $handle
+set compared [lmap entry [lsort -index 0 -integer [lsort -index 1 [lsort -index 2 -dictionary $compared]]] {
+    lindex $entry 3
+}]
+
+# PORT DELAYS
+# A port that the block does not time gets a delay from both clocks, so that any path of the view shows. Every
+# delay after a port's first is added, so that setup and hold from different clocks both stay.
+set delayed {}
 foreach figures $compared {
-    lassign $figures prefix direction check port clock block_budget reference
-    set budget [expr {$check eq "setup" ? [dict get $budgets $prefix] : 0.0}]
+    set port [dict get $figures port]
+    set check [dict get $figures check]
     set side [expr {$check eq "setup" ? "-max" : "-min"}]
-    if {$direction eq "input"} {
-        set_input_delay [expr {$budget + $reference}] -clock $clock $side [get_ports $port]
+    set command [expr {[dict get $figures direction] eq "input" ? "set_input_delay" : "set_output_delay"}]
+    if {[dict exists $figures untimed]} {
+        set delays [list clk 0.0 reg_clk 0.0]
     } else {
-        set_output_delay [expr {$budget - $reference}] -clock $clock $side [get_ports $port]
+        set budget [expr {$check eq "setup" ? [dict get $budgets [dict get $figures group]] : 0.0}]
+        set reference [dict get $figures reference]
+        set delay [expr {$command eq "set_input_delay" ? $budget + $reference : $budget - $reference}]
+        set delays [list [dict get $figures clock] $delay]
     }
+    foreach {clock delay} $delays {
+        set add [expr {[dict exists $delayed $port] ? "-add_delay" : ""}]
+        $command $delay -clock $clock $side {*}$add [get_ports $port]
+        dict set delayed $port 1
+    }
+}
+
+# COMPARISON
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+puts "compare_views: the clock ports [join $clock_ports {, }] start the clock of every arc and are not compared as signals"
+set signal_ports [lmap port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set name
+}]
+foreach check {setup hold} {
+    set recorded [lmap figures $compared { if {[dict get $figures check] ne $check} continue; dict get $figures port }]
+    set missing [lmap port $signal_ports { if {$port in $recorded} continue; set port }]
+    set extra [lmap port $recorded { if {$port in $signal_ports} continue; set port }]
+    report_item [expr {![llength $missing] && ![llength $extra] && [llength $recorded] == [llength $signal_ports]}] \
+        "$corner $check figures of the block cover [llength $recorded] of the view's [llength $signal_ports] signal ports, missing {[lrange $missing 0 4]}, unknown {[lrange $extra 0 4]}"
+}
+
+# Instance, master and the arc between outputs of each cell, or none
+proc cell_text {cells} {
+    if {![llength $cells]} {
+        return none
+    }
+    return [join [lmap cell $cells {
+        lassign $cell instance master arc
+        string cat $instance " (" [join [concat $master [expr {$arc eq "" ? {} : [list $arc]}]] {, }] ")"
+    }] {, }]
+}
+
+# ONE LINE A PORT AND CHECK
+set rows {}
+foreach figures $compared {
+    set port [dict get $figures port]
+    set direction [dict get $figures direction]
+    set check [dict get $figures check]
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $side [get_ports $port] -path_delay $delay]
+    set view_slack [expr {[llength $paths] ? [tcl::mathfunc::min {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]] : ""}]
+    set view_text [expr {$view_slack eq "" ? "-" : [format %.2f $view_slack]}]
+    if {[dict exists $figures untimed]} {
+        set reason "no timed path in the block, [dict get $figures untimed]"
+        set passed [expr {$view_slack eq ""}]
+        report_item $passed "$corner $port $direction $check: $reason, [expr {$passed ? "none in the view either" : "the view times it at $view_text ps"}]"
+        lappend rows [format "%-26s %-6s %-5s %7s %8s %8s %8s %7s  %s" $port $direction $check - - - $view_text - $reason]
+        continue
+    }
+    set budget [expr {$check eq "setup" ? [dict get $budgets [dict get $figures group]] : 0.0}]
+    set block_budget [dict get $figures budget]
+    set reference [dict get $figures reference]
+    set block_slack [dict get $figures slack]
+    set cells [cell_text [dict get $figures cells]]
+    if {$view_slack eq ""} {
+        report_item 0 [format "%s %s %s %s: the view has no such path, block %.2f ps, cells with an arc between outputs: %s" \
+            $corner $port $direction $check $block_slack $cells]
+        lappend rows [format "%-26s %-6s %-5s %7.1f %8.2f %8.2f %8s %7s  %s" $port $direction $check $budget $reference \
+            $block_slack - - $cells]
+        continue
+    }
+    set apart [expr {$view_slack - $block_slack}]
+    set passed [expr {abs($apart) <= $tolerance && abs($budget - $block_budget) < 0.01}]
+    report_item $passed [format "%s %s %s %s: budget %.1f ps (block %.1f), block %.2f ps, view %.2f ps, apart %+.2f ps (at most %.1f), cells with an arc between outputs: %s" \
+        $corner $port $direction $check $budget $block_budget $block_slack $view_slack $apart $tolerance $cells]
+    lappend rows [format "%-26s %-6s %-5s %7.1f %8.2f %8.2f %8.2f %+7.2f  %s" $port $direction $check $budget $reference \
+        $block_slack $view_slack $apart $cells]
 }
 
 set table [open $table_file w]
 puts $table "Liberty view of the $corner corner against the block's own timing on the final layout"
-puts $table "Slacks in ps. Budgets count from the clock arrival that the block counts them from. Tolerance $tolerance ps."
+puts $table "Slacks in ps, apart is view minus block. Budgets count from the clock arrival that the block counts them from."
+puts $table "Tolerance $tolerance ps. The last column names the cells on the block's worst path that have an arc between"
+puts $table "outputs, with that arc where the path takes it, or why the block has no timed path."
 puts $table ""
-puts $table [format "%-24s %-6s %-5s %7s %8s %8s %8s %7s" port dir check budget from block view apart]
-foreach figures $compared {
-    lassign $figures prefix direction check port clock block_budget reference block_slack
-    set budget [expr {$check eq "setup" ? [dict get $budgets $prefix] : 0.0}]
-    set delay [expr {$check eq "setup" ? "max" : "min"}]
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 100]
-    if {![llength $paths]} {
-        report_item 0 "$corner $port $direction $check: the view has no such path"
-        continue
-    }
-    set view_slack [tcl::mathfunc::min {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]]
-    set apart [expr {$view_slack - $block_slack}]
-    set passed [expr {abs($apart) <= $tolerance && abs($budget - $block_budget) < 0.01}]
-    puts $table [format "%-24s %-6s %-5s %7.1f %8.2f %8.2f %8.2f %7.2f" $port $direction $check $budget $reference \
-        $block_slack $view_slack $apart]
-    report_item $passed [format "%s %s %s %s: budget %.1f ps (block %.1f), block %.2f ps, view %.2f ps, apart %.2f ps (at most %.1f)" \
-        $corner $port $direction $check $budget $block_budget $block_slack $view_slack $apart $tolerance]
-}
+puts $table [format "%-26s %-6s %-5s %7s %8s %8s %8s %7s  %s" port dir check budget from block view apart cells]
+puts $table [join $rows \n]
 close $table
 exit [expr {$failures ? 1 : 0}]

@@ -139,7 +139,8 @@ views: $(VIEWS)/work/compared
 $(STAMPS)/views.sum: $(VIEWS_INPUTS) FORCE
 	$(call write_stamp,$(VIEWS_INPUTS),$(LAYOUT_VERSION))
 
-# Every check runs even after another has failed
+# Every check runs even after another has failed. The comparison logs a line for every port and check, and only
+# the failed ones and the summary of each group go to the terminal.
 # $(1) results folder of the release
 define write_views
 	rm -rf $(1)/views
@@ -161,7 +162,9 @@ define write_views
 			|| { tail -n 30 $(1)/logs/views_block_$$corner.log; status=1; continue; }; \
 		VIEW_CORNER=$$corner RESULTS_DIR=$(1) $(call compare_views,view) > $(1)/logs/views_compare_$$corner.log 2>&1 \
 			|| status=1; \
-		grep -E '^check_views: ' $(1)/logs/views_compare_$$corner.log || tail -n 30 $(1)/logs/views_compare_$$corner.log; \
+		grep -E '^check_views: (FAIL|summary) ' $(1)/logs/views_compare_$$corner.log; \
+		grep -q -E '^check_views: summary [a-z]+ all: ' $(1)/logs/views_compare_$$corner.log \
+			|| tail -n 30 $(1)/logs/views_compare_$$corner.log; \
 	done; \
 	test $$status -eq 0
 	touch $(1)/views/work/compared
@@ -170,14 +173,25 @@ endef
 $(VIEWS)/work/compared: $(STAMPS)/views.sum
 	$(call write_views,$(RESULTS))
 
+# As expect_reject, with the group summaries and the first line that the pattern matches, since the comparison
+# logs every port
+# $(1) log name, $(2) case script, $(3) pattern of the failed item, $(4) command
+define expect_views_reject
+	@mkdir -p $(LOGS)
+	CHECK_CASE=$(2) $(4) > $(LOGS)/$(1).log 2>&1; status=$$?; grep -E '^check_views: summary ' $(LOGS)/$(1).log; \
+		grep -m 1 -E '$(strip $(3))' $(LOGS)/$(1).log; \
+		test $$status -eq 1 && grep -q -E '$(strip $(3))' $(LOGS)/$(1).log \
+		|| { echo "$(1): the check did not reject $(2)"; exit 1; }
+endef
+
 # The read-back must reject the flow's own constraints, and the comparison both the fast view in the slow one's
 # place and the timing model as written, whose clock-to-output arcs lack the derates
 test-views: $(VIEWS)/work/compared
 	$(call expect_reject,case_views_flow_sdc,tests/cases/views_flow_sdc.tcl,^check_views: FAIL func sdc sources 1 files,\
 		VIEW_MODE=func $(call compare_views,sdc))
-	$(call expect_reject,case_views_fast_liberty,tests/cases/views_fast_liberty.tcl,\
+	$(call expect_views_reject,case_views_fast_liberty,tests/cases/views_fast_liberty.tcl,\
 		^check_views: FAIL slow cache_[^ ]+ output setup,VIEW_CORNER=slow $(call compare_views,view))
-	$(call expect_reject,case_views_unscaled_liberty,tests/cases/views_unscaled_liberty.tcl,\
+	$(call expect_views_reject,case_views_unscaled_liberty,tests/cases/views_unscaled_liberty.tcl,\
 		^check_views: FAIL slow cache_[^ ]+ output setup,VIEW_CORNER=slow $(call compare_views,view))
 
 # EQUIVALENCE

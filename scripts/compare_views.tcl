@@ -88,7 +88,7 @@ set corner $env(VIEW_CORNER)
 set block_figures $work/compare_${corner}_block.txt
 
 # PORT GROUPS
-# The groups in the order that they are reported, with the budget of the specification for each
+# The summary groups, in the order that they are reported, with the budget of the specification for each
 proc port_group {port} {
     foreach prefix {ctl_ cache_ axi_} {
         if {[string match $prefix* $port]} {
@@ -309,7 +309,7 @@ dict for {prefix load} $loads {
     set_load $load [get_ports $prefix* -filter "direction == output"]
 }
 
-# Ports in the order of the groups, inputs first, each with its setup and hold
+# Ports in the order of the summary groups, inputs first, each with its setup and hold
 set handle [open $block_figures]
 set compared {}
 foreach figures [split [string trim [read $handle]] \n] {
@@ -378,11 +378,23 @@ proc cell_text {cells} {
 }
 
 # ONE LINE A PORT AND CHECK
+# Counts of each group, direction and check
+proc count {key field {by 1}} {
+    global groups
+    if {![dict exists $groups $key]} {
+        dict set groups $key {ports 0 compared 0 untimed 0 apart 0 failed 0 worst {}}
+    }
+    dict set groups $key $field [expr {[dict get $groups $key $field] + $by}]
+}
+
 set rows {}
+set groups {}
 foreach figures $compared {
     set port [dict get $figures port]
     set direction [dict get $figures direction]
     set check [dict get $figures check]
+    set key [list [dict get $figures group] $direction $check]
+    count $key ports
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set paths [find_timing_paths $side [get_ports $port] -path_delay $delay]
@@ -393,6 +405,8 @@ foreach figures $compared {
         set passed [expr {$view_slack eq ""}]
         report_item $passed "$corner $port $direction $check: $reason, [expr {$passed ? "none in the view either" : "the view times it at $view_text ps"}]"
         lappend rows [format "%-26s %-6s %-5s %7s %8s %8s %8s %7s  %s" $port $direction $check - - - $view_text - $reason]
+        count $key untimed
+        count $key failed [expr {!$passed}]
         continue
     }
     set budget [expr {$check eq "setup" ? [dict get $budgets [dict get $figures group]] : 0.0}]
@@ -405,6 +419,7 @@ foreach figures $compared {
             $corner $port $direction $check $block_slack $cells]
         lappend rows [format "%-26s %-6s %-5s %7.1f %8.2f %8.2f %8s %7s  %s" $port $direction $check $budget $reference \
             $block_slack - - $cells]
+        count $key failed
         continue
     }
     set apart [expr {$view_slack - $block_slack}]
@@ -413,7 +428,38 @@ foreach figures $compared {
         $corner $port $direction $check $budget $block_budget $block_slack $view_slack $apart $tolerance $cells]
     lappend rows [format "%-26s %-6s %-5s %7.1f %8.2f %8.2f %8.2f %+7.2f  %s" $port $direction $check $budget $reference \
         $block_slack $view_slack $apart $cells]
+    count $key compared
+    count $key apart [expr {abs($apart) > $tolerance}]
+    count $key failed [expr {!$passed}]
+    set worst [dict get $groups $key worst]
+    if {![llength $worst] || abs($apart) > abs([lindex $worst 0])} {
+        dict set groups $key worst [list $apart $port]
+    }
 }
+
+# SUMMARY BY GROUP
+set summary {}
+foreach group [dict keys $budgets] {
+    foreach direction {input output} {
+        foreach check {setup hold} {
+            set key [list $group $direction $check]
+            if {![dict exists $groups $key]} {
+                continue
+            }
+            set counts [dict get $groups $key]
+            set worst [dict get $counts worst]
+            set worst_text [expr {[llength $worst] ? [format "worst %+.2f ps at %s" {*}$worst] : "none compared"}]
+            set line [format "%s %s %s %s: %d ports, %d compared, %d without a timed path, %d apart by more than %.1f ps, %d failed, %s" \
+                $corner $group $direction $check [dict get $counts ports] [dict get $counts compared] \
+                [dict get $counts untimed] [dict get $counts apart] $tolerance [dict get $counts failed] $worst_text]
+            puts "check_views: summary $line"
+            lappend summary $line
+        }
+    }
+}
+set line "$corner all: [llength $compared] port checks, $failures failed"
+puts "check_views: summary $line"
+lappend summary $line
 
 set table [open $table_file w]
 puts $table "Liberty view of the $corner corner against the block's own timing on the final layout"
@@ -423,5 +469,7 @@ puts $table "outputs, with that arc where the path takes it, or why the block ha
 puts $table ""
 puts $table [format "%-26s %-6s %-5s %7s %8s %8s %8s %7s  %s" port dir check budget from block view apart cells]
 puts $table [join $rows \n]
+puts $table ""
+puts $table [join $summary \n]
 close $table
 exit [expr {$failures ? 1 : 0}]

@@ -184,11 +184,14 @@ define expect_views_reject
 		|| { echo "$(1): the check did not reject $(2)"; exit 1; }
 endef
 
-# The read-back must reject the flow's own constraints, and the comparison both the fast view in the slow one's
-# place and the timing model as written, whose clock-to-output arcs lack the derates
+# The read-back must reject the flow's own constraints and shift constraints that hold scan_en, and the comparison
+# both the fast view in the slow one's place and the timing model as written, whose clock-to-output arcs lack the
+# derates
 test-views: $(VIEWS)/work/compared
 	$(call expect_reject,case_views_flow_sdc,tests/cases/views_flow_sdc.tcl,^check_views: FAIL func sdc sources 1 files,\
 		VIEW_MODE=func $(call compare_views,sdc))
+	$(call expect_reject,case_views_shift_scan_enable_held,tests/cases/views_shift_scan_enable_held.tcl,\
+		^check_views: FAIL shift sdc holds scan_en at 1.,VIEW_MODE=shift $(call compare_views,sdc))
 	$(call expect_views_reject,case_views_fast_liberty,tests/cases/views_fast_liberty.tcl,\
 		^check_views: FAIL slow cache_[^ ]+ output setup,VIEW_CORNER=slow $(call compare_views,view))
 	$(call expect_views_reject,case_views_unscaled_liberty,tests/cases/views_unscaled_liberty.tcl,\

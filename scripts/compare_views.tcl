@@ -49,9 +49,13 @@ if {$step eq "sdc"} {
         report_item $passed "$mode sdc $side uncertainty from $from to $to is {$values} against {[lindex $within 1]} within $from"
     }
 
-    set case [expr {$mode eq "shift" ? 1 : 0}]
-    set held [regexp -line "^set_case_analysis $case \\\[get_ports \\{scan_en\\}\\\]\$" $text]
-    report_item $held "$mode sdc holds scan_en at $case"
+    # func holds scan_en at 0. shift leaves it free, so that its change around a capture pulse is timed.
+    set cases [regexp -all -inline -line {^set_case_analysis\s+(\S+)\s+.*\mscan_en\M.*$} $text]
+    set values [lmap {line value} $cases { set value }]
+    set wanted [dict get {func 0 shift {}} $mode]
+    set held [expr {[llength $values] ? "holds scan_en at [join $values {, }]" : "leaves scan_en free"}]
+    report_item [expr {$values eq $wanted}] \
+        "$mode sdc $held, where $mode must [expr {$mode eq "func" ? "hold it at 0" : "leave it free"}]"
 
     foreach lib [corner_libs slow] {
         read_liberty $lib

@@ -184,9 +184,9 @@ define expect_views_reject
 		|| { echo "$(1): the check did not reject $(2)"; exit 1; }
 endef
 
-# The read-back must reject the flow's own constraints and shift constraints that hold scan_en, and the comparison
-# both the fast view in the slow one's place and the timing model as written, whose clock-to-output arcs lack the
-# derates
+# The read-back must reject the flow's own constraints and shift constraints that hold scan_en. The comparison must
+# reject the fast view in the slow one's place, the timing model as written, whose clock-to-output arcs lack the
+# derates, and a view in which one setup arc of one cache input far from its group's worst reads 10 ps more.
 test-views: $(VIEWS)/work/compared
 	$(call expect_reject,case_views_flow_sdc,tests/cases/views_flow_sdc.tcl,^check_views: FAIL func sdc sources 1 files,\
 		VIEW_MODE=func $(call compare_views,sdc))
@@ -196,6 +196,8 @@ test-views: $(VIEWS)/work/compared
 		^check_views: FAIL slow cache_[^ ]+ output setup,VIEW_CORNER=slow $(call compare_views,view))
 	$(call expect_views_reject,case_views_unscaled_liberty,tests/cases/views_unscaled_liberty.tcl,\
 		^check_views: FAIL slow cache_[^ ]+ output setup,VIEW_CORNER=slow $(call compare_views,view))
+	$(call expect_views_reject,case_views_cache_setup_arc,tests/cases/views_cache_setup_arc.tcl,\
+		^check_views: FAIL slow cache_miss_data\[160\] input setup: ,VIEW_CORNER=slow $(call compare_views,view))
 
 # EQUIVALENCE
 # The synthesized netlist, and the placed netlist of the CI flow with scan_en held low, against the RTL

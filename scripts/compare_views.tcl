@@ -326,26 +326,41 @@ set compared [lmap entry [lsort -index 0 -integer [lsort -index 1 [lsort -index 
 }]
 
 # PORT DELAYS
-# A port that the block does not time gets a delay from both clocks, so that any path of the view shows. Every
-# delay after a port's first is added, so that setup and hold from different clocks both stay.
-set delayed {}
-foreach figures $compared {
-    set port [dict get $figures port]
-    set check [dict get $figures check]
-    set side [expr {$check eq "setup" ? "-max" : "-min"}]
-    set command [expr {[dict get $figures direction] eq "input" ? "set_input_delay" : "set_output_delay"}]
-    if {[dict exists $figures untimed]} {
-        set delays [list clk 0.0 reg_clk 0.0]
-    } else {
-        set budget [expr {$check eq "setup" ? [dict get $budgets [dict get $figures group]] : 0.0}]
-        set reference [dict get $figures reference]
-        set delay [expr {$command eq "set_input_delay" ? $budget + $reference : $budget - $reference}]
-        set delays [list [dict get $figures clock] $delay]
+# Setup and hold are timed in turn, with both sides of each delay set alike, since a delay added on a clock that
+# the port already has moves both of its sides. A port that the block does not time gets a delay from every clock,
+# so that any path of the view shows.
+set clocks [lmap clock [all_clocks] { get_name $clock }]
+set view_slacks {}
+foreach check {setup hold} {
+    set checked [lmap figures $compared { if {[dict get $figures check] ne $check} continue; set figures }]
+    foreach figures $checked {
+        set port [dict get $figures port]
+        set command [expr {[dict get $figures direction] eq "input" ? "set_input_delay" : "set_output_delay"}]
+        if {[dict exists $figures untimed]} {
+            set delays [concat {*}[lmap clock $clocks { list $clock 0.0 }]]
+        } else {
+            set budget [expr {$check eq "setup" ? [dict get $budgets [dict get $figures group]] : 0.0}]
+            set reference [dict get $figures reference]
+            set delay [expr {$command eq "set_input_delay" ? $budget + $reference : $budget - $reference}]
+            set delays [list [dict get $figures clock] $delay]
+        }
+        set add {}
+        foreach {clock delay} $delays {
+            $command $delay -clock $clock {*}$add [get_ports $port]
+            set add -add_delay
+        }
     }
-    foreach {clock delay} $delays {
-        set add [expr {[dict exists $delayed $port] ? "-add_delay" : ""}]
-        $command $delay -clock $clock $side {*}$add [get_ports $port]
-        dict set delayed $port 1
+
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    foreach figures $checked {
+        set port [dict get $figures port]
+        set side [expr {[dict get $figures direction] eq "input" ? "-from" : "-to"}]
+        set slacks [lmap path [find_timing_paths $side [get_ports $port] -path_delay $delay] { sta::time_sta_ui [$path slack] }]
+        dict set view_slacks [list $port $check] [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : ""}]
+    }
+    foreach clock $clocks {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
     }
 }
 
@@ -399,10 +414,7 @@ foreach figures $compared {
     set check [dict get $figures check]
     set key [list [dict get $figures group] $direction $check]
     count $key ports
-    set delay [expr {$check eq "setup" ? "max" : "min"}]
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths $side [get_ports $port] -path_delay $delay]
-    set view_slack [expr {[llength $paths] ? [tcl::mathfunc::min {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]] : ""}]
+    set view_slack [dict get $view_slacks [list $port $check]]
     set view_text [expr {$view_slack eq "" ? "-" : [format %.2f $view_slack]}]
     if {[dict exists $figures untimed]} {
         set reason "no timed path in the block, [dict get $figures untimed]"

@@ -129,7 +129,7 @@ VIEWS := $(RESULTS)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEWS_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds flow/views.tcl \
-	scripts/compare_views.tcl $(SETTINGS) constraints/dumai_ats_func.sdc constraints/dumai_ats_shift.sdc
+	scripts/compare_views.tcl $(OUTPUT_ARC_CELLS) $(SETTINGS) constraints/dumai_ats_func.sdc constraints/dumai_ats_shift.sdc
 compare_views = COMPARE_STEP=$(1) $(call layout_stage,scripts/compare_views.tcl)
 
 .PHONY: test-views

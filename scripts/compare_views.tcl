@@ -109,8 +109,15 @@ proc port_group {port} {
 }
 set budgets {ctl_ 500 cache_ 445 axi_ 1000 reset 500 scan 500}
 
-# Masters with an arc from one output pin to another, which the timing model writer leaves out
-set output_arc_masters {^(FAx1|HAxp5)_ASAP7_75t_}
+# Masters with an arc from one output pin to another, which the timing model writer leaves out, as
+# scripts/list_output_arc_cells.tcl lists them from the kit
+set output_arc_list $results_dir/output_arc_cells.txt
+if {![file isfile $output_arc_list]} {
+    error "compare_views: no list $output_arc_list of cells with an arc between outputs"
+}
+set handle [open $output_arc_list]
+set output_arc_masters [regexp -all -inline -line {^[A-Za-z_]\S*} [read $handle]]
+close $handle
 
 # THE BLOCK'S OWN TIMING
 # The signed-off functional constraints on the final database with this corner's parasitics. For every signal port
@@ -172,7 +179,7 @@ if {$step eq "block"} {
             set instance [$pin instance]
             set master [[$instance liberty_cell] name]
             set output [expr {[sta::pin_direction $pin] eq "output"}]
-            if {[regexp $output_arc_masters $master]} {
+            if {$master in $output_arc_masters} {
                 set name [get_full_name $instance]
                 if {![dict exists $cells $name]} {
                     dict set cells $name [list $master {}]

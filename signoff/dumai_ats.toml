@@ -2,6 +2,10 @@ include = "signoff/dumai_ats.limits.toml"
 design = "design.json"
 patience = 3
 
+# In shift the tester drives clk and reg_clk at 10 ns with reg_clk 0 to 60 ps after clk, as the shift constraints
+# time them, so the two keep a fixed phase there as they do in func, where reg_clk is divided from clk
+related_clocks = [["clk", "reg_clk"]]
+
 [files]
 synth = "build/dumai_ats/1_synth.v"
 def = "build/dumai_ats/6_final.def"

@@ -7,34 +7,39 @@ lies to its north, the cache next to its south edge and the register master to i
 behaviour are specified in the interface specification, and the block's sizes and budgets in the design
 specification. Here we give what the chip must provide and what it may rely on.
 
-This is release 2.0, the block's 1 GHz speed grade. It has the function of release 1.1 and is a full
-implementation from RTL with ``clk`` at 1.000 ns. It keeps the outline, macro set and supply pins of releases 1.0
-and 1.1, and every signal pin lies on the layer and rectangle that it had in release 1.0 (see Outline, pins and
-layers). Release 2.0 is commit d111113, and chip integration takes its views in the place of those of 1.0 and 1.1.
+This is release 2.1 of the block's 1 GHz speed grade. It has the RTL and function of release 2.0, and a layout
+rebuilt from it with the same outline, macro set, power grid and supply pins. Every signal pin lies on the layer
+and rectangle that it had in release 1.0 (see Outline, pins and layers). Release 2.1 is commit RELEASE_COMMIT, and
+chip integration takes its views in the place of those of release 2.0.
 
-Unless a line says otherwise, the figures come from the whole sign-off run that recorded release 2.0 (commit
-38427cc) and from the final layout that it checked. ``make release`` on a clean checkout of d111113 rebuilt that
-layout byte for byte. Figures on paths through the macros, on power and on IR drop are estimates, because both
-macros have typical timing views only (see Macro views).
+Unless a line says otherwise, the figures come from the record run of release 2.1, the whole sign-off run of
+commit 08b6ecf, and from the final layout that it checked. Figures on paths through the macros, on power and on IR
+drop are estimates, because both macros have typical timing views only (see Macro views).
 
-Against release 1.1 the chip sees these changes:
+Against release 2.0 the chip sees these changes:
 
-- ``clk`` runs at 1.000 ns and ``reg_clk`` at 2.000 ns, with the same phase window, uncertainties and port budgets
-  (see Clocks and Port timing).
-- The scan chains on ``clk`` hold 1,544 or 1,545 flops, and ``scan_en`` may change only while the clocks are stopped
-  (see Scan).
-- A new AGE_LIMIT applies two cycles later than in release 1.1, within the same bound (see Register port).
-- Power on the workload rises to 61.4 mW and the static IR drop to 1.73% (see Power).
+- The Liberty views agree with the block's own timing on every signal port at all three corners. The views of
+  release 2.0 read the setup of ``ctl_ic_ready`` and ``ctl_inv_valid`` up to 9.4 ps better than the block, and
+  the chip should replace them (see Hand-off views).
+- ``scan_en`` may change during shift within its port budget, and the clocks no longer need to stop for it (see
+  Scan).
+- The layout holds no full or half adder, and its port slacks, clock insertion delays and power (61.0 mW against
+  61.4 mW) changed (see Clocks, Port timing and Power). The static IR drop stays at 1.73%.
+
+Against release 1.1, release 2.0 brought ``clk`` at 1.000 ns and ``reg_clk`` at 2.000 ns with the same budgets,
+scan chains of 1,544 or 1,545 flops on ``clk``, and an AGE_LIMIT that applies two cycles later within the same
+bound. These stand in release 2.1.
 
 Releases 1.0 and 1.1 close the block at 900 MHz and still build from their release commits, 78034e6 for release
-1.0 and 70eb8c1 for both. On a checkout of 70eb8c1, ``make views`` writes release 1.0's views into
-``build/dumai_ats/views/``, and ``make eco-views`` release 1.1's into ``build/dumai_ats_eco1/views/``, with its scan
-chain order in ``build/dumai_ats_eco1/scan_chains.txt``. The integration notes at those commits give their figures.
+1.0 and 70eb8c1 for both. Release 2.0 builds from d111113. On a checkout of 70eb8c1, ``make views`` writes release
+1.0's views into ``build/dumai_ats/views/``, and ``make eco-views`` release 1.1's into
+``build/dumai_ats_eco1/views/``, with its scan chain order in ``build/dumai_ats_eco1/scan_chains.txt``. The
+integration notes at those commits give their figures.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final layout into ``build/dumai_ats/views/``, for release 2.0 as for
+``make views`` writes the views from the final layout into ``build/dumai_ats/views/``, for release 2.1 as for
 release 1.0.
 
 =========== ============================== ==========================================================================
@@ -72,25 +77,42 @@ Sign-off checked setup and hold at all three corners in both modes, and power an
   constraints' late and early derates, and keeps the unscaled model in ``views/work/``. The chip must not derate
   the block's instance again.
 - ``make views`` reads each view back into a one-instance top with the specification's port budgets, and compares
-  the worst input and output port of each check with the block's own timing at the same corner. It fails beyond
-  2 ps, and writes ``compare_slow.txt``, ``compare_typical.txt`` and ``compare_fast.txt`` beside the views.
-  It also reads each mode's SDC back on the netlist and Liberty alone.
-- On release 2.0 the comparison fails on the ``ctl_ic_ready`` input. There the views read more setup slack than the
-  block's own timing, by 9.4 ps at the slow corner (+73.5 ps against +64.0 ps, and sign-off's +65.2 ps), 5.6 ps at
-  typical and 2.6 ps at fast. This is an open inaccuracy of the views on that input, and we have not traced it. The
-  chip should take the block's figure for ``ctl_ic_ready`` from the Port timing table (the ``ctl_`` inputs, +65.2 ps
-  at the slow corner) and not from the views. Every other port that the comparison checks agrees within 0.7 ps.
-- The block's own timing in ``make views`` reads the output paths 1 to 40 ps lower than sign-off for setup and 21
-  to 38 ps lower for hold (``cache_inv_valid`` at the slow corner: +162.5 ps against +203.0 ps), and the input
-  paths within 3.1 ps of sign-off. The views are therefore pessimistic on outputs against the Port timing table,
-  which gives sign-off's figures. We have not traced the difference.
+  it with the block's own timing at the same corner on every signal port, setup and hold: 1,703 ports and 3,406
+  checks a corner. It fails on a check whose two figures lie more than 2 ps apart, or that only one of the two
+  times. It writes a line for every port and check, and a summary for each group of ports, to
+  ``compare_slow.txt``, ``compare_typical.txt`` and ``compare_fast.txt`` beside the views. A port without a timed
+  path is listed with the reason. It also reads each mode's SDC back on the netlist and Liberty alone.
+- On the final layout of release 2.1, ``make views`` found every check in agreement at all three corners. 1,404
+  ports have a timed path. The other 299 are unread inputs (215 ``ctl_``, 22 ``axi_`` and 2 ``cache_``),
+  constant ``ctl_`` outputs (59) and ``scan_en``, which ``func`` holds at 0. The largest differences are on the
+  hold of ``scan_in[13]`` to ``scan_in[15]``, where the views read up to 1.49 ps more slack than the block
+  (``scan_in[13]`` at the slow corner). Every other check agrees within 0.8 ps.
+- The views of release 2.0 read the setup of ``ctl_ic_ready`` and ``ctl_inv_valid`` better than the block's own
+  timing, by 9.4 ps at the slow corner, 5.6 and 5.4 ps at typical and 2.6 and 3.1 ps at fast. Both ports reached the
+  reconciler's count of held requests through three full adders, the last from its carry output to its sum
+  output, and the layout tool's timing model writer leaves such an arc between two outputs out of the model.
+  Release 2.1 keeps every cell with such an arc (the full adder FAx1 and the half adder HAxp5, in every flavour)
+  out of synthesis and of every layout stage, and the flow rejects a netlist that holds one. The final netlist of
+  release 2.0 held 63 full adders, and that of release 2.1 holds none.
+- The block's own timing, and so the views, read the outputs lower than sign-off. Against the rows of the Port
+  timing table they are 9.5 to 38.6 ps lower for setup at the slow corner and 3.9 to 29.3 ps lower for hold at
+  the fast corner (``cache_inv_valid`` setup at the slow corner: +179.3 ps against +217.4 ps). The budgets count
+  from a reference register at the tree's mean arrival. For an output's setup check the router's timer takes that
+  register's early clock arrival, and for hold its late one, as for a capturing register, while sign-off's timer
+  takes the late arrival for setup and the early one for hold (run record Worst paths of the final layout,
+  Agreement with sign-off). The views are therefore pessimistic on outputs, and the chip takes the output figures
+  from the Port timing table, which gives sign-off's.
+- On inputs the block's own timing lies within 2 ps of each entry of the Port timing table, or inside its range,
+  except the ``scan_in`` setup at the slow corner. There the block reads +120.0 ps and the views +119.8 ps on
+  ``scan_in[15]``, against sign-off's +113.6 ps. We have not traced this difference, and the chip takes the
+  table's figure there as well.
 - The Liberty views model functional mode only. Shift timing in the chip is done on the netlist and SPEF with the
   ``shift`` constraints.
-- Each SDC sources no other file. Clocks, port delays, uncertainties, derates and the case value of ``scan_en`` are
-  numbers, and the file states its units (ps and fF). Port delays refer to the register nearest the mean clock
-  arrival of its tree, as in the block's own constraints.
+- Each SDC sources no other file. Clocks, port delays, uncertainties, derates and the case value of ``scan_en`` in
+  ``func`` are numbers, and the file states its units (ps and fF). Port delays refer to the register nearest the
+  mean clock arrival of its tree, as in the block's own constraints.
 - The kit has one set of RC rules, and the three SPEF files hold the same parasitics. Sign-off's own extraction
-  gave 94.22 pF of wire capacitance at every corner.
+  gave 91.40 pF of wire capacitance at every corner.
 - The scan chain order is not a view. It is written by the layout to ``build/dumai_ats/scan_chains.txt`` (see
   Scan).
 
@@ -134,15 +156,15 @@ the neighbours' port registers to the block's insertion delay, which from the bl
 ========= ====================== ======================
 corner    ``clk`` mean arrival   ``reg_clk`` mean arrival
 ========= ====================== ======================
-slow      294.1 ps               298.3 ps
-typical   222.4 ps               220.6 ps
-fast      182.0 ps               175.5 ps
+slow      301.2 ps               295.0 ps
+typical   226.1 ps               219.0 ps
+fast      183.3 ps               174.7 ps
 ========= ====================== ======================
 
-At the slow corner the 1,328 registers on ``clk`` port paths lie within 9.6 ps of their tree's mean, and the 88
-on ``reg_clk`` port paths within 1.1 ps, against the 50 ps (5% of the ``clk`` period) that the design specification
-allows. At the typical and fast corners the ``clk`` port registers lie within 7.6 and 7.1 ps. The clock skew is
-25.8 ps, and the clock slew is at most 27.3 ps at typical. The Liberty views carry the insertion delay of both
+At the slow corner the 1,328 registers on ``clk`` port paths lie within 12.4 ps of their tree's mean, and the 88
+on ``reg_clk`` port paths within 2.2 ps, against the 50 ps (5% of the ``clk`` period) that the design specification
+allows. At the typical and fast corners the ``clk`` port registers lie within 8.9 and 7.2 ps. The clock skew is
+23.2 ps, and the clock slew is at most 27.3 ps at typical. The Liberty views carry the insertion delay of both
 trees.
 
 In scan shift both clock ports run at 10 ns from the tester. There ``reg_clk`` is not divided, but it still rises
@@ -191,33 +213,35 @@ slow corner and hold at the fast corner.
 =================== =========== =========== ===================== ======== =================== =================
 ports               clock       outside     driver                load     setup, slow         hold, fast
 =================== =========== =========== ===================== ======== =================== =================
-``ctl_`` inputs     ``clk``     500 ps      BUFx4_ASAP7_75t_L              +65.2 ps            +12.7 ps
-``ctl_`` outputs    ``clk``     500 ps                            6 fF     +160.0 ps           +51.3 ps
-``cache_`` inputs   ``clk``     445 ps      BUFx4_ASAP7_75t_L              +97.2 to +218.6 ps  +9.5 ps
-``cache_`` outputs  ``clk``     445 ps                            3 fF     +203.0 ps           +51.9 ps
-``axi_`` inputs     ``reg_clk`` 1,000 ps    BUFx4_ASAP7_75t_L              +761.6 ps           +10.6 ps
-``axi_`` outputs    ``reg_clk`` 1,000 ps                          5 fF     +769.1 ps           +56.9 ps
-``rst_n``           ``clk``     500 ps      BUFx4_ASAP7_75t_L              +97.2 ps            +20.8 ps
-``reg_rst_n``       ``reg_clk`` 500 ps      BUFx4_ASAP7_75t_L              +761.6 to +1,229 ps +14.3 to +16.1 ps
-``scan_in``         both        500 ps      BUFx4_ASAP7_75t_L              +88.1 ps            +15.5 ps
-``scan_out``        both        500 ps                            5 fF     +152.3 ps           +33.2 ps
+``ctl_`` inputs     ``clk``     500 ps      BUFx4_ASAP7_75t_L              +68.0 ps            +23.5 ps
+``ctl_`` outputs    ``clk``     500 ps                            6 fF     +198.7 ps           +49.3 ps
+``cache_`` inputs   ``clk``     445 ps      BUFx4_ASAP7_75t_L              +92.7 to +233.0 ps  +23.7 ps
+``cache_`` outputs  ``clk``     445 ps                            3 fF     +217.4 ps           +50.0 ps
+``axi_`` inputs     ``reg_clk`` 1,000 ps    BUFx4_ASAP7_75t_L              +757.3 ps           +12.8 ps
+``axi_`` outputs    ``reg_clk`` 1,000 ps                          5 fF     +766.8 ps           +58.0 ps
+``rst_n``           ``clk``     500 ps      BUFx4_ASAP7_75t_L              +92.7 ps            +24.8 ps
+``reg_rst_n``       ``reg_clk`` 500 ps      BUFx4_ASAP7_75t_L              +757.3 to +1,208 ps +17.2 to +19.6 ps
+``scan_in``         both        500 ps      BUFx4_ASAP7_75t_L              +113.6 ps           +20.9 ps
+``scan_out``        both        500 ps                            5 fF     +99.3 ps            +50.2 ps
 =================== =========== =========== ===================== ======== =================== =================
 
 Sign-off's timing lists the worst path into each endpoint, with the port or register that it starts from, and each
 row is the worst of these that starts at the row's ports. Three entries give a range instead, because some
 registers that their ports reach are reached by a worse path from another port, and sign-off does not list the row's
 own path into them. The ``cache_`` inputs reach the reconciler's ``cache_inv_valid`` register, whose worst setup
-path comes from ``rst_n`` at +97.2 ps. ``reg_rst_n`` reaches the register block's ``axi_rvalid`` and ``axi_bvalid``
-registers, whose worst setup paths come from ``axi_rready`` and ``axi_bready`` at +761.6 and +764.4 ps, and whose
-worst hold paths come from the same ports at +15.3 and +14.3 ps. Each range runs from the worst slack into any
+path comes from ``rst_n`` at +92.7 ps. ``reg_rst_n`` reaches the register block's ``axi_rvalid`` and ``axi_bvalid``
+registers, whose worst setup paths come from ``axi_rready`` and ``axi_bready`` at +759.1 and +757.3 ps, and whose
+worst hold paths come from the same ports at +17.2 and +17.5 ps. Each range runs from the worst slack into any
 register that the row's ports reach up to the worst path listed from the row's own ports.
 
 The cache's outside budget is the smallest because the cache lies next to the south edge, and its 3 fF load assumes
 the same. A driver weaker than BUFx4 or a heavier load than the table's must be timed again with the Liberty views.
-``scan_en`` is held constant in both sign-off modes (see Scan). In ``shift`` every port has 3,000 ps outside against
-both 10 ns clocks. The worst slack of any path was +65.2 ps for setup at the slow corner (``ctl_ic_ready`` into
-the reconciler's ``held[2]`` register), +9.4 ps for hold at the fast corner (a scan link between two slot registers
-of the coalescer) and +6.57 ns for setup in ``shift``. None of the timed endpoints is under a timing exception.
+``func`` holds ``scan_en`` at 0. In ``shift`` every port, ``scan_en`` included, has 3,000 ps outside against both
+10 ns clocks (see Scan). The worst slack of any path was +68.0 ps for setup at the slow corner (``ctl_inv_valid``
+into the reconciler's ``held[3]`` register), +11.2 ps for hold at the fast corner (a write into the waiter store
+bank WS0, an estimate, and +11.5 ps between registers, on a scan link of the coalescer) and +5.69 ns for setup in
+``shift`` (``scan_en`` into a clock gate of the coalescer). None of the timed endpoints is under a timing
+exception.
 
 Outline, pins and layers
 ------------------------
@@ -226,7 +250,7 @@ Outline, pins and layers
 item   size                  area        notes
 ====== ===================== =========== ===============================================================
 die    205.794 x 158.32 um   32,581 um2  1.2999:1, wider than tall, the size of the abstract
-core   201.474 x 153.9 um    31,007 um2  2.16 um inside the die edge, 56.1% utilization
+core   201.474 x 153.9 um    31,007 um2  2.16 um inside the die edge, 56.3% utilization
 ====== ===================== =========== ===============================================================
 
 The outline was fixed at RTL freeze and does not change after it. Signals use M1 to M7 inside the block, and M8 and
@@ -246,7 +270,7 @@ Each signal pin is a small rectangle at the die edge, 0.069 to 0.084 um deep. Pi
 0.384 um apart, and none lies within 4 um of a corner.
 
 The signal pins are those of release 1.0. The floorplan places each of them on the layer and rectangle that it had
-in release 1.0's final layout, and its check holds every pin to them. On the final layout of release 2.0 none of the
+in release 1.0's final layout, and its check holds every pin to them. On the final layout of release 2.1 none of the
 1,705 signal pins is off its release 1.0 position or layer, so the chip's routes to the block stay as they were for
 releases 1.0 and 1.1. The table below gives where each group lies along its edge, read from the final DEF, in um
 from the die's lower left corner (x on the north and south edges, y on the west and east edges). A group without
@@ -320,20 +344,20 @@ through V9 from the kit's Pad layer, which is the only metal above M9. The drop 
 nets at the ideal supply along its whole length. The chip must therefore connect every strap along its length, not
 at one end.
 
-The sign-off power run on the bench's workload activity gives 61.4 mW at the typical corner:
+The sign-off power run on the bench's workload activity gives 61.0 mW at the typical corner:
 
 ============================================= ========================= =========================
 figure                                        VDD                       VSS
 ============================================= ========================= =========================
-current, 61.4 mW over 0.70 V                  87.7 mA                   87.7 mA
-static drop from the M9 pins                  12.1 mV, 1.73%            11.3 mV, 1.62%
+current, 61.0 mW over 0.70 V                  87.1 mA                   87.1 mA
+static drop from the M9 pins                  12.1 mV, 1.73%            11.4 mV, 1.62%
 the block's limit                             14 mV, 2%                 14 mV, 2%
 worst point                                   CTX1, (166.18, 100.32) um CTX1, (166.18, 100.32) um
 ============================================= ========================= =========================
 
-Of the 61.4 mW, the macros take 45.4 mW. Their Liberty views give 33.6 mW of it, and sign-off adds 11.8 mW on top
+Of the 61.0 mW, the macros take 45.4 mW. Their Liberty views give 33.6 mW of it, and sign-off adds 11.8 mW on top
 from the specification's figures of 1.111 mW for each 128x64 and 1.444 mW for each 64x64 macro. The clock trees take
-6.9 mW, the registers 6.8 mW and the logic 2.4 mW. Leakage is 1.3 mW of the total. The run's notes say that the
+6.4 mW, the registers 6.8 mW and the logic 2.5 mW. Leakage is 1.3 mW of the total. The run's notes say that the
 activity comes from a simulation without cell delays and leaves out glitch power, and that the macros' power is only
 what their Liberty views and the specification's figures state. Power and IR drop are therefore estimates. Only the
 average current on the workload was analyzed. Dynamic drop and current density were not judged.
@@ -363,12 +387,28 @@ data inverted. The layout writes the order of each chain, from ``scan_in`` to ``
 ``build/dumai_ats/scan_chains.txt``. A full load takes 1,545 shift cycles, or 15.45 us at 100 MHz. Every clock gate
 takes its test enable from ``scan_en``, which lets shift reach every flop.
 
-In shift, ``scan_en`` is high and both clock ports run at 10 ns, with 3,000 ps outside for every port. In
-functional operation ``scan_en`` is tied low. Both sign-off modes hold ``scan_en`` at a constant (0 in ``func``,
-1 in ``shift``), so sign-off does not time a change of ``scan_en``. The layout does not time it for setup either.
-Its timing-driven placement, setup repair and setup reports hold ``scan_en`` at 0, as ``func`` does, and only hold
-repair sees it free, so that shift paths keep their hold margin. No change of ``scan_en`` has been timed for setup
-against the 1 ns clock, so the chip should change ``scan_en`` only while both clocks are stopped.
+In shift both clock ports run at 10 ns, with 3,000 ps outside for every port, ``scan_en`` included. In functional
+operation ``scan_en`` is tied low, and ``func`` holds it at 0. ``shift`` leaves it free, so sign-off times its
+change before and after a capture pulse at the 10 ns period, into all 24,024 test enables (23,316 scan flops and
+708 clock gates), setup and hold at every corner:
+
+========= ============= ============
+corner    setup slack   hold slack
+========= ============= ============
+slow      5.686 ns      51.8 ps
+typical   6.072 ns      30.5 ps
+fast      6.287 ns      14.6 ps
+========= ============= ============
+
+At every corner the worst setup path ends at a clock gate of the coalescer's window keys
+(``u_coalescer.gen_window[14].window.key_gate``), and the worst hold path at a flop of the reconciler's range
+compare (``u_invalidation_reconciler.u_compare.g_range[39].row_group[23]``).
+
+The chip must change ``scan_en`` within its budget, from 0 to 3,000 ps after the clock edge at the block's
+registers, as for every port in shift, and need not stop the clocks for it. At the slow corner the setup slack
+would still allow a change up to 8.69 ns after the edge. The hold slack at the fast corner is only 14.6 ps, so
+``scan_en`` must not change ahead of the edge. Only the shift period was timed. A capture pulse at the functional
+period, with ``scan_en`` changing around it, has not been timed.
 
 Controller duties
 -----------------
@@ -414,10 +454,10 @@ CTRL resets with misses enabled and with bus number 0. Until software writes CTR
 every Invalidate Completion carries bus number 0. Software should set the bus number before the cache hands over
 its first miss, or clear the enable bit until then (interface specification, Registers).
 
-Release 2.0 keeps a ``clk``-domain copy of AGE_LIMIT, so a new limit applies to the windows from edge B+1 of the
-miss port, where B is the ``reg_clk`` edge that writes the register, counted in ``clk`` edges. Release 1.1 applied
-it from B-1. Both lie within the bound that the interface specification states (Registers), so software should
-count on no more than that bound.
+Releases 2.0 and 2.1 keep a ``clk``-domain copy of AGE_LIMIT, so a new limit applies to the windows from edge B+1
+of the miss port, where B is the ``reg_clk`` edge that writes the register, counted in ``clk`` edges. Release 1.1
+applied it from B-1. Both lie within the bound that the interface specification states (Registers), so software
+should count on no more than that bound.
 
 Macro views
 -----------

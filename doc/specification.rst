@@ -316,7 +316,9 @@ and setup from ``reg_clk`` to ``clk``, so the SDC adds 60 ps to the uncertainty 
 directions (68 ps hold and 93 ps setup). We do not give the window as source latency, because a source latency on
 a generated clock replaces the latency measured through its tree.
 
-Both trees are built from their own ports and balanced against each other. They share no common path, so the 5%
+Both trees are built from their own ports and balanced against each other, first on placement estimates when
+the trees are built and again on the extracted wires of the routed layout, where a balance buffer comes out of the
+later tree or goes in at the earlier root (from release 2.1). They share no common path, so the 5%
 derates apply to both insertion delays in full, which costs 10% of the insertion delay on every transfer between
 them. The whole sign-off run measured a clock latency of 284 ps and a skew of 19.8 ps, so the derates cost about
 28 ps. The transfers have these budgets (derived):
@@ -342,8 +344,9 @@ sampled on ``clk`` and gives the core the phase. Events are counted in the core 
 ``reg_clk`` only in the ``clk`` cycle before a ``reg_clk`` edge, and a command written on ``reg_clk`` acts in the
 core exactly once. There is no asynchronous clock and no synchronizer.
 
-The modes are ``func`` and ``shift``. In ``shift`` the SDC holds ``scan_en`` at 1 by case analysis and both clocks
-run at 10 ns.
+The modes are ``func`` and ``shift``. In ``func`` the SDC holds ``scan_en`` at 0 by case analysis. In ``shift``
+both clocks run at 10 ns and ``scan_en`` is free, with the scan ports' budget of 3 ns, so that its change before
+and after a capture pulse is timed to every scan flop and every clock gate's test enable (from release 2.1).
 
 Resets
 ------
@@ -633,6 +636,25 @@ Release 2.0 is commit d111113. ``make release`` on a clean checkout of it gave S
 +65.2 ps of setup at SS, +9.4 ps of hold at FF, 56.1% utilization and every signal pin at release 1.0's layer and
 rectangle (``runs/release-2.0.rst``). The comparison of its Liberty views with the block's own timing fails on
 one controller input, where the timing model leaves out a full adder's arc, and is listed open.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with hand-off views that agree with the block at every port. The layout tool's timing
+model writer drops a cell's arc from one output to another, and in the kit only the full adder FAx1 and the half
+adder HAxp5 have one (CON to SN). Release 2.0's views therefore read two controller inputs whose paths run through
+a full adder's CON up to 9.4 ps optimistic. In 2.1 both cells are on the flow's don't-use list, so synthesis and
+every repair build adders from other cells, and every netlist and layout of the flow is checked to hold none.
+``make views`` compares the views with the block's own timing on every signal port, setup and hold, at the slow,
+typical and fast corners, within 2 ps.
+
+``scan_en`` is free in ``shift``, so its change around a capture pulse at the shift period is timed, and the chip
+gets a budget for it in place of the rule to stop the clocks. The final stage balances the two clock trees again
+on extracted wires, and every hold repair aims at 12 ps.
+
+RTL, testbench, outline, pins, macros, power grid and every target are those of release 2.0.
+``runs/output-arc-cells.rst``, ``runs/views-every-port.rst`` and ``runs/scan-enable-shift.rst`` have the runs,
+and release 2.1 is commit RELEASE_COMMIT (``runs/release-2.1.rst``).
 
 Figures and the runs that measured them
 ---------------------------------------

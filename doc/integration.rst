@@ -9,11 +9,11 @@ specification. Here we give what the chip must provide and what it may rely on.
 
 This is release 2.1 of the block's 1 GHz speed grade. It has the RTL and function of release 2.0, and a layout
 rebuilt from it with the same outline, macro set, power grid and supply pins. Every signal pin lies on the layer
-and rectangle that it had in release 1.0 (see Outline, pins and layers). Release 2.1 is commit RELEASE_COMMIT, and
+and rectangle that it had in release 1.0 (see Outline, pins and layers). Release 2.1 is the commit that records the figures of commit de395f4, and
 chip integration takes its views in the place of those of release 2.0.
 
 Unless a line says otherwise, the figures come from the record run of release 2.1, the whole sign-off run of
-commit 08b6ecf, and from the final layout that it checked. Figures on paths through the macros, on power and on IR
+commit de395f4, and from the final layout that it checked. Figures on paths through the macros, on power and on IR
 drop are estimates, because both macros have typical timing views only (see Macro views).
 
 Against release 2.0 the chip sees these changes:
@@ -387,7 +387,9 @@ data inverted. The layout writes the order of each chain, from ``scan_in`` to ``
 ``build/dumai_ats/scan_chains.txt``. A full load takes 1,545 shift cycles, or 15.45 us at 100 MHz. Every clock gate
 takes its test enable from ``scan_en``, which lets shift reach every flop.
 
-In shift both clock ports run at 10 ns, with 3,000 ps outside for every port, ``scan_en`` included. In functional
+In shift both clock ports run at 10 ns in a fixed phase, ``reg_clk`` 0 to 60 ps after ``clk`` as in functional
+operation, since the shift constraints time the paths between them. Every port has 3,000 ps outside, ``scan_en``
+included. In functional
 operation ``scan_en`` is tied low, and ``func`` holds it at 0. ``shift`` leaves it free, so sign-off times its
 change before and after a capture pulse at the 10 ns period, into all 24,024 test enables (23,316 scan flops and
 708 clock gates), setup and hold at every corner:

@@ -35,8 +35,14 @@ release 1.1, 70eb8c1    sign-off     +26.6 ps  0        +7.7 ps   -             
 2.0 first pass, dca8adc sign-off     +14.8 ps  0        +7.1 ps   -             0         56.06% util  release-2.0
 2.0 record, 38427cc     sign-off     +65.2 ps  0        +9.4 ps   1 edge adj.   0         56.12% util  release-2.0
 release 2.0, d111113    sign-off     +65.2 ps  0        +9.4 ps   1 edge adj.   0         56.12% util  release-2.0
+2.1 no adders, 1394d62  sign-off     +81.0 ps  0        +9.1 ps   -             0         56.1% util   output-arc-cells
+2.1 balance on routes   final        +64.2 ps  0        +5.7 ps   5 edges adj.  -         -            output-arc-cells
+2.1 layout, 45afc1a     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   output-arc-cells
+2.1 record, 08b6ecf     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
+2.1 record, de395f4     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The sign-off
-rows of release 2.0 ran some of the command's groups, and their records say which. The bench at 1 GHz
+rows of releases 2.0 and 2.1 ran some of the command's groups, and their records say which. The final row of
+2.1 is timed by the router's own extraction. The bench at 1 GHz
 (bench-1ghz) ran no layout.

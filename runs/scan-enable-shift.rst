@@ -17,7 +17,7 @@ Result
 ------
 
 A sign-off run of the slack and electrical groups on the layout of 45afc1a (4 minutes each), and the record run of
-08b6ecf on the same layout. The figures for ``scan_en`` are the least slack among the sign-off timer's endpoints
+de395f4 on the same layout. The figures for ``scan_en`` are the least slack among the sign-off timer's endpoints
 that start at ``scan_en`` in ``shift``, 24,024 endpoints at each corner for each check (23,316 scan flops and 708
 clock gates):
 

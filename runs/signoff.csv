@@ -6,19 +6,19 @@ dumai_ats,bench_pair_wait_cycles,4
 dumai_ats,bench_stream_holds,268
 dumai_ats,bench_tags,48
 dumai_ats,bench_translations_per_kcycle,377.7
-dumai_ats,cell_area_um2,13909.3
+dumai_ats,cell_area_um2,13951.2
 dumai_ats,core_area_um2,31006.8
 dumai_ats,die_area_um2,32581.3
 dumai_ats,excepted_endpoints,0
-dumai_ats,exceptions,2
-dumai_ats,hold_slack_ns,0.009384
+dumai_ats,exceptions,1
+dumai_ats,hold_slack_ns,0.011197
 dumai_ats,period_ns,1
-dumai_ats,power_mw,61.3993
-dumai_ats,setup_slack_ns,0.065209
-dumai_ats,synth_cells,61486
-dumai_ats,timed_endpoints,97436
+dumai_ats,power_mw,60.9923
+dumai_ats,setup_slack_ns,0.06801
+dumai_ats,synth_cells,61548
+dumai_ats,timed_endpoints,121460
 dumai_ats,translations_per_kcycle_per_tag,7.86875
-dumai_ats,wire_length_um,614158
+dumai_ats,wire_length_um,600693
 dumai_ats_eco1,bench_busy_fill_cycles,11
 dumai_ats_eco1,bench_busy_reissue_cycles,11
 dumai_ats_eco1,bench_cpl_to_fill_cycles,7

@@ -9,7 +9,7 @@ specification. Here we give what the chip must provide and what it may rely on.
 
 This is release 2.1 of the block's 1 GHz speed grade. It has the RTL and function of release 2.0, and a layout
 rebuilt from it with the same outline, macro set, power grid and supply pins. Every signal pin lies on the layer
-and rectangle that it had in release 1.0 (see Outline, pins and layers). Release 2.1 is the commit that records the figures of commit de395f4, and
+and rectangle that it had in release 1.0 (see Outline, pins and layers). Release 2.1 is commit 3f70337, and
 chip integration takes its views in the place of those of release 2.0.
 
 Unless a line says otherwise, the figures come from the record run of release 2.1, the whole sign-off run of

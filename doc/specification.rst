@@ -654,7 +654,7 @@ on extracted wires, and every hold repair aims at 12 ps.
 
 RTL, testbench, outline, pins, macros, power grid and every target are those of release 2.0.
 ``runs/output-arc-cells.rst``, ``runs/views-every-port.rst`` and ``runs/scan-enable-shift.rst`` have the runs,
-and release 2.1 is the commit that records the figures of de395f4 (``runs/release-2.1.rst``).
+and release 2.1 is commit 3f70337 (``runs/release-2.1.rst``).
 
 Figures and the runs that measured them
 ---------------------------------------

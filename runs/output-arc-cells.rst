@@ -25,17 +25,19 @@ output. ``make`` writes the list to ``build/dumai_ats/output_arc_cells.txt``:
 HAxp5 was already barred by the flow's rule against the weak ``xp`` cells. Release 2.0's final netlist held 63
 full adders and no half adder (the check below on d111113's final netlist):
 
-=========================== ========== ========================================
-unit                        full adders
-=========================== ========== ========================================
-register block              24         event counters
-coalescer                   17         open-window count
-reconciler                  7          the ``held`` count, on the two failing inputs
+=========================== =========== ==============================================
+unit                        full adders note
+=========================== =========== ==============================================
+register block              24
+coalescer                   17
+reconciler                  7           three on the two failing inputs' worst path
 tag table                   7
 request builder             5
 fragment tracker            3
-total                       63         17 LVT, 20 RVT and 26 SLVT after repair
-=========================== ========== ========================================
+total                       63          17 LVT, 20 RVT and 26 SLVT after repair
+=========================== =========== ==============================================
+
+The adders' instance names do not tell which operator each one served, and we did not trace them further.
 
 The change
 ----------
@@ -107,7 +109,7 @@ cache outputs                         +163.4      +179.2
 AXI4-Lite ports                       +757.8      +756.8
 ===================================== =========== ===========
 
-The counters and counts that held full adders lost 48 to 96 ps, and the free-tag and ``clk`` to ``reg_clk`` classes
-lost 84 and 133 ps. No class fell below the design's worst path, and every one keeps at least 68 ps, so none was
-reworked. The repair works only on paths below its target, so classes with this much slack move between layouts
-anyway, and we did not trace each loss to its cells.
+The event counters, the address-error count and the open-window count lost 48 to 96 ps, and the free-tag and
+``clk`` to ``reg_clk`` classes lost 84 and 133 ps. No class fell below the design's worst path, and every one keeps
+at least 68 ps, so none was reworked. The repair works only on paths below its target, so classes with this much
+slack move between layouts anyway, and we did not trace each loss to its cells.

@@ -79,3 +79,26 @@ typical only), and the worst path between registers for hold is a scan link in t
 routing left 5 gcell edges over their adjusted capacity, each with free tracks, and the router ended with 0
 violations.
 
+Release run
+-----------
+
+``make release`` on a clean clone of 3f70337 (the record of de395f4 in ``runs/signoff.csv``), with an empty build
+folder, 44 minutes, exit 0:
+
+.. code-block:: text
+
+   check_views: summary slow all: 3406 port checks, 0 failed
+   check_views: summary typical all: 3406 port checks, 0 failed
+   check_views: summary fast all: 3406 port checks, 0 failed
+   PASS  placement, size, grid, structure, design, crossings, equiv, bench, macros, coverage, electrical,
+         parasitics, corners, slack, lvs, rtl, routing, drc, power, gatesim, mutants, ir, exceptions, clocks,
+         constrained, sdc, goals, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dumai_ats: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   signoff: status 0
+
+The final DEF is byte-identical to the record run's (sha256 43234e119e5d), so every figure above stands for the
+release. Every own check and failing case of the release checks passed: the floorplan, flavour and clock tree
+checks, scan shift, reset, memory map, the output arc check, the view comparison and its five cases, and the
+worst-path and path-class reports. The lock check is not applicable in a clone without the locked files.
+``make port-trace`` is not among the release checks; it runs in CI.

@@ -104,8 +104,10 @@ Sign-off checked setup and hold at all three corners in both modes, and power an
   from the Port timing table, which gives sign-off's.
 - On inputs the block's own timing lies within 2 ps of each entry of the Port timing table, or inside its range,
   except the ``scan_in`` setup at the slow corner. There the block reads +120.0 ps and the views +119.8 ps on
-  ``scan_in[15]``, against sign-off's +113.6 ps. We have not traced this difference, and the chip takes the
-  table's figure there as well.
+  ``scan_in[15]``, against sign-off's +113.6 ps. Part of the difference is the extraction. Timed in the router with
+  sign-off's parasitics, the same path reads 3.7 ps less slack than with the flow's own. The rest depends on which
+  register each timer takes as the port's reference, which we have not traced further. The chip takes the table's
+  figure there as well.
 - The Liberty views model functional mode only. Shift timing in the chip is done on the netlist and SPEF with the
   ``shift`` constraints.
 - Each SDC sources no other file. Clocks, port delays, uncertainties, derates and the case value of ``scan_en`` in

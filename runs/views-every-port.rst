@@ -80,5 +80,10 @@ What the comparison does not cover
 - The comparison is against the block's own timing in the router's timer, which reads output paths lower than
   sign-off (``runs/worst-paths.rst``). The views are therefore as pessimistic as that timer on outputs, and the
   integration notes give sign-off's figures.
+- The views follow the flow's extraction. On ``scan_in[15]`` (setup at SS) block and view read +120.0 and
+  +119.8 ps, against sign-off's +113.6 ps. Timed in the router with sign-off's parasitics the same path reads 3.7 ps
+  less slack than with the flow's own, and the two timers take different reference registers for the port. A
+  trial that gave the cut layers the platform's via resistances before extraction left the views' parasitics
+  unchanged, byte for byte.
 - The one-arc case names ``cache_miss_data[160]`` at the slow corner and stops with an error if a later layout
   gives that port no setup arc.

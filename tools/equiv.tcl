@@ -34,7 +34,8 @@ set removed_ports {}
 if {$scan_inserted} {
     set removed_ports {--remove-port scan_out}
 }
-exec gatesyn ref --top $design_name {*}$lib_words {*}$removed_ports --threads 8 -o $input_dir/ref.v \
+set define_words [concat {*}[lmap define $rtl_defines { list -D $define }]]
+exec gatesyn ref --top $design_name {*}$lib_words {*}$define_words {*}$removed_ports --threads 8 -o $input_dir/ref.v \
     --findings $input_dir/ref.findings {*}$rtl_files 2>@stderr
 
 # NETLIST

@@ -1,6 +1,17 @@
 include tools/tools.mk
 
-DESIGN := dumai_ats
+# LEVELS
+# The same RTL builds two levels: dumai_ats with 48 tags and dumai_ats_64tags with 64. A level's design file sets
+# the tag count for the RTL and the testbench, and make takes the level from LEVEL.
+LEVEL := dumai_ats
+DESIGN := $(LEVEL)
+DESIGN_FILE := $(if $(filter dumai_ats,$(LEVEL)),design.json,designs/$(LEVEL).json)
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error level $(LEVEL) has no design file $(DESIGN_FILE))
+endif
+export DESIGN_FILE
+export DESIGN_LEVEL := $(LEVEL)
+
 RESULTS := build/$(DESIGN)
 export RESULTS_DIR := $(RESULTS)
 LOGS := $(RESULTS)/logs
@@ -8,7 +19,12 @@ REPORTS := $(RESULTS)/reports
 STAMPS := $(RESULTS)/stamps
 KIT := build/kit/asap7
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+
+# The RTL's defines as NAME=VALUE words, for synthesis, equivalence and the own simulations
+export RTL_DEFINES := $(shell python3 -c 'import json, sys; \
+	print(" ".join(f"{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' \
+	$(DESIGN_FILE))
 SETTINGS := flow/setup.tcl constraints/dumai_ats.sdc $(KIT).manifest
 
 .DEFAULT_GOAL := synth
@@ -55,7 +71,7 @@ $(OUTPUT_ARC_CELLS): $(STAMPS)/output_arc_cells.sum
 	tclsh scripts/list_output_arc_cells.tcl $@
 
 # SYNTHESIS
-SYNTH_INPUTS := design.json $(RTL) tools/synth.tcl $(SETTINGS)
+SYNTH_INPUTS := $(DESIGN_FILE) $(RTL) tools/synth.tcl $(SETTINGS)
 
 synth: $(RESULTS)/1_synth.v
 
@@ -201,8 +217,8 @@ test-views: $(VIEWS)/work/compared
 
 # EQUIVALENCE
 # The synthesized netlist, and the placed netlist of the CI flow with scan_en held low, against the RTL
-EQUIV_INPUTS := $(RTL) $(RESULTS)/1_synth.v tools/equiv.tcl $(SETTINGS)
-EQUIV_PLACE_INPUTS := $(RTL) $(RESULTS)/1_synth.v $(RESULTS)/3_place.v tools/equiv.tcl $(SETTINGS)
+EQUIV_INPUTS := $(DESIGN_FILE) $(RTL) $(RESULTS)/1_synth.v tools/equiv.tcl $(SETTINGS)
+EQUIV_PLACE_INPUTS := $(DESIGN_FILE) $(RTL) $(RESULTS)/1_synth.v $(RESULTS)/3_place.v tools/equiv.tcl $(SETTINGS)
 
 equiv: $(RESULTS)/equiv_synth/passed
 equiv-place: $(RESULTS)/equiv_place/passed
@@ -375,7 +391,7 @@ test-output-arc-check: $(OUTPUT_ARC_CELLS)
 # SIMULATION CHECKS
 # Scan shift through every chain of the final netlist, and the valid and ready outputs from an unknown start on
 # the RTL and the synthesized netlist. SCAN_NETLIST may name the placed netlist before the final one exists.
-CHECKS := build/checks
+CHECKS := build/checks$(if $(filter dumai_ats,$(LEVEL)),,/$(LEVEL))
 SCAN_NETLIST := $(RESULTS)/6_final.v
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
 simulation_check = SIMULATOR=$(SIMULATOR) tclsh scripts/$(1).tcl
@@ -448,7 +464,7 @@ TRACE_REFERENCE_FILES := $(addprefix $(TRACE_REFERENCE)/source/rtl/,dumai_ats_pk
 	tag_table.sv invalidation_compare.sv invalidation_slot.sv invalidation_reconciler.sv register_block.sv dumai_ats.sv)
 TRACE_REFERENCE_INPUTS := $(wildcard tests/trace/rtl_1.1/*.sv) $(TRACE_REFERENCE_PATCH) tests/trace/port_trace_tb.sv \
 	$(wildcard tb/*.sv) $(wildcard models/*.sv) $(wildcard $(KIT_SOURCE)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
-	scripts/sim_port_trace.tcl scripts/design_period.tcl tests/gates/cell_models.tcl tools/simulate.tcl design.json
+	scripts/sim_port_trace.tcl scripts/design_period.tcl tests/gates/cell_models.tcl tools/simulate.tcl $(DESIGN_FILE)
 
 $(STAMPS)/port_trace_reference.sum: $(TRACE_REFERENCE_INPUTS) FORCE
 	$(call write_stamp,$(TRACE_REFERENCE_INPUTS),$(SIMULATION_VERSION))

@@ -41,6 +41,7 @@ release 2.0, d111113    sign-off     +65.2 ps  0        +9.4 ps   1 edge adj.   
 2.1 record, 08b6ecf     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 2.1 record, de395f4     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 release 2.1, 3f70337    sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
+64 tags, synth f7b003d  synthesis    -         -        -         -             -         15,300 um2   synth-64tags
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The sign-off

@@ -326,16 +326,35 @@ doc/layout.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,960,readme_image)
 
 # CI
-# The sign-off groups that CI runs on every landing
+# The sign-off groups that CI runs on every landing, and the checks of each level. Both levels run side by side
+# on part of the cores each, after the kit that they share is built, and each level's output is printed whole when
+# it ends. The levels take the kit as built, since two makes would write its checksum at once. Every part runs
+# even after another has failed, so one landing shows all that fails.
 CI_CHECKS := lock,design,bench,coverage,mutants
+CI_LEVELS := dumai_ats dumai_ats_64tags
+CI_THREADS := 7
+CI_LEVEL_CHECKS := ci-checks equiv ci-flow test-placed-checks reset-unknown test-reset-unknown memory-map test-memory-map \
+	port-trace test-port-trace
 
-# Every part runs even after another has failed, so one landing shows all that fails
-ci:
-	$(MAKE) -k ci-checks equiv ci-flow test-placed-checks test-kit-check test-output-arc-check reset-unknown test-reset-unknown \
-		memory-map test-memory-map port-trace test-port-trace
+.PHONY: ci-level $(addprefix ci-level-,$(CI_LEVELS))
+
+ci: kit
+	status=0; \
+	$(MAKE) -k -j 2 --output-sync=recurse $(addprefix ci-level-,$(CI_LEVELS)) || status=1; \
+	$(MAKE) -k test-kit-check test-output-arc-check || status=1; \
+	echo "ci: status $$status"; \
+	exit $$status
+
+$(addprefix ci-level-,$(CI_LEVELS)):
+	$(MAKE) -k -j 1 -o $(KIT).manifest LEVEL=$(patsubst ci-level-%,%,$@) LAYOUT_THREADS=$(CI_THREADS) \
+		SIMULATION_THREADS=3 SIGNOFF_JOBS=$(CI_THREADS) ci-level
+
+ci-level: $(CI_LEVEL_CHECKS)
+
+SIGNOFF_JOBS := 8
 
 ci-checks:
-	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 8
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS)
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The

@@ -253,19 +253,24 @@ block's share may grow from about 17 to 26 cycles, and a stage added on the roun
 cycles. The goal is a statement about full windows, since a round of 1,000 cycles needs 7.8 filled pages a
 request, and the sustained workload run sends full windows.
 
-No unit comes near its limit at 64 tags, where a tag closes every 14.4 cycles (derived):
+No unit comes near its limit at 64 tags and 1.0 ns, where a tag closes every 1,016.7 / 64 = 15.9 cycles
+(derived). The busiest is the miss side, since the coalescer places one miss a cycle:
 
 =================================== =========================================== ==========
 unit                                 work per tag                                 busy
 =================================== =========================================== ==========
-miss ports                           8 misses over two ports, 4 cycles            28%
-request builder                      4 cycles of waiter-store writes              28%
-Translation Request port             1 cycle                                      7%
-fragment tracker                     2 beats at one every 2 cycles, 4 cycles      28%
-dispatcher                           4 slot pairs, 4 cycles                       28%
-fragment and waiter store halves     4 write and 4 read cycles, tags spread       28%
+coalescer, miss side                 8 misses, one a cycle, 8 cycles              50%
+request builder                      4 cycles of waiter-store writes              25%
+Translation Request port             1 cycle                                      6%
+fragment tracker                     2 beats at one every 2 cycles, 4 cycles      25%
+dispatcher                           4 slot pairs, 4 cycles                       25%
+fragment and waiter store halves     4 write and 4 read cycles, tags spread       25%
                                      over two halves
 =================================== =========================================== ==========
+
+With 48 tags a tag closes every 21.2 cycles, and each share falls by a quarter. The workload run at 64 tags gave
+503.6 translations per 1,000 cycles, 7.87 per tag as at 48, so bank contention and queueing added no cycle to a
+round that the figure shows (Bench at 64 tags).
 
 The tracker's write rate of two entries a cycle is 3.6 times the 0.56 entries a cycle that throughput needs. A
 read can take the banks from a write at most once in three cycles, since it must first lose twice, and a beat is

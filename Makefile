@@ -551,10 +551,15 @@ path-classes: $(RESULTS)/6_final.odb
 		tail -n 1 $(LOGS)/path_classes_final_$$corner.log; \
 	done
 
-test-path-classes: $(RESULTS)/6_final.odb
+# The report must refuse a run folder without parasitics, and a renamed register even where its class keeps other
+# paths
+test-path-classes: $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb
 	@mkdir -p $(CHECKS)/cases/path_classes_no_spef
 	$(call expect_failure,path_classes_no_spef,^report_path_classes: FAIL no file .*/parasitics/SS\.spef$$,\
 		CLASS_STAGE=final CLASS_CORNER=slow REPORT_RUN=$(CHECKS)/cases/path_classes_no_spef REPORT_DIR=$(CHECKS)/cases \
+		$(call layout_stage,scripts/report_path_classes.tcl))
+	$(call expect_failure,path_classes_renamed_register,^report_path_classes: FAIL nothing matches u_tag_table\.reissue_valid\*$$,\
+		CHECK_CASE=tests/cases/path_classes_renamed_register.tcl CLASS_STAGE=place CLASS_CORNER=slow REPORT_DIR=$(CHECKS)/cases \
 		$(call layout_stage,scripts/report_path_classes.tcl))
 
 # The report must refuse a run folder that holds no parasitics

@@ -1,8 +1,9 @@
 source flow/setup.tcl
-set_thread_count 4
+set_thread_count [expr {min($layout_threads, 4)}]
 
 # CLASS_STAGE is place (placement estimate, ideal clocks) or final (the routed layout with the parasitics of a
-# sign-off run, REPORT_RUN, clocks propagated). CLASS_CORNER is slow (setup) or fast (hold).
+# sign-off run, REPORT_RUN, clocks propagated). CLASS_CORNER is slow (setup) or fast (hold). CHECK_CASE names a
+# script from tests/cases that changes the database once it is read.
 proc fail {reason} {
     puts "report_path_classes: FAIL $reason"
     exit 1
@@ -26,6 +27,9 @@ if {![file isfile $database]} {
     fail "no file $database"
 }
 read_db $database
+if {[info exists env(CHECK_CASE)]} {
+    source $env(CHECK_CASE)
+}
 define_corners $corner
 foreach lib [corner_libs $corner] {
     read_liberty -corner $corner $lib
@@ -65,15 +69,27 @@ if {$stage eq "final"} {
 }
 
 # CLASSES
-# Each class is the worst path into its endpoints, or from its start points, in func mode
+# Each class is the worst path into its endpoints, or from its start points, in func mode. Every pattern must name
+# at least one object, so that a register renamed by synthesis fails the report instead of leaving its class short.
+set unmatched {}
+
+proc matched {pattern objects} {
+    if {![llength $objects]} {
+        lappend ::unmatched $pattern
+    }
+    return $objects
+}
+
 proc registers_of {patterns} {
     set found {}
     foreach pattern $patterns {
+        set registers {}
         foreach cell [get_cells -quiet $pattern] {
             if {[get_property $cell is_sequential]} {
-                lappend found $cell
+                lappend registers $cell
             }
         }
+        lappend found {*}[matched $pattern $registers]
     }
     return $found
 }
@@ -90,20 +106,61 @@ proc data_pins {cells} {
     return $pins
 }
 
+proc gate_enables {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        lappend found {*}[matched $pattern [get_pins -quiet $pattern/ENA]]
+    }
+    return $found
+}
+
 set register_clock_starts [all_registers -clock reg_clk -clock_pins]
 set core_clock_ends [data_pins [all_registers -clock clk -cells]]
-set classes [list \
-    "register-block event counters" [list -to [data_pins [registers_of {u_register_block.counter*}]]] \
+
+# The data and clock-gate enable pins of the core clock, without the scan links, which func mode never uses
+set data_ends [concat $core_clock_ends [matched */ENA [get_pins -quiet */ENA]]]
+
+# Per-tag classes
+# These grow with the tag count. At 48 tags the free-tag and reissue encoders see their top 16 inputs constant.
+# The allocated tag is the request builder's request_tag, and its copy tr_tag is the tracker's span tag.
+set allocated_tag [registers_of {u_request_builder.request_tag[* u_request_builder.allocate*
+    u_request_builder.tr_tag[* u_request_builder.span_load*}]
+set per_tag_gates [gate_enables {u_fragment_tracker.gen_tag*.u_map_gate.u_cell u_fragment_tracker.gen_tag*.u_mask_gate.u_cell
+    u_invalidation_reconciler.u_compare.g_range*.u_gate.u_cell}]
+set per_tag_state [concat $per_tag_gates [data_pins [registers_of {u_tag_table.state[* u_tag_table.stale[*
+    u_tag_table.pair_done[* u_tag_table.reissue_pending[* u_fragment_tracker.gen_tag*}]]]
+set per_tag_classes [list \
+    "tag table free tag" [list -to [data_pins [registers_of {u_tag_table.free_tag*}]]] \
+    "tag table reissue tag" [list -to [data_pins [registers_of {u_tag_table.reissue_tag[* u_tag_table.reissue_valid*}]]] \
+    "allocated tag decode" [list -from $allocated_tag -to $per_tag_state] \
+    "per-tag clock-gate enables" [list -to $per_tag_gates] \
     "tag table DONE queue and states" [list -to [data_pins [registers_of {u_tag_table.queue* u_tag_table.state* u_tag_table.pair_done*}]]] \
-    "reg_clk to clk, age limit" [list -from [get_pins -quiet u_register_block.age_value*/CLK] -to $core_clock_ends] \
+    "tag table DONE queue" [list -to [data_pins [registers_of {u_tag_table.queue[* u_tag_table.queue_write[*
+        u_tag_table.queue_read[* u_tag_table.dispatch_tag[* u_tag_table.dispatch_valid*}]]] \
+    "tag table states" [list -to [data_pins [registers_of {u_tag_table.state[* u_tag_table.stale[*
+        u_tag_table.pair_done[* u_tag_table.reissue_pending[*}]]] \
+    "invalidation match" [list -to [data_pins [registers_of {u_invalidation_reconciler.u_compare.window_match* u_invalidation_reconciler.u_compare.tag_match*}]]] \
+    "invalidation match, tags" [list -to [data_pins [registers_of {u_invalidation_reconciler.u_compare.tag_match[*}]]] \
+    "invalidation match, windows" [list -to [data_pins [registers_of {u_invalidation_reconciler.u_compare.window_match[*}]]] \
+    "invalidation snapshot and stale" [list -to [data_pins [registers_of {u_invalidation_reconciler.g_slot*.u_slot.snapshot[*
+        u_invalidation_reconciler.g_slot*.u_slot.owed[* u_invalidation_reconciler.stale_set[*
+        u_invalidation_reconciler.inv_close[*}]]] \
+    "tracker page-map read" [list -from [registers_of {u_tag_table.dispatch_tag[* u_fragment_tracker.gen_tag*}] \
+        -to [data_pins [registers_of {u_dispatcher.upcoming[*}]]] \
+    "tracker completion tag decode" [list -from [registers_of {u_fragment_tracker.cpl_tag[*}] -to $data_ends] \
+    "dispatcher tag select" [list -from [registers_of {u_dispatcher.output_select[*}] -to $data_ends]]
+
+# Other classes
+# The slot clock gates are the coalescer's 512 waiter slots, which do not grow with the tag count
+set other_classes [list \
+    "register-block event counters" [list -to [data_pins [registers_of {u_register_block.counter*}]]] \
+    "reg_clk to clk, age limit" [list -from [matched u_register_block.age_value*/CLK [get_pins -quiet u_register_block.age_value*/CLK]] -to $core_clock_ends] \
     "reg_clk to clk, other" [list -from $register_clock_starts -to $core_clock_ends] \
     "clk to reg_clk" [list -from [all_registers -clock clk -clock_pins] -to [data_pins [all_registers -clock reg_clk -cells]]] \
     "tracker address-error count" [list -to [data_pins [registers_of {u_fragment_tracker.count_address_error*}]]] \
     "coalescer open-window count" [list -to [data_pins [registers_of {u_coalescer.open_windows*}]]] \
-    "slot clock-gate enables" [list -to [get_pins -quiet -hierarchical *slot_gate*/ENA]] \
-    "tag table free tag" [list -to [data_pins [registers_of {u_tag_table.free_tag*}]]] \
+    "slot clock-gate enables" [list -to [matched *slot_gate*/ENA [get_pins -quiet -hierarchical *slot_gate*/ENA]]] \
     "ctl_inv_valid input" [list -from [get_ports ctl_inv_valid]] \
-    "invalidation match" [list -to [data_pins [registers_of {u_invalidation_reconciler.u_compare.window_match* u_invalidation_reconciler.u_compare.tag_match*}]]] \
     "controller inputs" [list -from [get_ports ctl_* -filter "direction == input"]] \
     "controller outputs" [list -to [get_ports ctl_* -filter "direction == output"]] \
     "cache inputs" [list -from [get_ports cache_* -filter "direction == input"]] \
@@ -125,31 +182,33 @@ proc path_cells {path} {
 set lines {}
 set missing {}
 lappend lines [format "%-32s %9s %5s  %s" class "slack ps" cells "start -> end"]
-foreach {name selection} $classes {
-    set arguments $selection
-    if {[lindex $name 0] eq "AXI4-Lite"} {
-        set paths [concat \
-            [find_timing_paths -path_delay $side -from [lindex $selection 1] -group_path_count 1] \
-            [find_timing_paths -path_delay $side -to [lindex $selection 3] -group_path_count 1]]
-    } elseif {[llength $selection] && [lsearch -exact [lmap item $selection { llength $item }] 0] >= 0} {
-        set paths {}
-    } else {
-        set paths [find_timing_paths -path_delay $side {*}$arguments -group_path_count 1]
-    }
-    set worst {}
-    foreach path $paths {
-        if {$worst eq "" || [$path slack] < [$worst slack]} {
-            set worst $path
+foreach {group classes} [list "per-tag classes" $per_tag_classes "other classes" $other_classes] {
+    lappend lines "" $group
+    foreach {name selection} $classes {
+        if {[lindex $name 0] eq "AXI4-Lite"} {
+            set paths [concat \
+                [find_timing_paths -path_delay $side -from [lindex $selection 1] -group_path_count 1] \
+                [find_timing_paths -path_delay $side -to [lindex $selection 3] -group_path_count 1]]
+        } elseif {[llength $selection] && [lsearch -exact [lmap item $selection { llength $item }] 0] >= 0} {
+            set paths {}
+        } else {
+            set paths [find_timing_paths -path_delay $side {*}$selection -group_path_count 1]
         }
+        set worst {}
+        foreach path $paths {
+            if {$worst eq "" || [$path slack] < [$worst slack]} {
+                set worst $path
+            }
+        }
+        if {$worst eq ""} {
+            lappend lines [format "%-32s %9s %5s  %s" $name "-" "-" "no timed path"]
+            lappend missing $name
+            continue
+        }
+        set start [get_full_name [$worst startpoint]]
+        set end [get_full_name [$worst endpoint]]
+        lappend lines [format "%-32s %9.1f %5d  %s -> %s" $name [sta::time_sta_ui [$worst slack]] [path_cells $worst] $start $end]
     }
-    if {$worst eq ""} {
-        lappend lines [format "%-32s %9s %5s  %s" $name "-" "-" "no timed path"]
-        lappend missing $name
-        continue
-    }
-    set start [get_full_name [$worst startpoint]]
-    set end [get_full_name [$worst endpoint]]
-    lappend lines [format "%-32s %9.1f %5d  %s -> %s" $name [sta::time_sta_ui [$worst slack]] [path_cells $worst] $start $end]
 }
 
 set heading "Worst $side paths by class, $stage stage, $corner corner, func mode ([expr {$stage eq "final" ? "parasitics of $run" : "placement estimate, ideal clocks"}])"
@@ -157,7 +216,11 @@ set channel [open $report_file w]
 puts $channel [join [concat [list $heading ""] $lines] \n]
 close $channel
 puts [join [concat [list $heading] $lines] \n]
-# A class that names no object or no timed path means the names have moved, not that the class is clean
+# A pattern that names nothing, or a class without a timed path, means the names have moved, not that the class is
+# clean
+if {[llength $unmatched]} {
+    fail "nothing matches [join $unmatched {, }]"
+}
 if {[llength $missing]} {
     fail "no timed path in [join $missing {, }]"
 }

@@ -19,7 +19,7 @@ set run [expr {[info exists env(REPORT_RUN)] ? $env(REPORT_RUN) : "build/signoff
 set report_dir [expr {[info exists env(REPORT_DIR)] ? $env(REPORT_DIR) : "$results_dir/reports"}]
 set report_file $report_dir/path_classes_${stage}_$corner.txt
 file mkdir $report_dir
-file delete -force $report_file
+file delete -force $report_file $report_dir/path_classes_${stage}_${corner}_paths.txt
 
 # DESIGN
 set database $results_dir/[dict get {place 3_place.odb final 6_final.odb} $stage]
@@ -181,23 +181,25 @@ proc path_cells {path} {
 
 set lines {}
 set missing {}
+set worst_paths {}
 lappend lines [format "%-32s %9s %5s  %s" class "slack ps" cells "start -> end"]
 foreach {group classes} [list "per-tag classes" $per_tag_classes "other classes" $other_classes] {
     lappend lines "" $group
     foreach {name selection} $classes {
         if {[lindex $name 0] eq "AXI4-Lite"} {
-            set paths [concat \
-                [find_timing_paths -path_delay $side -from [lindex $selection 1] -group_path_count 1] \
-                [find_timing_paths -path_delay $side -to [lindex $selection 3] -group_path_count 1]]
+            set searches [list [lrange $selection 0 1] [lrange $selection 2 3]]
         } elseif {[llength $selection] && [lsearch -exact [lmap item $selection { llength $item }] 0] >= 0} {
-            set paths {}
+            set searches {}
         } else {
-            set paths [find_timing_paths -path_delay $side {*}$selection -group_path_count 1]
+            set searches [list $selection]
         }
         set worst {}
-        foreach path $paths {
-            if {$worst eq "" || [$path slack] < [$worst slack]} {
-                set worst $path
+        foreach arguments $searches {
+            foreach path [find_timing_paths -path_delay $side {*}$arguments -group_path_count 1] {
+                if {$worst eq "" || [$path slack] < [$worst slack]} {
+                    set worst $path
+                    set worst_arguments $arguments
+                }
             }
         }
         if {$worst eq ""} {
@@ -208,8 +210,20 @@ foreach {group classes} [list "per-tag classes" $per_tag_classes "other classes"
         set start [get_full_name [$worst startpoint]]
         set end [get_full_name [$worst endpoint]]
         lappend lines [format "%-32s %9.1f %5d  %s -> %s" $name [sta::time_sta_ui [$worst slack]] [path_cells $worst] $start $end]
+        lappend worst_paths $name $worst_arguments
     }
 }
+
+# WORST PATH OF EACH CLASS
+# In full beside the table, with the fanout, load and slew of every stage
+set channel [open $report_dir/path_classes_${stage}_${corner}_paths.txt w]
+foreach {name arguments} $worst_paths {
+    with_output_to_variable text {
+        report_checks -path_delay $side {*}$arguments -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    }
+    puts $channel "CLASS $name\n[string trim $text]\n"
+}
+close $channel
 
 set heading "Worst $side paths by class, $stage stage, $corner corner, func mode ([expr {$stage eq "final" ? "parasitics of $run" : "placement estimate, ideal clocks"}])"
 set channel [open $report_file w]

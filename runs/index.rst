@@ -42,10 +42,11 @@ release 2.0, d111113    sign-off     +65.2 ps  0        +9.4 ps   1 edge adj.   
 2.1 record, de395f4     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 release 2.1, 3f70337    sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 path classes, 2.1       final        +60.9 ps  0        +11.2 ps  -             -         -            path-classes-64tags
+path classes, 64 trial  placement    -1.0 ps   -1.0 ps  -         -             -         53.9% util   path-classes-64tags
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The sign-off
 rows of releases 2.0 and 2.1 ran some of the command's groups, and their records say which. The final row of
 2.1 is timed by the router's own extraction. The bench at 1 GHz
-(bench-1ghz) ran no layout. The path-class row is the class report's whole design on release 2.1's layout, with
-the parasitics of its sign-off record run.
+(bench-1ghz) ran no layout. The path-class rows are the class report's whole design, on release 2.1's layout with
+the parasitics of its sign-off record run and on the first 64-tag trial placement.

@@ -72,55 +72,165 @@ Report changes
   with the fanout, load and slew of every stage.
 - The report runs on at most 4 threads, and on fewer where ``LAYOUT_THREADS`` says so.
 
-Release 2.1 figures
--------------------
+Runs
+----
 
-We ran the report (commit acb6d42) on release 2.1's layout (final DEF sha256 43234e119e5d) as the Makefile's rules
-run it, with ``LAYOUT_THREADS=2``. The final stage reads the parasitics of the sign-off record run on that layout,
-and the placement stage reads ``3_place.odb`` with the placement estimate and ideal clocks. We did not run ``make
-path-classes`` itself, because the flow's setup file changed after this layout was built and make would rebuild
-every layout stage.
+We ran the report (commit acb6d42) as the Makefile's rules run it, with ``LAYOUT_THREADS=2``, on two databases:
 
-================================== =========== =========== ===========
-class                              final, SS   final, FF   placed, SS
-================================== =========== =========== ===========
-tag table free tag                 +78.6       +67.4       +111.6
-tag table reissue tag              +155.1      +58.1       +116.9
-allocated tag decode               +219.9      +86.5       +340.4
-per-tag clock-gate enables         +219.9      +104.3      +359.0
-tag table DONE queue and states    +171.3      +42.6       +189.6
-tag table DONE queue               +163.6      +43.5       +152.5
-tag table states                   +267.4      +33.1       +263.5
-invalidation match                 +148.8      +43.3       +127.3
-invalidation match, tags           +167.5      +43.3       +148.0
-invalidation match, windows        +148.8      +64.5       +127.3
-invalidation snapshot and stale    +353.9      +31.9       +309.6
-tracker page-map read              +156.7      +48.8       +191.5
-tracker completion tag decode      +157.3      +30.9       +100.5
-dispatcher tag select              +203.1      +91.0       +179.7
-register-block event counters      +85.6       +34.2       +99.5
-``reg_clk`` to ``clk``, age limit  +635.9      +19.0       +678.6
-``reg_clk`` to ``clk``, other      +332.2      +19.0       +318.3
-``clk`` to ``reg_clk``             +220.5      +45.6       +375.9
-tracker address-error count        +166.6      +100.7      +174.2
-coalescer open-window count        +144.9      +89.5       +145.7
-slot clock-gate enables            +167.4      +68.0       +198.0
-``ctl_inv_valid`` input            +68.7       +31.8       +166.3
-controller inputs                  +68.7       +22.5       +153.4
-controller outputs                 +160.4      +30.0       +166.5
-cache inputs                       +233.7      +22.8       +333.3
-cache outputs                      +179.2      +30.7       +320.9
-AXI4-Lite ports                    +756.8      +12.8       +779.7
-whole design                       +60.9       +11.2       +55.7
-================================== =========== =========== ===========
+- Release 2.1's layout (final DEF sha256 43234e119e5d). The final stage reads the parasitics of the sign-off
+  record run on that layout, and the placement stage reads its ``3_place.odb``. We did not run ``make
+  path-classes`` itself, because the flow's setup file changed after this layout was built and make would
+  rebuild every layout stage.
+- The first 64-tag trial placement (``3_place.odb`` of the level ``dumai_ats_64tags``, sha256 cd455c26d188,
+  53.9% after detailed placement), built from commit 661064c with the trial's floorplan changes not yet
+  committed. We read a copy of it.
 
-Slacks are in ps, setup at SS and hold at FF, in ``func`` mode. The 17 classes that existed before give the same
-slack, cell count, start and end as the unchanged script on the same layout at all three, and the final SS column
-is the 2.1 column of the record of the output-arc change. The report reads the whole design 7.1 ps below
-sign-off's +68.0 ps, as the first layouts at 1 GHz recorded, so its input paths are lower bounds.
+Both placements are timed with the placement estimate and ideal clocks. The 64-tag level has no routed layout or
+sign-off run yet, so it has no final figures.
 
-At 48 tags the thinnest per-tag class on the final layout is still the free-tag encoder (+78.6 ps, from
-``allocate`` through the allocation's decode into the encoder). At placement the thinnest is the completion
-tag's decode (+100.5 ps, ``cpl_tag`` through the SENT check into ``step_present``), which the report did not
-cover before. Every pattern of the report also names its registers in the 64-tag synthesized netlist (a session
-on that netlist without wires, whose slacks mean nothing and are not recorded).
+================================== =========== =========== =========== =========== ===========
+class                              2.1 final,  2.1 final,  2.1 placed, 64 tags     64 tags
+                                   SS          FF          SS          placed, SS  less 2.1
+================================== =========== =========== =========== =========== ===========
+tag table free tag                 +78.6       +67.4       +111.6      +140.0      +28.4
+tag table reissue tag              +155.1      +58.1       +116.9      +172.2      +55.3
+allocated tag decode               +219.9      +86.5       +340.4      +294.2      -46.2
+per-tag clock-gate enables         +219.9      +104.3      +359.0      +315.8      -43.2
+tag table DONE queue and states    +171.3      +42.6       +189.6      +159.3      -30.3
+tag table DONE queue               +163.6      +43.5       +152.5      +159.3      +6.8
+tag table states                   +267.4      +33.1       +263.5      +265.0      +1.5
+invalidation match                 +148.8      +43.3       +127.3      +161.6      +34.3
+invalidation match, tags           +167.5      +43.3       +148.0      +161.6      +13.6
+invalidation match, windows        +148.8      +64.5       +127.3      +164.2      +36.9
+invalidation snapshot and stale    +353.9      +31.9       +309.6      +261.7      -47.9
+tracker page-map read              +156.7      +48.8       +191.5      +162.3      -29.2
+tracker completion tag decode      +157.3      +30.9       +100.5      +162.4      +61.9
+dispatcher tag select              +203.1      +91.0       +179.7      +181.1      +1.4
+register-block event counters      +85.6       +34.2       +99.5       +91.1       -8.4
+``reg_clk`` to ``clk``, age limit  +635.9      +19.0       +678.6      +569.4      -109.2
+``reg_clk`` to ``clk``, other      +332.2      +19.0       +318.3      +375.3      +57.0
+``clk`` to ``reg_clk``             +220.5      +45.6       +375.9      +378.1      +2.2
+tracker address-error count        +166.6      +100.7      +174.2      +194.1      +19.9
+coalescer open-window count        +144.9      +89.5       +145.7      +167.1      +21.4
+slot clock-gate enables            +167.4      +68.0       +198.0      +169.7      -28.3
+``ctl_inv_valid`` input            +68.7       +31.8       +166.3      +128.7      -37.6
+controller inputs                  +68.7       +22.5       +153.4      +128.7      -24.7
+controller outputs                 +160.4      +30.0       +166.5      +192.5      +26.0
+cache inputs                       +233.7      +22.8       +333.3      +209.5      -123.8
+cache outputs                      +179.2      +30.7       +320.9      +174.1      -146.8
+AXI4-Lite ports                    +756.8      +12.8       +779.7      +775.2      -4.5
+whole design                       +60.9       +11.2       +55.7       -1.0        -56.7
+================================== =========== =========== =========== =========== ===========
+
+Slacks are in ps, setup at SS and hold at FF, in ``func`` mode. The last column compares the two placements.
+
+On release 2.1's layout the 17 classes that existed before give the same slack, cell count, start and end as the
+unchanged script at all three, and the final SS column of those classes is the 2.1 column of the record of the
+output-arc change. The report reads the whole design 7.1 ps below sign-off's +68.0 ps, as the first layouts at
+1 GHz recorded, so its input paths are lower bounds. At 48 tags the thinnest per-tag class on the final layout is
+still the free-tag encoder (+78.6 ps). At placement it is the completion tag's decode (+100.5 ps, ``cpl_tag``
+through the SENT check into ``step_present``), which the report did not cover before.
+
+The 64-tag trial placement
+--------------------------
+
+Every per-tag class passes at placement with at least +140 ps. Five lost 29 to 48 ps against release 2.1's
+placement. Three of them lost wire across the larger outline. In the allocated tag's decode and the per-tag gates
+the span tag's hop to the page maps grew from 87 to 107 um, and the worst end of the snapshot and stale class
+moved to the window closes, 77 um from the compare end. The page-map read lost wire and one level of its
+reduction (64 terms in place of 48), and the combined DONE queue and states class lost through the queue's wider
+write decode.
+
+The free-tag encoder, which was expected to suffer most from its 16 live inputs, came out 28.4 ps better. Its
+worst path is still the allocation's decode in front of the encoder (18 cells within 23 um). The encoder is built
+as eight groups of eight, so the 16 inputs add two groups of the same depth and no level. The one failing class
+is the whole design, through the core reset. The per-tag part of the report:
+
+.. code-block:: text
+
+   tag table free tag            140.0  18  u_request_builder.request_tag[1] -> u_tag_table.free_tag[2]
+   tag table reissue tag         172.2  17  u_request_builder.state[1] -> u_tag_table.reissue_tag[0]
+   allocated tag decode          294.2   8  u_request_builder.tr_tag[3] -> u_fragment_tracker.gen_tag[2].covered[4]
+   per-tag clock-gate enables    315.8   7  u_request_builder.tr_tag[3] -> u_fragment_tracker.gen_tag[62].u_map_gate
+   tag table DONE queue          159.3  22  u_fragment_tracker.fs_write_tag[3] -> u_tag_table.queue[310]
+   tag table states              265.0  17  u_fragment_tracker.fs_write_tag[3] -> u_tag_table.state[9]
+   invalidation match, tags      161.6   9  u_compare.copy_group[85] -> u_compare.tag_match[38]
+   invalidation match, windows   164.2  14  u_compare.copy_group[109] -> u_compare.window_match[12]
+   invalidation snapshot and     261.7   8  compare_end_slot[1] -> inv_close[15]
+   stale
+   tracker page-map read         162.3  14  u_tag_table.dispatch_tag[1] -> u_dispatcher.upcoming[16]
+   tracker completion tag        162.4  14  u_fragment_tracker.cpl_tag[0] -> u_fragment_tracker.first_map[39]
+   decode
+   dispatcher tag select         181.1  15  u_dispatcher.output_select[52] -> u_dispatcher.upcoming[13]
+
+We read the worst path of every per-tag class and of the failing class in full (the paths file, with fanout,
+load and slew) and placed each stage on the layout. No RTL was changed. The fixes below are planned at each
+cause, keep every port and every tag's round cycle for cycle, and would move the 48-tag layout too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - class (64 tags, placed)
+     - cause on the path
+     - planned fix at the cause
+   * - whole design, -1.0 ps
+     - ``rst_n`` enters at the west edge and reaches the reconciler's one clear term (registered and raw
+       reset), which it shares between its north port registers and ``cache_inv_valid`` on the south edge. The
+       gate stands at the reconciler (150, 115 um), so the clear crosses 125 um more to the south edge, 311 um
+       in all against the reset's 500 ps budget.
+     - Give the reconciler's cache-side port register its own registered copy of the core reset, as each unit
+       has its own, so that its clear term stands at the register and the reset runs straight from the pin to
+       the south edge.
+   * - allocated tag decode, +294.2 ps, and per-tag clock-gate enables, +315.8 ps
+     - The tracker's span tag is ``tr_tag``, the Translation Request's header register, which stands at the
+       north pins. Its decode into the 64 page maps and their gates starts 107 um away, at the map array in the
+       west.
+     - A span tag register of its own in the request builder (6 registers loaded with ``tr_tag``), so that the
+       header register keeps to the pin and the decode starts beside the maps.
+   * - tracker page-map read, +162.3 ps
+     - ``dispatch_tag`` is decoded in the tag table, and its select fans out over the map array (buffers of 25
+       and 28 loads over 78 um) before five levels of 64-term reduction into ``upcoming``.
+     - A second head-tag register for the map read, loaded with ``dispatch_tag``, so that the 64-way select is
+       decoded among the maps. The upcoming register keeps its cycle.
+   * - tag table DONE queue, +159.3 ps
+     - Release 1.1's grant (write tag, own-tag compare, displaced write, hold, done) in series with the
+       64-entry write decode (buffers of 40 and 34 loads), 22 cells in 68.5 um.
+     - The release 2.0 plan's fix at this cause, the own-tag compare from registered inputs a cycle earlier. 64
+       tags only widen the write decode.
+   * - invalidation snapshot and stale, +261.7 ps
+     - The compare end fans out to 64 ``stale_set`` and 16 ``inv_close`` registers, and the window side stands
+       77 um away beside the coalescer.
+     - None needed. If it falls, a copy of the compare-end register for the window side.
+   * - tracker completion tag decode, +162.4 ps
+     - ``cpl_tag`` is the completion port register at the north pins, and the beat's 64-way map read decodes it
+       70 um away and fans the select out over the maps.
+     - None needed. If it falls, a second port register of the completion tag beside the maps.
+   * - tag table free tag, +140.0 ps
+     - The allocated tag's 6-bit decode in front of the two-level encoder, logic depth within 23 um.
+     - None needed. If it falls, a one-hot copy of the allocated tag (one register a tag, loaded with
+       ``request_tag``), so that the encoder's exclusion needs no decode.
+   * - tag table reissue tag, +172.2 ps
+     - The builder's IDLE decode and the 64-way exclusion of the taken tag in front of the encoder.
+     - None needed.
+   * - invalidation match, tags +161.6 ps and windows +164.2 ps
+     - Each broadcast copy bit drives 32 comparators (buffers of 17 and 33 loads), then the compare and its
+       77-bit reduction take seven cells. The window copy stands 75 um from its match registers.
+     - None needed. If the tags fall, groups of 16 tags a copy (four tag copies).
+   * - tag table states, +265.0 ps
+     - The grant path above into the state decode.
+     - None needed.
+   * - dispatcher tag select, +181.1 ps
+     - The 64-term STALE select, then the abort into the issue and the upcoming register's enable.
+     - None needed.
+
+Open points:
+
+- The placement figures are with ideal clocks. In release 2.1 the ``ctl_inv_valid`` input lost 97.6 ps from
+  placement to the final layout and the free-tag encoder 33.0 ps. At 64 tags the input starts 37.6 ps lower, so
+  the same loss would leave it near +30 ps. Only the trial's routed layout can tell.
+- The cache inputs and outputs lost 124 and 147 ps against release 2.1's placement, though neither is a per-tag
+  class. ``cache_inv_ready`` reaches ``range_taken`` at the reconciler 120 um from its pin, and the output buffer
+  of ``cache_inv_valid`` hangs behind the buffers of the register's internal loads, 55 um north of the pin.
+- The 64-tag placement comes from floorplan changes that are not yet committed, so its figures hold for that
+  database only.

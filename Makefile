@@ -454,15 +454,15 @@ test-memory-map: $(RTL)
 		$(call case_rtl,memory_map_swapped_banks))
 
 # Every port of the block in every bench run, cycle for cycle, against the release 1.1 RTL with the trial clk-domain
-# copy of AGE_LIMIT. The reference is a copy of tests/trace/rtl_1.1 with that patch applied, and its traces are
-# recorded again when the content of an input changes.
+# copy of AGE_LIMIT and the tag count of the level. The reference is a copy of tests/trace/rtl_1.1 with those two
+# patches applied in turn, and its traces are recorded for each level, again when the content of an input changes.
 PORT_TRACE := $(CHECKS)/port_trace
 TRACE_REFERENCE := $(PORT_TRACE)/reference
-TRACE_REFERENCE_PATCH := tests/cases/age_limit_core_copy.patch
+TRACE_REFERENCE_PATCHES := tests/cases/age_limit_core_copy.patch tests/cases/reference_tag_count.patch
 TRACE_REFERENCE_FILES := $(addprefix $(TRACE_REFERENCE)/source/rtl/,dumai_ats_pkg.sv clock_gate.sv fragment_store.sv \
 	waiter_store.sv request_context.sv miss_window.sv coalescer.sv request_builder.sv fragment_tracker.sv dispatcher.sv \
 	tag_table.sv invalidation_compare.sv invalidation_slot.sv invalidation_reconciler.sv register_block.sv dumai_ats.sv)
-TRACE_REFERENCE_INPUTS := $(wildcard tests/trace/rtl_1.1/*.sv) $(TRACE_REFERENCE_PATCH) tests/trace/port_trace_tb.sv \
+TRACE_REFERENCE_INPUTS := $(wildcard tests/trace/rtl_1.1/*.sv) $(TRACE_REFERENCE_PATCHES) tests/trace/port_trace_tb.sv \
 	$(wildcard tb/*.sv) $(wildcard models/*.sv) $(wildcard $(KIT_SOURCE)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
 	scripts/sim_port_trace.tcl scripts/design_period.tcl tests/gates/cell_models.tcl tools/simulate.tcl $(DESIGN_FILE)
 
@@ -473,7 +473,9 @@ $(TRACE_REFERENCE)/recorded: $(STAMPS)/port_trace_reference.sum
 	rm -rf $(TRACE_REFERENCE)
 	@mkdir -p $(TRACE_REFERENCE)/source/rtl
 	cp tests/trace/rtl_1.1/*.sv $(TRACE_REFERENCE)/source/rtl/
-	patch -d $(TRACE_REFERENCE)/source -p1 --no-backup-if-mismatch --quiet < $(TRACE_REFERENCE_PATCH)
+	for patch in $(TRACE_REFERENCE_PATCHES); do \
+		patch -d $(TRACE_REFERENCE)/source -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
 	$(call simulation_check,sim_port_trace) record $(TRACE_REFERENCE) $(TRACE_REFERENCE_FILES)
 	touch $@
 

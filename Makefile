@@ -440,7 +440,8 @@ test-scan-shift: $(SCAN_NETLIST)
 # $(1) case name
 case_rtl = $(addprefix $(CHECKS)/cases/$(1)/,$(notdir $(RTL)))
 
-# FS1 and FS2 wired to each other's place, which the ports can't see
+# FS1 and FS2 wired to each other's place, which the ports can't see. Testbench defines that are not an object stop
+# the check before any run.
 test-memory-map: $(RTL)
 	rm -rf $(CHECKS)/cases/memory_map_swapped_banks
 	@mkdir -p $(CHECKS)/cases
@@ -448,6 +449,11 @@ test-memory-map: $(RTL)
 	$(call expect_failure,memory_map_no_clk_period,^memory_map: FAIL .*design_without_clk_period.json gives no period for clk$$,\
 		DESIGN_FILE=$(CHECKS)/cases/design_without_clk_period.json \
 		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_no_clk_period_run "+test=errors" $(RTL))
+	python3 tests/cases/design_with_changed_defines.py bench_list $(CHECKS)/cases/design_bench_defines_list.json
+	$(call expect_failure,memory_map_bench_defines_list,\
+		^memory_map: FAIL .*design_bench_defines_list.json: the testbench defines are not an object of names and values$$,\
+		DESIGN_FILE=$(CHECKS)/cases/design_bench_defines_list.json \
+		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_bench_defines_list_run "+test=errors" $(RTL))
 	tclsh tests/cases/memory_map_swapped_banks.tcl $(CHECKS)/cases/memory_map_swapped_banks $(RTL)
 	$(call expect_failure,memory_map_swapped_banks,^memory_map: FAIL .*FS2 row,\
 		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_swapped_banks_run "+test=errors" \
@@ -464,7 +470,8 @@ TRACE_REFERENCE_FILES := $(addprefix $(TRACE_REFERENCE)/source/rtl/,dumai_ats_pk
 	tag_table.sv invalidation_compare.sv invalidation_slot.sv invalidation_reconciler.sv register_block.sv dumai_ats.sv)
 TRACE_REFERENCE_INPUTS := $(wildcard tests/trace/rtl_1.1/*.sv) $(TRACE_REFERENCE_PATCHES) tests/trace/port_trace_tb.sv \
 	$(wildcard tb/*.sv) $(wildcard models/*.sv) $(wildcard $(KIT_SOURCE)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
-	scripts/sim_port_trace.tcl scripts/design_period.tcl tests/gates/cell_models.tcl tools/simulate.tcl $(DESIGN_FILE)
+	scripts/sim_port_trace.tcl scripts/design_period.tcl scripts/design_defines.py tests/gates/cell_models.tcl \
+	tools/simulate.tcl $(DESIGN_FILE)
 
 $(STAMPS)/port_trace_reference.sum: $(TRACE_REFERENCE_INPUTS) FORCE
 	$(call write_stamp,$(TRACE_REFERENCE_INPUTS),$(SIMULATION_VERSION))
@@ -483,7 +490,8 @@ port-trace: $(TRACE_REFERENCE)/recorded $(RTL)
 	$(call simulation_check,sim_port_trace) compare $(TRACE_REFERENCE) $(PORT_TRACE)/design $(RTL)
 
 # One more register stage behind the fill and wake outputs, which the bench also fails, and one on the cache's done
-# pulse, which the workload run lets through. A design file whose clk has no period stops the check before any run.
+# pulse, which the workload run lets through. A design file whose clk has no period, whose testbench takes another
+# tag count than its RTL, or whose tag count is not the reference's, stops the check before any run.
 test-port-trace: $(TRACE_REFERENCE)/recorded $(RTL)
 	rm -rf $(CHECKS)/cases/port_trace_fill_late $(CHECKS)/cases/port_trace_late_done
 	@mkdir -p $(CHECKS)/cases/port_trace_fill_late
@@ -502,8 +510,18 @@ test-port-trace: $(TRACE_REFERENCE)/recorded $(RTL)
 	$(call expect_failure,port_trace_no_clk_period,^port_trace: FAIL .*design_without_clk_period.json gives no period for clk$$,\
 		DESIGN_FILE=$(CHECKS)/cases/design_without_clk_period.json $(call simulation_check,sim_port_trace) compare \
 		$(TRACE_REFERENCE) $(CHECKS)/cases/port_trace_no_clk_period_run $(RTL))
+	python3 tests/cases/design_with_changed_defines.py bench_other_value $(CHECKS)/cases/design_bench_other_tags.json
+	$(call expect_failure,port_trace_bench_other_tags,\
+		^port_trace: FAIL .*design_bench_other_tags.json sets DUMAI_ATS_TAGS to [0-9]+ for the RTL and to [0-9]+ for the testbench,\
+		DESIGN_FILE=$(CHECKS)/cases/design_bench_other_tags.json $(call simulation_check,sim_port_trace) compare \
+		$(TRACE_REFERENCE) $(CHECKS)/cases/port_trace_bench_other_tags_run $(RTL))
+	python3 tests/cases/design_with_changed_defines.py other_tags $(CHECKS)/cases/design_other_tags.json
+	$(call expect_failure,port_trace_other_tags,\
+		^port_trace: FAIL .*design_other_tags.json gives DUMAI_ATS_TAGS=[0-9]+. but the reference was recorded with,\
+		DESIGN_FILE=$(CHECKS)/cases/design_other_tags.json $(call simulation_check,sim_port_trace) compare \
+		$(TRACE_REFERENCE) $(CHECKS)/cases/port_trace_other_tags_run $(RTL))
 
-# A design file whose clk has no period stops the check before any run
+# A design file whose clk has no period, or whose tag count is a list, stops the check before any run
 test-reset-unknown: $(RTL)
 	rm -rf $(CHECKS)/cases/reset_lost_tr_valid $(CHECKS)/cases/reset_bvalid_set
 	@mkdir -p $(CHECKS)/cases
@@ -511,6 +529,11 @@ test-reset-unknown: $(RTL)
 	$(call expect_failure,reset_no_clk_period,^reset_unknown: FAIL .*design_without_clk_period.json gives no period for clk$$,\
 		DESIGN_FILE=$(CHECKS)/cases/design_without_clk_period.json \
 		$(call simulation_check,sim_reset_unknown) $(CHECKS)/cases/reset_no_clk_period_run $(RTL))
+	python3 tests/cases/design_with_changed_defines.py list_value $(CHECKS)/cases/design_tags_list.json
+	$(call expect_failure,reset_tags_list,\
+		^reset_unknown: FAIL .*design_tags_list.json: the RTL defines give DUMAI_ATS_TAGS the value \[[0-9]+\]. not an integer or a word$$,\
+		DESIGN_FILE=$(CHECKS)/cases/design_tags_list.json \
+		$(call simulation_check,sim_reset_unknown) $(CHECKS)/cases/reset_tags_list_run $(RTL))
 	tclsh tests/cases/reset_lost_tr_valid.tcl $(CHECKS)/cases/reset_lost_tr_valid $(RTL)
 	$(call expect_failure,reset_lost_tr_valid,^reset_unknown: FAIL readies 0: [0-9]+ samples unknown .* such as ctl_tr_valid ,\
 		$(call simulation_check,sim_reset_unknown) $(CHECKS)/cases/reset_lost_tr_valid_run $(call case_rtl,reset_lost_tr_valid))

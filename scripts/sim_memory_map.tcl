@@ -32,12 +32,17 @@ if {[catch {design_period_ns clk} period_ns]} {
     verdict FAIL $period_ns
 }
 
+# The RTL and the testbench are compiled together with the level's defines, such as its tag count
+if {[catch {design_defines rtl bench} defines]} {
+    verdict FAIL $defines
+}
+
 # RUN FILES
 file mkdir $work
 write_cell_models $env(FLOW_HOME)/platforms/asap7/verilog/stdcell $work/asap7_cells.v
 set arguments [open $work/sources.f w]
-foreach file [list $work/asap7_cells.v {*}[lsort [glob models/*.sv]] {*}$design] {
-    puts $arguments $file
+foreach line [list {*}[define_arguments $defines] $work/asap7_cells.v {*}[lsort [glob models/*.sv]] {*}$design] {
+    puts $arguments $line
 }
 puts $arguments +incdir+$bench
 puts $arguments $bench/dumai_ats_tb.sv
@@ -68,4 +73,5 @@ foreach run $runs {
 if {[llength $failures]} {
     verdict FAIL "[join $failures {; }] (logs in $work)"
 }
-verdict PASS "every macro write matched the memory map in [llength $runs] runs (requests judged: [join $summaries {, }])"
+verdict PASS "every macro write matched the memory map in [llength $runs] runs with [define_text $defines] (requests\
+    judged: [join $summaries {, }])"

@@ -42,6 +42,11 @@ if {![info exists env(FLOW_HOME)]} {
 if {[catch {design_period_ns clk} period_ns]} {
     verdict FAIL $period_ns
 }
+
+# The design, the reference and the testbench are compiled with the level's defines, such as its tag count
+if {[catch {design_defines rtl bench} defines]} {
+    verdict FAIL $defines
+}
 set handle [open [design_file]]
 set settings [json::json2dict [read $handle]]
 close $handle
@@ -163,9 +168,10 @@ foreach port $ports {
 }
 
 # REFERENCE
-# A comparison takes the reference's ports and runs as recorded, so that it never meets traces of other runs
+# A comparison takes the reference's ports, runs and defines as recorded, so that it never meets traces of other
+# runs or of another tag count
 if {$mode eq "compare"} {
-    foreach file {ports.txt runs.txt} {
+    foreach file {ports.txt runs.txt defines.txt} {
         if {![file isfile $reference/$file]} {
             verdict FAIL "no file $reference/$file, so the reference was not recorded"
         }
@@ -180,6 +186,11 @@ if {$mode eq "compare"} {
     if {$recorded ne $runs} {
         verdict FAIL "the runs or the period of [design_file] differ from those of the reference ($reference/runs.txt)"
     }
+    set recorded_defines [read_lines $reference/defines.txt]
+    if {$recorded_defines ne [list [define_text $defines]]} {
+        verdict FAIL "[design_file] gives [define_text $defines], but the reference was recorded with\
+            [join $recorded_defines] ($reference/defines.txt)"
+    }
 }
 
 # RUN FILES
@@ -187,8 +198,8 @@ file mkdir $work
 write_cell_models $env(FLOW_HOME)/platforms/asap7/verilog/stdcell $work/asap7_cells.v
 write_monitor $work/port_trace_ports.svh $ports $clocks
 set arguments [open $work/sources.f w]
-foreach file [list $work/asap7_cells.v {*}[lsort [glob models/*.sv]] {*}$design] {
-    puts $arguments $file
+foreach line [list {*}[define_arguments $defines] $work/asap7_cells.v {*}[lsort [glob models/*.sv]] {*}$design] {
+    puts $arguments $line
 }
 puts $arguments +incdir+tb
 puts $arguments +incdir+$work
@@ -269,8 +280,12 @@ if {$mode eq "record"} {
         puts $out [list {*}$run [dict get $ends [lindex $run 0]]]
     }
     close $out
+    set out [open $work/defines.txt w]
+    puts $out [define_text $defines]
+    close $out
     set total [tcl::mathop::+ {*}[dict values $ends]]
-    verdict PASS "reference recorded in [llength $runs] runs, $total cycles of $port_bits port bits ($traced ports)"
+    verdict PASS "reference recorded in [llength $runs] runs with [define_text $defines], $total cycles of\
+        $port_bits port bits ($traced ports)"
 }
 
 # COMPARISON
@@ -425,5 +440,5 @@ foreach line [read_lines $reference/runs.txt] {
 if {[llength $failures]} {
     verdict FAIL "[join $failures {; }] (traces in $work and $reference)"
 }
-verdict PASS "every port equal to the reference in [llength $runs] runs, $compared cycles of $port_bits port bits\
-    ($traced ports, the clocks left out)"
+verdict PASS "every port equal to the reference in [llength $runs] runs with [define_text $defines], $compared cycles\
+    of $port_bits port bits ($traced ports, the clocks left out)"

@@ -27,6 +27,11 @@ if {[catch {design_period_ns clk} period_ns]} {
     verdict FAIL $period_ns
 }
 set period_ps [expr {round($period_ns * 1000)}]
+
+# The RTL takes the level's defines, such as its tag count. A netlist has them built in and ignores them.
+if {[catch {design_defines rtl} defines]} {
+    verdict FAIL $defines
+}
 set name [expr {[llength $design] == 1 ? [lindex $design 0] : "the RTL in [file dirname [lindex $design end]]"}]
 set started [clock seconds]
 
@@ -34,8 +39,9 @@ set started [clock seconds]
 file mkdir $work
 write_cell_models $env(FLOW_HOME)/platforms/asap7/verilog/stdcell $work/asap7_cells.v
 set arguments [open $work/sources.f w]
-foreach file [list $work/asap7_cells.v {*}[lsort [glob models/*.sv]] {*}$design tests/reset/reset_unknown_tb.sv] {
-    puts $arguments $file
+foreach line [list {*}[define_arguments $defines] $work/asap7_cells.v {*}[lsort [glob models/*.sv]] {*}$design \
+        tests/reset/reset_unknown_tb.sv] {
+    puts $arguments $line
 }
 close $arguments
 
@@ -73,4 +79,4 @@ set seconds [expr {[clock seconds] - $started}]
 if {[llength $failures]} {
     verdict FAIL "[join $failures {, }] in $name"
 }
-verdict PASS "$name: 24 valid and ready bits known in $samples samples over two runs (readies low, readies high) from an unknown start, low in reset, at $period_ps ps, $seconds s"
+verdict PASS "$name ([define_text $defines]): 24 valid and ready bits known in $samples samples over two runs (readies low, readies high) from an unknown start, low in reset, at $period_ps ps, $seconds s"

@@ -400,7 +400,8 @@ simulation_check = SIMULATOR=$(SIMULATOR) tclsh scripts/$(1).tcl
 	test-port-trace
 
 # Every write into the ten macros against the memory map, in the bench runs that write every macro. Since the bank
-# arbitration of release 1.1 the resets and registers runs leave FS2 unwritten, so they are not among them.
+# arbitration of release 1.1 the resets and registers runs leave FS2 unwritten, so they are not among them. Together
+# the runs must write every row that the level's tags reach, which at 64 tags is every row of every macro.
 MEMORY_MAP_RUNS := +test=workload +test=collisions +test=errors +test=invalidation
 
 memory-map: $(RTL)
@@ -440,8 +441,9 @@ test-scan-shift: $(SCAN_NETLIST)
 # $(1) case name
 case_rtl = $(addprefix $(CHECKS)/cases/$(1)/,$(notdir $(RTL)))
 
-# FS1 and FS2 wired to each other's place, which the ports can't see. Testbench defines that are not an object stop
-# the check before any run.
+# FS1 and FS2 wired to each other's place, which the ports can't see, and the invalidation run alone, which leaves
+# rows of every fragment macro unwritten at either tag count. Testbench defines that are not an object stop the
+# check before any run.
 test-memory-map: $(RTL)
 	rm -rf $(CHECKS)/cases/memory_map_swapped_banks
 	@mkdir -p $(CHECKS)/cases
@@ -454,6 +456,9 @@ test-memory-map: $(RTL)
 		^memory_map: FAIL .*design_bench_defines_list.json: the testbench defines are not an object of names and values$$,\
 		DESIGN_FILE=$(CHECKS)/cases/design_bench_defines_list.json \
 		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_bench_defines_list_run "+test=errors" $(RTL))
+	$(call expect_failure,memory_map_rows_unwritten,\
+		^memory_map: FAIL rows reached at [0-9]+ tags but never written in the 1 runs: FS0 [0-9]+ of 128 rows missing. first row [0-9]+.*FS3 [0-9]+ of,\
+		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_rows_unwritten_run "+test=invalidation" $(RTL))
 	tclsh tests/cases/memory_map_swapped_banks.tcl $(CHECKS)/cases/memory_map_swapped_banks $(RTL)
 	$(call expect_failure,memory_map_swapped_banks,^memory_map: FAIL .*FS2 row,\
 		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_swapped_banks_run "+test=errors" \

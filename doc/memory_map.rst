@@ -4,8 +4,9 @@ Dumai-ATS memory map from old banks to new
 The fragment store and the waiter store each hold 512 words of 64 bits, eight slots for each of up to 64 tags. The
 original architecture placed each store in two 256x64 single-port macros. That shape is withdrawn, so each store
 now takes four 128x64 macros, split by depth. The request context keeps its two 64x64 two-port regfiles
-unchanged. The block is built with 48 tags (``NUM_TAGS``). The address map does not depend on the tag count, so
-the tables below hold for any count from 48 to 64.
+unchanged. The block is built with 48 tags (``NUM_TAGS``, level ``dumai_ats``) and with 64 (level
+``dumai_ats_64tags``). The address map does not depend on the tag count, so the tables below hold for any count
+from 48 to 64.
 
 Address equations
 -----------------
@@ -39,7 +40,7 @@ waiter bank 1      128 to 255   32 to 63   odd       WS3          0 to 127
 
 Tag t's slots in a bank take rows 4 x (t mod 32) to 4 x (t mod 32) + 3. With ``NUM_TAGS`` below 64 the upper
 tags are unused. At 48 tags, tags 32 to 47 take rows 0 to 63 of FS2, FS3, WS2 and WS3, and rows 64 to 127 (old
-rows 192 to 255) are never written.
+rows 192 to 255) are never written. At 64 tags every row of the eight macros is used.
 
 The slot means a different thing in each store:
 
@@ -109,7 +110,7 @@ Request context
 The context is 64 rows of 128 bits, row = tag, in two ``fakeregfile_64x64``. CTX0 holds bits 63:0 and CTX1 bits
 127:64. The request builder writes a row at allocation, and the dispatcher and the reissue path share the read
 port, the dispatcher first. The map is the same as before the change. At 48 tags, rows 48 to 63 are never
-written.
+written, and at 64 tags every row is used.
 
 The last column is the worked example above, tag 37. Its row 37 holds 0xE000_048D_1123_4A03 in CTX0 and
 0x0000_0000_004B_BFFF in CTX1.
@@ -159,7 +160,22 @@ Check
 ``make memory-map`` runs the testbench inside a second top, ``memory_map_tb``, that watches the pins of all ten
 macros. Each write's macro and row give a tag and slot by the tables above. A fragment-store write must carry the
 entry that the reference model holds for that slot, and a tag's waiter records and context words must all have
-been written, with the expected contents, when its Translation Request is taken. It runs on the six bench runs
-that write every macro, in CI and at sign-off, and ``make test-memory-map`` shows it failing on an RTL copy with
-FS1 and FS2 wired to each other's place. At sign-off it also runs on the patched copy of release 1.1. A displaced
-write does not enable its macro, so the check sees it once, in the cycle in which it is written.
+been written, with the expected contents, when its Translation Request is taken. It runs at the level's tag count
+on the four bench runs that write every macro (workload, collisions, errors and invalidation), in CI and at
+sign-off. A displaced write does not enable its macro, so the check sees it once, in the cycle in which it is
+written.
+
+Over its runs the check also requires every row that the level's tags reach to have been written and judged at
+least once. A fragment row counts when it is written, and a waiter or context row when its tag's Translation
+Request is taken. The check fails with the first missing row of each macro.
+
+========= ====================== ====================== ================
+level     FS0, FS1, WS0, WS1     FS2, FS3, WS2, WS3     CTX0, CTX1
+========= ====================== ====================== ================
+48 tags   rows 0 to 127          rows 0 to 63           rows 0 to 47
+64 tags   rows 0 to 127          rows 0 to 127          rows 0 to 63
+========= ====================== ====================== ================
+
+``make test-memory-map`` shows the check failing on an RTL copy with FS1 and FS2 wired to each other's place, on
+the invalidation run alone, which leaves rows of all four fragment macros unwritten at either tag count, and on a
+design file whose testbench defines are not an object.

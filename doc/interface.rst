@@ -23,8 +23,9 @@ missed on each page. Invalidate Requests from the host are matched against open 
 stale work is discarded and requested again, and the Invalidate Completion goes back once the cache has applied
 the invalidation and nothing older can still reach it.
 
-Parameter ``NUM_TAGS`` sets the number of tags, 48 in this build (accepted 48 to 64). Tags are ``0`` to
-``NUM_TAGS-1``.
+Parameter ``NUM_TAGS`` sets the number of tags (accepted 48 to 64). Tags are ``0`` to ``NUM_TAGS-1``. The same
+RTL is built at two levels, ``dumai_ats`` with 48 tags and ``dumai_ats_64tags`` with 64. A level's design file sets
+the tag count for the RTL and the testbench through the define ``DUMAI_ATS_TAGS``, which is 48 where it is unset.
 
 Clocks and resets
 -----------------
@@ -47,8 +48,10 @@ and valid output is a register that is held low while the raw reset input or its
 port accepts or offers a transfer while the logic behind it is in reset. Data outputs are not cleared and must be
 ignored while their valid is low.
 
-Minimum reset length is 16 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for ``reg_rst_n``. Either reset
-may be asserted alone or both together, in any cycle.
+Minimum reset length is 16 ``clk`` cycles for ``rst_n`` and 8 ``reg_clk`` cycles for ``reg_rst_n``, at either tag
+count. Either reset may be asserted alone or both together, in any cycle. A core reset clears the state of all tags
+at once, not tag by tag, and its deepest clear (the event counters and the invalidation slots' snapshots) is done at
+the third ``clk`` edge at which ``rst_n`` is low, with 48 tags as with 64.
 
 Core reset alone (``rst_n``):
 

@@ -610,7 +610,10 @@ stage on ``ctl_ic`` or on the cache's done pulse passes it. Those are the rules 
 could move, so every RTL change of release 2.0 must also leave every port of the block as it is, cycle for cycle,
 against a fixed reference. The reference is the RTL of release 1.1 with the trial ``clk``-domain copy of
 AGE_LIMIT. A copy of the 1.1 RTL is kept in ``tests/trace/rtl_1.1/``, and the trial patch is applied to a copy of
-it under ``build/``, which lets a checkout without history rebuild the reference.
+it under ``build/``, which lets a checkout without history rebuild the reference. For the 64-tag level of release
+3.0 a second patch makes the reference take its tag count from ``DUMAI_ATS_TAGS`` as the RTL does (48 where it is
+unset), so that each level is compared with the 1.1 function at its own tag count. The reference is recorded for
+each level (``runs/port-trace-64tags.rst``).
 
 ``make port-trace`` runs the twelve bench runs of the design file at its ``clk`` period, on the reference and on
 ``rtl/``. A top of its own around the bench records every input and output of the block except the two clocks,

@@ -49,8 +49,7 @@ sim checks, 20b4e92     simulation   -         -        -         -             
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The sign-off
 rows of releases 2.0 and 2.1 ran some of the command's groups, and their records say which. The final row of
-2.1 is timed by the router's own extraction. The bench at 1 GHz
-(bench-1ghz) ran no layout. The path-class rows are the class report's whole design, on release 2.1's layout with
-the parasitics of its sign-off record run and on the first 64-tag trial placement.
-(bench-1ghz) ran no layout, and neither did the own simulation checks at both tag counts (port-trace-64tags), which
-ran the RTL and the synthesized netlists.
+2.1 is timed by the router's own extraction. The bench at 1 GHz (bench-1ghz) ran no layout, and neither did the
+own simulation checks at both tag counts (port-trace-64tags), which ran the RTL and the synthesized netlists. The
+path-class rows are the class report's whole design, on release 2.1's layout with the parasitics of its sign-off
+record run and on the first 64-tag trial placement.

@@ -24,10 +24,12 @@ total by unit                    70,971         69,058         61,415         +7
 registers                        25,629         25,668         23,316         +2,352
 sign-off cell count              71,146         69,184         61,548         +7,636
 synthesis area estimate          15,363.8 um2   15,300.0 um2   14,068.4 um2   +8.8%
+standard cells of that area      12,153.3 um2   12,089.5 um2   10,857.9 um2   +11.3%
 ================================ ============== ============== ============== ==============
 
 The sign-off count is that of the size check (``signoff run ... --only size`` on each level), which takes buffers
-and ties in and leaves the ten macros out. The area is the synthesis estimate of the slow corner.
+and ties in and leaves the ten macros out. The area is the synthesis estimate of the slow corner, and it includes
+the ten macros at their Liberty area of 3,210.5 um2 (eight times 343.985 and twice 229.324 um2).
 
 Against 6b952f0
 ---------------
@@ -55,9 +57,11 @@ synthesis simplified. The later changes added 456 cells at 64 tags.
 Planned size
 ------------
 
-Per tag the design grows by 7,636 cells (sign-off count) and 2,352 registers for 16 tags, mostly the
-reconciler's range copies and compares (+4,233) and the tracker's owed bytes and page maps (+1,457). The area
-grows 8.8%, less than the count (12.4%), since most added cells are small compare and multiplexer cells. Nothing
-was padded or cut. The derivative's outline is sized from this synthesis area (trial floorplan and placement at
-64 tags), and the design specification gives 69,184 cells, 25,668 registers and 15,300 um2 as its planned size.
+For 16 more tags the design grows by 7,636 cells (sign-off count) and 2,352 registers, mostly the reconciler's
+range copies and compares (+4,233) and the tracker's owed bytes and page maps (+1,457). The standard-cell area
+grows 11.3%, a little less than the count (12.4%), since most added cells are small compare and multiplexer
+cells. With the macros in, the synthesis area grows 8.8%, the figure that the plan scaled. Nothing was padded or
+cut. The derivative's outline is sized from the standard-cell growth (Trial floorplan and placement at 64 tags),
+and the design specification gives 69,184 cells, 25,668 registers and 12,089.5 um2 of standard cells at synthesis
+as its planned size.
 The locked ceiling of 100,000 cells stays, so the size check has room to 150,000.

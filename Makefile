@@ -107,7 +107,7 @@ endef
 $(eval $(call layout_stage_rule,2_floorplan,$(RESULTS)/1_synth.v,flow/floorplan.tcl $(wildcard flow/pdn.tcl)))
 $(eval $(call layout_stage_rule,3_place,$(RESULTS)/2_floorplan.odb,flow/place.tcl $(wildcard flow/scan.tcl)))
 $(eval $(call layout_stage_rule,4_cts,$(RESULTS)/3_place.odb,flow/cts.tcl flow/scan.tcl))
-$(eval $(call layout_stage_rule,5_route,$(RESULTS)/4_cts.odb,flow/route.tcl))
+$(eval $(call layout_stage_rule,5_route,$(RESULTS)/4_cts.odb,flow/route.tcl flow/global_route.tcl))
 $(eval $(call layout_stage_rule,6_final,$(RESULTS)/5_route.odb,flow/finish.tcl $(wildcard flow/eco.tcl) flow/scan.tcl))
 
 # Each stage's DEF, and the netlists of placement and the final stage, come with its database
@@ -118,6 +118,17 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+
+# The route stage's global route and its repairs alone, on the tree's database and without detailed routing, for
+# congestion and timing on a trial layout. It writes no database, and its congestion report takes the route
+# stage's name.
+.PHONY: global-route
+
+global-route: $(RESULTS)/4_cts.odb
+	@mkdir -p $(LOGS)
+	$(call layout_stage,flow/global_route.tcl) > $(LOGS)/5_global_route.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/5_global_route.log; exit 1; }
+	grep -E 'GRT-9010|DPL-0009|^worst slack|^tns|^global_route: ' $(LOGS)/5_global_route.log
 
 final: $(RESULTS)/6_final.odb | $(OUTPUT_ARC_CELLS)
 	tclsh scripts/check_no_256x64.tcl $(RESULTS)/6_final.v $(RESULTS)/6_final.def

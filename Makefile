@@ -87,6 +87,19 @@ $(RESULTS)/1_synth.v: $(STAMPS)/1_synth.sum | $(OUTPUT_ARC_CELLS)
 	cp constraints/dumai_ats.sdc $(RESULTS)/1_synth.sdc
 	mv -f $@.new $@
 
+# PIN POSITIONS
+# Each level's pin rectangles stand in a committed file. A level other than dumai_ats takes release 1.0's
+# rectangles spread over its own edges, written from its synthesized ports.
+PIN_FILES := $(wildcard flow/pin_positions*.txt)
+
+.PHONY: pin-positions
+
+pin-positions: $(RESULTS)/1_synth.v
+	@mkdir -p $(LOGS)
+	$(call layout_stage,scripts/scale_pin_positions.tcl) > $(LOGS)/pin_positions.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/pin_positions.log; exit 1; }
+	grep -E '^scale_pin_positions: ' $(LOGS)/pin_positions.log
+
 # LAYOUT
 # Each stage reads the previous stage's database and writes its own database and DEF.
 # $(1) stage file name, $(2) input files, $(3) stage script
@@ -104,7 +117,7 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum | $(OUTPUT_ARC_CELLS)
 		|| { rm -f $$@; exit 1; }
 endef
 
-$(eval $(call layout_stage_rule,2_floorplan,$(RESULTS)/1_synth.v,flow/floorplan.tcl $(wildcard flow/pdn.tcl)))
+$(eval $(call layout_stage_rule,2_floorplan,$(RESULTS)/1_synth.v,flow/floorplan.tcl $(wildcard flow/pdn.tcl) $(PIN_FILES)))
 $(eval $(call layout_stage_rule,3_place,$(RESULTS)/2_floorplan.odb,flow/place.tcl $(wildcard flow/scan.tcl)))
 $(eval $(call layout_stage_rule,4_cts,$(RESULTS)/3_place.odb,flow/cts.tcl flow/scan.tcl))
 $(eval $(call layout_stage_rule,5_route,$(RESULTS)/4_cts.odb,flow/route.tcl flow/global_route.tcl))
@@ -290,6 +303,9 @@ check-final: final
 	$(call run_check,check_vt_share,$(call layout_stage,scripts/check_vt_share.tcl))
 	$(call run_check,check_clock_tree,$(call layout_stage,scripts/check_clock_tree.tcl))
 
+# The moved pin case names the positions that the level's pins keep, as the flow's settings give them
+PIN_ORIGIN := $(if $(filter dumai_ats,$(LEVEL)),release 1.0,the 64-tag outline)
+
 test-placed-checks: $(RESULTS)/3_place.odb
 	$(call expect_reject,case_floorplan_flipped_bank,tests/cases/floorplan_flipped_bank.tcl,\
 		^check_floorplan: macro_orientation +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
@@ -298,7 +314,7 @@ test-placed-checks: $(RESULTS)/3_place.odb
 	$(call expect_reject,case_floorplan_scan_enable_cut,tests/cases/floorplan_scan_enable_cut.tcl,\
 		^check_floorplan: scan_enable +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_moved_pin,tests/cases/floorplan_moved_pin.tcl,\
-		^check_floorplan: pin_positions +FAIL 1 of [0-9]+ signal pins off the positions of release 1.0 ctl_tr_valid,\
+		^check_floorplan: pin_positions +FAIL 1 of [0-9]+ signal pins off the positions of $(PIN_ORIGIN) ctl_tr_valid,\
 		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_far_port_register,tests/cases/floorplan_far_port_register.tcl,\
 		^check_floorplan: port_registers +FAIL .*worst [0-9.]+ um .ctl_cpl_ready to,\

@@ -205,8 +205,8 @@ result pin_edges [expr {![llength $misplaced]}] \
     "[llength $misplaced] off their edge or layer [lrange $misplaced 0 4], per edge: $edges"
 
 # PIN POSITIONS
-# Each signal pin on the layer and rectangle of release 1.0, as flow/pin_positions.txt lists them
-set handle [open flow/pin_positions.txt]
+# Each signal pin on the layer and rectangle that the level's pin file lists, release 1.0's at 48 tags
+set handle [open $pin_file]
 set expected_pins {}
 foreach line [split [string trim [read $handle]] \n] {
     if {[string match #* $line]} continue
@@ -231,7 +231,7 @@ foreach bterm [$block getBTerms] {
     incr compared
 }
 result pin_positions [expr {![llength $moved] && $compared == [dict size $expected_pins]}] \
-    "[llength $moved] of $compared signal pins off the positions of release 1.0 [lrange $moved 0 4], [dict size $expected_pins] listed"
+    "[llength $moved] of $compared signal pins off the positions of $pin_origin [lrange $moved 0 4], [dict size $expected_pins] listed"
 
 # SCAN CHAINS
 # Traced through the database from each scan_in to its scan_out, through buffers that repair may have put in

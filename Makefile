@@ -335,22 +335,33 @@ test-final-checks: final
 		|| { echo "case_clock_tree_port_register_skew: not rejected at both corners"; exit 1; }
 
 # LAYOUT PICTURE
-# Cells coloured by unit, the macros and the pin edges, drawn from the final DEF. The README takes the narrow one.
-# $(1) picture, $(2) width in pixels, $(3) log name
+# Cells coloured by unit, the macros and the pin edges, drawn from a stage's DEF, the final one unless named. The
+# README takes the narrow one.
+# $(1) picture, $(2) width in pixels, $(3) log name, $(4) DEF
 define draw_layout
 	@mkdir -p $(LOGS)
-	klayout -zz -rd layout_def=$(RESULTS)/6_final.def -rd picture=$(1) -rd width=$(2) -r flow/image.py \
+	klayout -zz -rd layout_def=$(or $(4),$(RESULTS)/6_final.def) -rd picture=$(1) -rd width=$(2) -r flow/image.py \
 		> $(LOGS)/$(3).log 2>&1 || { tail -n 30 $(LOGS)/$(3).log; exit 1; }
 	tail -n 1 $(LOGS)/$(3).log
 endef
 
+.PHONY: image-placed
+
 image: $(RESULTS)/6_final.png
+image-placed: $(RESULTS)/3_place.png
 
 $(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,2400,6_final_image)
 
+$(RESULTS)/3_place.png: $(RESULTS)/3_place.odb flow/image.py flow/setup.tcl
+	$(call draw_layout,$@,2400,3_place_image,$(RESULTS)/3_place.def)
+
 doc/layout.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,960,readme_image)
+
+# The placed 64-tag trial of its run record
+doc/layout_64tags_placed.png: build/dumai_ats_64tags/3_place.odb flow/image.py flow/setup.tcl
+	$(call draw_layout,$@,960,layout_64tags_placed_image,build/dumai_ats_64tags/3_place.def)
 
 # CI
 # The sign-off groups that CI runs on every landing

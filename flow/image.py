@@ -73,7 +73,7 @@ for path in lef_files:
             "pins": pins,
         }
 
-# FINAL LAYOUT
+# LAYOUT
 # The wiring is left out of the picture, so reading stops at the nets
 statements = {"COMPONENTS": [], "PINS": []}
 die = None

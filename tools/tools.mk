@@ -19,6 +19,10 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 || { t
 # $(1) stage script
 layout_stage = $(LAYOUT) -exit $(1)
 
+# The router's overflow line, the legalizer's utilization and the slack and flavour lines of a global route alone
+# $(1) log
+global_route_summary = grep -E 'GRT-9010|DPL-0009|^worst slack|^tns|^global_route: ' $(1)
+
 # EQUIVALENCE
 # $(1) work folder, $(2) netlist, $(3) stages folder of its synthesis, $(4) 1 if scan is stitched, $(5) RTL files
 prove_equal = tclsh tools/equiv.tcl $(1) $(2) $(3) $(4) $(5)

@@ -141,7 +141,7 @@ global-route: $(RESULTS)/4_cts.odb
 	@mkdir -p $(LOGS)
 	$(call layout_stage,flow/global_route.tcl) > $(LOGS)/5_global_route.log 2>&1 \
 		|| { tail -n 30 $(LOGS)/5_global_route.log; exit 1; }
-	grep -E 'GRT-9010|DPL-0009|^worst slack|^tns|^global_route: ' $(LOGS)/5_global_route.log
+	$(call global_route_summary,$(LOGS)/5_global_route.log)
 
 final: $(RESULTS)/6_final.odb | $(OUTPUT_ARC_CELLS)
 	tclsh scripts/check_no_256x64.tcl $(RESULTS)/6_final.v $(RESULTS)/6_final.def

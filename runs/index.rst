@@ -41,9 +41,15 @@ release 2.0, d111113    sign-off     +65.2 ps  0        +9.4 ps   1 edge adj.   
 2.1 record, 08b6ecf     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 2.1 record, de395f4     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 release 2.1, 3f70337    sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
+64 first run, d526def   placement    -1.0 ps   -1.0 ps  -8.8 ps   -             -         53.9% util   trial-64tags
+64 first run, d526def   global route +13.5 ps  0        +12.0 ps  7 edges adj.  -         56.6% util   trial-64tags
+64 second run, c43bfdb  placement    +90.5 ps  0        -7.3 ps   -             -         53.2% util   trial-64tags
+64 second run, c43bfdb  global route +57.1 ps  0        +12.5 ps  3 edges adj.  -         56.2% util   trial-64tags
+48 rebuilt, c43bfdb     global route +61.3 ps  0        +12.2 ps  5 edges adj.  -         56.3% util   trial-64tags
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
-The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The sign-off
+The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The global route
+rows are after the route stage's repairs on global routes, without detailed routing. The sign-off
 rows of releases 2.0 and 2.1 ran some of the command's groups, and their records say which. The final row of
 2.1 is timed by the router's own extraction. The bench at 1 GHz
 (bench-1ghz) ran no layout.

@@ -87,6 +87,19 @@ $(RESULTS)/1_synth.v: $(STAMPS)/1_synth.sum | $(OUTPUT_ARC_CELLS)
 	cp constraints/dumai_ats.sdc $(RESULTS)/1_synth.sdc
 	mv -f $@.new $@
 
+# PIN POSITIONS
+# Each level's pin rectangles stand in a committed file. A level other than dumai_ats takes release 1.0's
+# rectangles spread over its own edges, written from its synthesized ports.
+PIN_FILES := $(wildcard flow/pin_positions*.txt)
+
+.PHONY: pin-positions
+
+pin-positions: $(RESULTS)/1_synth.v
+	@mkdir -p $(LOGS)
+	$(call layout_stage,scripts/scale_pin_positions.tcl) > $(LOGS)/pin_positions.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/pin_positions.log; exit 1; }
+	grep -E '^scale_pin_positions: ' $(LOGS)/pin_positions.log
+
 # LAYOUT
 # Each stage reads the previous stage's database and writes its own database and DEF.
 # $(1) stage file name, $(2) input files, $(3) stage script
@@ -104,10 +117,10 @@ $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum | $(OUTPUT_ARC_CELLS)
 		|| { rm -f $$@; exit 1; }
 endef
 
-$(eval $(call layout_stage_rule,2_floorplan,$(RESULTS)/1_synth.v,flow/floorplan.tcl $(wildcard flow/pdn.tcl)))
+$(eval $(call layout_stage_rule,2_floorplan,$(RESULTS)/1_synth.v,flow/floorplan.tcl $(wildcard flow/pdn.tcl) $(PIN_FILES)))
 $(eval $(call layout_stage_rule,3_place,$(RESULTS)/2_floorplan.odb,flow/place.tcl $(wildcard flow/scan.tcl)))
 $(eval $(call layout_stage_rule,4_cts,$(RESULTS)/3_place.odb,flow/cts.tcl flow/scan.tcl))
-$(eval $(call layout_stage_rule,5_route,$(RESULTS)/4_cts.odb,flow/route.tcl))
+$(eval $(call layout_stage_rule,5_route,$(RESULTS)/4_cts.odb,flow/route.tcl flow/global_route.tcl))
 $(eval $(call layout_stage_rule,6_final,$(RESULTS)/5_route.odb,flow/finish.tcl $(wildcard flow/eco.tcl) flow/scan.tcl))
 
 # Each stage's DEF, and the netlists of placement and the final stage, come with its database
@@ -118,6 +131,17 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+
+# The route stage's global route and its repairs alone, on the tree's database and without detailed routing, for
+# congestion and timing on a trial layout. It writes no database, and its congestion report takes the route
+# stage's name.
+.PHONY: global-route
+
+global-route: $(RESULTS)/4_cts.odb
+	@mkdir -p $(LOGS)
+	$(call layout_stage,flow/global_route.tcl) > $(LOGS)/5_global_route.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/5_global_route.log; exit 1; }
+	$(call global_route_summary,$(LOGS)/5_global_route.log)
 
 final: $(RESULTS)/6_final.odb | $(OUTPUT_ARC_CELLS)
 	tclsh scripts/check_no_256x64.tcl $(RESULTS)/6_final.v $(RESULTS)/6_final.def
@@ -279,6 +303,9 @@ check-final: final
 	$(call run_check,check_vt_share,$(call layout_stage,scripts/check_vt_share.tcl))
 	$(call run_check,check_clock_tree,$(call layout_stage,scripts/check_clock_tree.tcl))
 
+# The moved pin case names the positions that the level's pins keep, as the flow's settings give them
+PIN_ORIGIN := $(if $(filter dumai_ats,$(LEVEL)),release 1.0,the 64-tag outline)
+
 test-placed-checks: $(RESULTS)/3_place.odb
 	$(call expect_reject,case_floorplan_flipped_bank,tests/cases/floorplan_flipped_bank.tcl,\
 		^check_floorplan: macro_orientation +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
@@ -287,7 +314,7 @@ test-placed-checks: $(RESULTS)/3_place.odb
 	$(call expect_reject,case_floorplan_scan_enable_cut,tests/cases/floorplan_scan_enable_cut.tcl,\
 		^check_floorplan: scan_enable +FAIL,CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_moved_pin,tests/cases/floorplan_moved_pin.tcl,\
-		^check_floorplan: pin_positions +FAIL 1 of [0-9]+ signal pins off the positions of release 1.0 ctl_tr_valid,\
+		^check_floorplan: pin_positions +FAIL 1 of [0-9]+ signal pins off the positions of $(PIN_ORIGIN) ctl_tr_valid,\
 		CHECK_STAGE=placed $(call layout_stage,scripts/check_floorplan.tcl))
 	$(call expect_reject,case_floorplan_far_port_register,tests/cases/floorplan_far_port_register.tcl,\
 		^check_floorplan: port_registers +FAIL .*worst [0-9.]+ um .ctl_cpl_ready to,\
@@ -308,22 +335,33 @@ test-final-checks: final
 		|| { echo "case_clock_tree_port_register_skew: not rejected at both corners"; exit 1; }
 
 # LAYOUT PICTURE
-# Cells coloured by unit, the macros and the pin edges, drawn from the final DEF. The README takes the narrow one.
-# $(1) picture, $(2) width in pixels, $(3) log name
+# Cells coloured by unit, the macros and the pin edges, drawn from a stage's DEF, the final one unless named. The
+# README takes the narrow one.
+# $(1) picture, $(2) width in pixels, $(3) log name, $(4) DEF
 define draw_layout
 	@mkdir -p $(LOGS)
-	klayout -zz -rd layout_def=$(RESULTS)/6_final.def -rd picture=$(1) -rd width=$(2) -r flow/image.py \
+	klayout -zz -rd layout_def=$(or $(4),$(RESULTS)/6_final.def) -rd picture=$(1) -rd width=$(2) -r flow/image.py \
 		> $(LOGS)/$(3).log 2>&1 || { tail -n 30 $(LOGS)/$(3).log; exit 1; }
 	tail -n 1 $(LOGS)/$(3).log
 endef
 
+.PHONY: image-placed
+
 image: $(RESULTS)/6_final.png
+image-placed: $(RESULTS)/3_place.png
 
 $(RESULTS)/6_final.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,2400,6_final_image)
 
+$(RESULTS)/3_place.png: $(RESULTS)/3_place.odb flow/image.py flow/setup.tcl
+	$(call draw_layout,$@,2400,3_place_image,$(RESULTS)/3_place.def)
+
 doc/layout.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,960,readme_image)
+
+# The placed 64-tag trial of its run record
+doc/layout_64tags_placed.png: build/dumai_ats_64tags/3_place.odb flow/image.py flow/setup.tcl
+	$(call draw_layout,$@,960,layout_64tags_placed_image,build/dumai_ats_64tags/3_place.def)
 
 # CI
 # The sign-off groups that CI runs on every landing, and the checks of each level. Both levels run side by side

@@ -46,7 +46,7 @@ sim checks, 20b4e92     simulation   -         -        -         -             
 path classes, 2.1       final        +60.9 ps  0        +11.2 ps  -             -         -            path-classes-64tags
 64 first run, d526def   placement    -1.0 ps   -1.0 ps  -8.8 ps   -             -         53.9% util   trial-64tags
 64 first run, d526def   global route +13.5 ps  0        +12.0 ps  7 edges adj.  -         56.6% util   trial-64tags
-path classes, 64 run 1 placement    -1.0 ps   -1.0 ps  -         -             -         53.9% util   path-classes-64tags
+path classes, 64 run 1  placement    -1.0 ps   -1.0 ps  -         -             -         53.9% util   path-classes-64tags
 64 second run, c43bfdb  placement    +90.5 ps  0        -7.3 ps   -             -         53.2% util   trial-64tags
 64 second run, c43bfdb  global route +57.1 ps  0        +12.5 ps  3 edges adj.  -         56.2% util   trial-64tags
 48 rebuilt, c43bfdb     global route +61.3 ps  0        +12.2 ps  5 edges adj.  -         56.3% util   trial-64tags

@@ -88,41 +88,43 @@ We ran the report (commit acb6d42) as the Makefile's rules run it, with ``LAYOUT
 Both placements are timed with the placement estimate and ideal clocks. The 64-tag level has no routed layout or
 sign-off run yet, so it has no final figures.
 
-================================== =========== =========== =========== =========== ===========
-class                              2.1 final,  2.1 final,  2.1 placed, 64 tags     64 tags
-                                   SS          FF          SS          placed, SS  less 2.1
-================================== =========== =========== =========== =========== ===========
-tag table free tag                 +78.6       +67.4       +111.6      +140.0      +28.4
-tag table reissue tag              +155.1      +58.1       +116.9      +172.2      +55.3
-allocated tag decode               +219.9      +86.5       +340.4      +294.2      -46.2
-per-tag clock-gate enables         +219.9      +104.3      +359.0      +315.8      -43.2
-tag table DONE queue and states    +171.3      +42.6       +189.6      +159.3      -30.3
-tag table DONE queue               +163.6      +43.5       +152.5      +159.3      +6.8
-tag table states                   +267.4      +33.1       +263.5      +265.0      +1.5
-invalidation match                 +148.8      +43.3       +127.3      +161.6      +34.3
-invalidation match, tags           +167.5      +43.3       +148.0      +161.6      +13.6
-invalidation match, windows        +148.8      +64.5       +127.3      +164.2      +36.9
-invalidation snapshot and stale    +353.9      +31.9       +309.6      +261.7      -47.9
-tracker page-map read              +156.7      +48.8       +191.5      +162.3      -29.2
-tracker completion tag decode      +157.3      +30.9       +100.5      +162.4      +61.9
-dispatcher tag select              +203.1      +91.0       +179.7      +181.1      +1.4
-register-block event counters      +85.6       +34.2       +99.5       +91.1       -8.4
-``reg_clk`` to ``clk``, age limit  +635.9      +19.0       +678.6      +569.4      -109.2
-``reg_clk`` to ``clk``, other      +332.2      +19.0       +318.3      +375.3      +57.0
-``clk`` to ``reg_clk``             +220.5      +45.6       +375.9      +378.1      +2.2
-tracker address-error count        +166.6      +100.7      +174.2      +194.1      +19.9
-coalescer open-window count        +144.9      +89.5       +145.7      +167.1      +21.4
-slot clock-gate enables            +167.4      +68.0       +198.0      +169.7      -28.3
-``ctl_inv_valid`` input            +68.7       +31.8       +166.3      +128.7      -37.6
-controller inputs                  +68.7       +22.5       +153.4      +128.7      -24.7
-controller outputs                 +160.4      +30.0       +166.5      +192.5      +26.0
-cache inputs                       +233.7      +22.8       +333.3      +209.5      -123.8
-cache outputs                      +179.2      +30.7       +320.9      +174.1      -146.8
-AXI4-Lite ports                    +756.8      +12.8       +779.7      +775.2      -4.5
-whole design                       +60.9       +11.2       +55.7       -1.0        -56.7
-================================== =========== =========== =========== =========== ===========
+================================== =========== =========== =========== =========== =========== ===========
+class                              2.1 final,  2.1 final,  2.1 placed, 64 tags,    64 tags,    64 less
+                                   SS          FF          SS          d526def     c43bfdb     2.1, c43bfdb
+================================== =========== =========== =========== =========== =========== ===========
+tag table free tag                 +78.6       +67.4       +111.6      +140.0      +130.3      +18.7
+tag table reissue tag              +155.1      +58.1       +116.9      +172.2      +131.7      +14.8
+allocated tag decode               +219.9      +86.5       +340.4      +294.2      +267.6      -72.8
+per-tag clock-gate enables         +219.9      +104.3      +359.0      +315.8      +295.9      -63.1
+tag table DONE queue and states    +171.3      +42.6       +189.6      +159.3      +151.3      -38.3
+tag table DONE queue               +163.6      +43.5       +152.5      +159.3      +151.3      -1.2
+tag table states                   +267.4      +33.1       +263.5      +265.0      +217.8      -45.7
+invalidation match                 +148.8      +43.3       +127.3      +161.6      +133.4      +6.1
+invalidation match, tags           +167.5      +43.3       +148.0      +161.6      +151.1      +3.1
+invalidation match, windows        +148.8      +64.5       +127.3      +164.2      +133.4      +6.1
+invalidation snapshot and stale    +353.9      +31.9       +309.6      +261.7      +374.9      +65.3
+tracker page-map read              +156.7      +48.8       +191.5      +162.3      +145.2      -46.3
+tracker completion tag decode      +157.3      +30.9       +100.5      +162.4      +152.5      +52.0
+dispatcher tag select              +203.1      +91.0       +179.7      +181.1      +216.2      +36.5
+register-block event counters      +85.6       +34.2       +99.5       +91.1       +90.4       -9.1
+``reg_clk`` to ``clk``, age limit  +635.9      +19.0       +678.6      +569.4      +671.6      -7.0
+``reg_clk`` to ``clk``, other      +332.2      +19.0       +318.3      +375.3      +201.3      -117.0
+``clk`` to ``reg_clk``             +220.5      +45.6       +375.9      +378.1      +421.3      +45.4
+tracker address-error count        +166.6      +100.7      +174.2      +194.1      +230.1      +55.9
+coalescer open-window count        +144.9      +89.5       +145.7      +167.1      +233.3      +87.6
+slot clock-gate enables            +167.4      +68.0       +198.0      +169.7      +221.0      +23.0
+``ctl_inv_valid`` input            +68.7       +31.8       +166.3      +128.7      +127.8      -38.5
+controller inputs                  +68.7       +22.5       +153.4      +128.7      +127.8      -25.6
+controller outputs                 +160.4      +30.0       +166.5      +192.5      +186.6      +20.1
+cache inputs                       +233.7      +22.8       +333.3      +209.5      +213.1      -120.2
+cache outputs                      +179.2      +30.7       +320.9      +174.1      +199.5      -121.4
+AXI4-Lite ports                    +756.8      +12.8       +779.7      +775.2      +770.5      -9.2
+whole design                       +60.9       +11.2       +55.7       -1.0        +90.4       +34.7
+================================== =========== =========== =========== =========== =========== ===========
 
-Slacks are in ps, setup at SS and hold at FF, in ``func`` mode. The last column compares the two placements.
+Slacks are in ps, setup at SS and hold at FF, in ``func`` mode. The 64-tag columns are the first trial placement
+(d526def, 159.84 um core) and the committed one (c43bfdb, 160.92 um core, Trial floorplan and placement at 64
+tags), and the last column compares the committed placement with release 2.1's.
 
 On release 2.1's layout the 17 classes that existed before give the same slack, cell count, start and end as the
 unchanged script at all three, and the final SS column of those classes is the 2.1 column of the record of the
@@ -224,6 +226,23 @@ cause, keep every port and every tag's round cycle for cycle, and would move the
      - The 64-term STALE select, then the abort into the issue and the upcoming register's enable.
      - None needed.
 
+The committed trial placement
+-----------------------------
+
+The trial's second outline (c43bfdb, a 160.92 um core) was read with the same report (acb6d42), on the
+level's ``3_place.odb`` as ``make path-classes-placed LEVEL=dumai_ats_64tags`` builds it (c43bfdb column above).
+No class fails. Every per-tag class keeps at least +130.3 ps (the free-tag encoder), and the worst path of the
+whole design is again the register block's event counters (+90.4 ps), as on release 2.1. The reset path of the
+first outline came out at +69.8 ps after the global route (Trial floorplan and placement at 64 tags), since the
+reconciler's clear term was placed nearer the south edge, so its fix still stands: the path rests on where one
+gate lands.
+
+Against release 2.1's placement the largest per-tag losses are those of the causes above: the allocated tag's
+decode (-72.8 ps) and the per-tag gates (-63.1 ps), the page-map read (-46.3 ps) and the tag states through the
+grant (-45.7 ps). ``reg_clk`` to ``clk`` lost 117.0 ps and keeps +201.3 ps, on the register domain's reset copy
+into the coalescer's ``cache_miss_ready[0]``, a port register on the south edge. The planned fixes are those of
+the table.
+
 Open points:
 
 - The placement figures are with ideal clocks. In release 2.1 the ``ctl_inv_valid`` input lost 97.6 ps from
@@ -232,5 +251,5 @@ Open points:
 - The cache inputs and outputs lost 124 and 147 ps against release 2.1's placement, though neither is a per-tag
   class. ``cache_inv_ready`` reaches ``range_taken`` at the reconciler 120 um from its pin, and the output buffer
   of ``cache_inv_valid`` hangs behind the buffers of the register's internal loads, 55 um north of the pin.
-- The 64-tag placement comes from floorplan changes that are not yet committed, so its figures hold for that
+- The d526def column comes from the trial's first floorplan, before it was committed, and holds for that
   database only.

@@ -6,7 +6,8 @@ Requests, tracks their completions, fills the cache and keeps all of it consiste
 Requests. It is one flat block, ``dumai_ats``, on ASAP7 at 900 MHz, with 48 tags, ten SRAM macros and 61,349
 cells at synthesis against a target of about 50,000. A flat layout and one sign-off run fit this size, so there
 is no hardened partition. With one level there is no flat timing across a hierarchy to check, and the sign-off
-command's level check has nothing to judge.
+command's level check has nothing to judge. The 64-tag level of release 3.0 is a second block built from the same
+RTL (Release 3.0: the 64-tag level), not a part of this one.
 
 This document gives the block's structure, sizes, clocking and floorplan, and derives the main margins. What is
 seen at the ports and registers is specified in the interface specification, which we do not repeat here. Where
@@ -663,6 +664,102 @@ on extracted wires, and every hold repair aims at 12 ps.
 RTL, testbench, outline, pins, macros, power grid and every target are those of release 2.0.
 ``runs/output-arc-cells.rst``, ``runs/views-every-port.rst`` and ``runs/scan-enable-shift.rst`` have the runs,
 and release 2.1 is commit 3f70337 (``runs/release-2.1.rst``).
+
+Release 3.0: the 64-tag level
+-----------------------------
+
+Release 3.0 adds the block at the planned tag count as a second level, ``dumai_ats_64tags``, built from the same
+RTL, testbench, constraints and flow with 64 tags in place of 48. It gives one translation every two cycles, about
+500 per 1,000 cycles at 1 GHz against 378 with 48 tags, and it uses every row of the ten macros. The level
+``dumai_ats`` stays as release 2.1 built it, and release 2.1 stays buildable from its commit.
+
+==================================== ================================ ================================
+item                                 ``dumai_ats``                    ``dumai_ats_64tags``
+==================================== ================================ ================================
+tags                                 48                               64
+design file                          ``design.json``                  ``designs/dumai_ats_64tags.json``
+sign-off configuration               ``signoff/dumai_ats.toml``       ``signoff/dumai_ats_64tags.toml``
+build                                ``make TARGET``                  ``make TARGET LEVEL=dumai_ats_64tags``
+core height, rows                    154.0 um, 570                    160.92 um, 596 (trial)
+die                                  205.794 x 158.32 um              214.812 x 165.24 um (trial)
+pins                                 release 1.0's rectangles         1.0's, spread over the longer
+                                                                      edges (``flow/pin_positions_64tags.txt``)
+==================================== ================================ ================================
+
+Top module, ports, clocks, resets, modes, port prefixes and macro instances are the same at both levels.
+
+Tag count
+~~~~~~~~~
+
+One define, ``DUMAI_ATS_TAGS``, gives the tag count to the RTL and to the testbench, and a level's design file sets
+it for both. Where it is not set the count is 48. The top takes its ``NUM_TAGS`` from the package, so no instance
+overrides a parameter, and the 48-tag netlist is byte-equal to release 2.1's. The frozen 1.1 reference of the port
+trace reads the same define through a patch of its own, so each level is compared with the 1.1 function at its
+own tag count.
+
+Size
+~~~~
+
+The first synthesis at 64 tags (commit f7b003d, runs, First synthesis at 64 tags) is the derivative's planned size:
+
+============================== ============== ============== ==============
+figure                         48 tags        64 tags        growth
+============================== ============== ============== ==============
+cells (sign-off count)         61,548         69,184         +7,636
+registers                      23,316         25,668         +2,352
+standard cells at synthesis    10,857.9 um2   12,089.5 um2   +11.3%
+============================== ============== ============== ==============
+
+The reconciler's range copies and compares (+4,233 cells), the tracker's owed bytes and page maps (+1,457), the tag
+table (+1,230) and the dispatcher (+489) carry the growth. The standard-cell area grows less than the count, since
+most added cells are small compare and multiplexer cells. The cell ceiling stays at 100,000.
+
+Throughput
+~~~~~~~~~~
+
+A tag's round does not change with the tag count, so the rate grows with it. The workload run at 64 tags gave
+503.6 translations per 1,000 cycles, 7.87 per tag as at 48, and the latency run 7 cycles from completion to fill
+(Bench at 64 tags). The utilization table under Throughput is at 64 tags.
+
+Outline
+~~~~~~~
+
+The outline scales release 2.1's 13,951 um2 of routed standard cells by their growth at synthesis (11.3%, without
+the macros), which gives 15,533 um2. With the 3,357 um2 of macros and 145 um2 of taps at 56% that asks for a core
+of 33,993 um2, and a die at 1.3:1 with the 2.16 um margin has a core of (1.3 (h + 4.32) - 4.32) h for a core
+height h, so h is 161.2 um. A first trial sized from the synthesis totals, which include the macros, took 159.84
+um and reached 56.6% after the global route. The trial outline takes 596 rows (160.92 um), where the die is 1.3:1
+on whole sites, and reached 56.2% (Trial floorplan and placement at 64 tags). The outline is fixed from the level's
+first full pass, when its die joins the specification's limits.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of release 2.1, so the floorplan keeps its structure. The ten macros stand where they stand
+at 48 tags, and the dispatch channel keeps its distance from the west core edge, since the coalescer west of it
+does not grow. The 9.0 um of added width therefore lies east of the columns, where the reconciler and the tag
+table grow beside the channel's top and around the regfiles. The stack keeps its base above the south port
+registers, so the 7.0 um of added height goes to the north band (55.1 um against 48.1 um). Every pin keeps
+release 1.0's edge, layer, size and order, and its centre is scaled along the edge by the ratio of the edge
+lengths onto a track of its layer (``make pin-positions``). The power grid keeps its stripes and pitches over the
+larger core.
+
+Timing at 64 tags
+~~~~~~~~~~~~~~~~~
+
+The trial placement met setup at SS with +90.5 ps, and the global route with +57.1 ps on ``ctl_inv_valid`` into
+the reconciler's ``held`` count, as at 48 tags. Every per-tag class keeps at least +130 ps at placement (runs, Path
+classes at 64 tags). The classes that lose most against release 2.1 have causes in the RTL that the first timing
+work of release 3.0 takes up, each with equal port traces at both tag counts:
+
+- The tracker decodes its span tag from the Translation Request's header register at the north pins, 107 um
+  from its page maps. A span-tag register of its own in the request builder puts the decode among the maps.
+- The dispatch tag's select fans out over the page-map array before a 64-term reduction. A second head-tag
+  register for the map read puts that decode among the maps.
+- The DONE queue's write runs through release 1.1's grant. The own-tag compare can come from registered inputs
+  a cycle earlier.
+- The core reset reaches the reconciler's cache-side valid register through one clear term that it shares with
+  the north port registers. A registered reset copy of its own puts the clear term at the register.
 
 Figures and the runs that measured them
 ---------------------------------------

@@ -7,7 +7,7 @@ the clock and power plans, and the block's own hazards), and only faults that co
 were kept. Findings R1 to R10 came from that reading, and the plan carries each fix. A second reading of the
 amended plan raised five more cases, S1 to S5, and the interface specification carries how each was settled. No
 requirement was eased. The release 1.1 change got a review of its own (Review of the release 1.1 change), and so
-did the plan of release 2.0 (Review of release 2.0).
+did the plan of release 2.0 (Review of release 2.0) and that of release 3.0 (Review of release 3.0).
 
 Bench runs are named by their plusargs (``+test=NAME``). The directed tests from the protocol models'
 counterexamples are tasks inside those runs (``inv_done_tag``, ``inv_dispatch_queue`` and
@@ -376,3 +376,66 @@ that judges 2.0 was fixed first, on the 1.1 function. Each row below names the 2
      - The sign-off clocks check at 1.0 ns on 2.0: the port registers lie within 9.6 ps of the tree's mean at SS
        (record run of 38427cc), and the project's clock tree check, which holds each port register to 50 ps at
        both corners, gives -11.1 to +9.5 ps at SS.
+
+Review of release 3.0
+---------------------
+
+The plan of release 3.0, the 64-tag level on an outline of its own, was reviewed with the requirements, the plan
+and the released design's documents, RTL, bench and records as the only input. The reading worked the change
+from 48 to 64 tags at 1 GHz through limits, errors, mode changes and budgets and found five minor faults, R24 to
+R28. The plan carries the fixes of four, and R25 was settled by keeping the cell ceiling. No target was eased.
+The rows name the runs of the release 3.0 groundwork.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run that covers it
+   * - R24
+     - low
+     - The die estimate scaled the routed cells by the cell count (13,951 um2 x 71,400 / 61,548 = 16,184 um2),
+       while the area grows less than the count. On the plan's core of 34,900 um2 that is 53.8%, which the
+       floorplan check fails, and 217 x 168 um is 1.29:1 where the floorplan script draws 1.3:1.
+     - The trial sizes its outline from its own synthesis, and the core height and pin rectangles are values of
+       each level.
+     - The synthesis totals include the ten macros (3,210.5 um2), so scaling by them gave a 159.84 um core that
+       reached 56.6% after the global route. Scaled by the standard cells alone (+11.3%), the trial took a
+       160.92 um core (214.812 x 165.24 um die) and reached 53.2% placed and 56.2% after the global route, and
+       the floorplan check passed on the placement (runs, Trial floorplan and placement at 64 tags). The 48-tag
+       level keeps release 1.0's outline and pins, with floorplan and placement DEFs byte-equal to release 2.1's.
+   * - R25
+     - low
+     - A ceiling of 143,000 cells with the size check's factor of 1.5 would allow 214,500, three times the
+       expected count, where 100,000 already allows 150,000.
+     - The 64-tag level keeps the ceiling at twice the requirements' 50,000.
+     - The size check on the 64-tag synthesis passed with 69,184 cells against the locked 100,000 (runs, First
+       synthesis at 64 tags).
+   * - R26
+     - low
+     - The timing forecast named paths that do not grow with the tags (the reconciler's 4-bit ``held`` count and
+       the event counters) and left out the tracker's page-map read. At 48 tags the top 16 inputs of the free-tag
+       encoder are constant, so its +78.6 ps says little about 64.
+     - The trial is read class by class against release 2.1, the per-tag classes first.
+     - The path-class report has a class for each per-tag structure. On the trial placement every per-tag class
+       keeps at least +130.3 ps, the free-tag encoder +130.3 ps against +111.6 ps at 48 tags, and the page-map
+       read +145.2 ps (runs, Path classes at 64 tags). The report also showed that the slot clock-gate enables
+       are the coalescer's waiter slots, which do not grow with the tags; the per-tag gates are a class of
+       their own.
+   * - R27
+     - low
+     - The specification's utilization table gave 900 MHz figures (a tag closing every 14.4 cycles) and four
+       miss cycles a window, where the coalescer places one miss a cycle.
+     - The table is at 1 GHz: a tag closes every 15.9 cycles and the miss side is 50% busy.
+     - The workload run at 64 tags gave 503.6 translations per 1,000 cycles, 7.87 per tag as at 48 (runs, Bench
+       at 64 tags), so contention at 64 tags added nothing that the figure shows.
+   * - R28
+     - low
+     - The frozen 1.1 reference of the port trace fixes 48 tags, so at 64 tags its traces differ from the RTL's.
+     - The reference takes its tag count from the same define, through a patch whose record states the change.
+     - Without the patch 5 of the 12 runs differ at 64 tags, each first at ``ctl_tr_valid``, not every run as the
+       review expected. With it the port trace passes at both tag counts, 147,520 cycles at 48 and 154,032 at 64,
+       and the 48-tag reference traces are byte-equal to those before (runs, Simulation checks at 64 tags).

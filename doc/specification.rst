@@ -760,6 +760,10 @@ work of release 3.0 takes up, each with equal port traces at both tag counts:
   a cycle earlier.
 - The core reset reaches the reconciler's cache-side valid register through one clear term that it shares with
   the north port registers. A registered reset copy of its own puts the clear term at the register.
+- ``ctl_inv_valid`` arrives at half the period and then runs through the ``held`` count's add and subtract, ten
+  cells into ``held[3]``. It is the worst path at both tag counts, and in release 2.1 it lost 98 ps from
+  placement to the final layout. The count's next values one up and one down can be formed from the register
+  alone, so that the two transfers only select among them.
 
 Figures and the runs that measured them
 ---------------------------------------

@@ -200,6 +200,14 @@ cause, keep every port and every tag's round cycle for cycle, and would move the
        64-entry write decode (buffers of 40 and 34 loads), 22 cells in 68.5 um.
      - The release 2.0 plan's fix at this cause, the own-tag compare from registered inputs a cycle earlier. 64
        tags only widen the write decode.
+   * - ``ctl_inv_valid`` input, +127.8 ps at c43bfdb (+57.1 ps after its global route)
+     - Not a per-tag class, but the worst path of the global route at both tag counts. The input arrives at
+       500 ps and passes the transfer's AND, then the ``held`` count's add of the accepted request and subtract
+       of the completed one, ten cells and 296 ps into ``held[3]``. In release 2.1 the class lost 97.6 ps from
+       placement to the final layout.
+     - Form the count's next values one up and one down from the register alone, so that the two transfers only
+       select among ``held``, ``held + 1`` and ``held - 1`` (two gates and a multiplexer after the input). The
+       ready output keeps its cycle.
    * - invalidation snapshot and stale, +261.7 ps
      - The compare end fans out to 64 ``stale_set`` and 16 ``inv_close`` registers, and the window side stands
        77 um away beside the coalescer.

@@ -197,8 +197,8 @@ What was not checked
   the flow's own, on placement or global-route parasitics, and paths through the macros rest on their typical-only
   views (estimates). The utilization after global route leaves out what the final stage adds, which was nothing at
   48 tags (56.3% after the route stage and after the final stage).
-- The tracker's page-map read into the dispatcher's read request is no class of the path report, and we did not
-  time it alone.
+- The tracker's page-map read into the dispatcher's read request was no class of the path report when this trial
+  ran. The class was added beside it and reads +145.2 ps on the second run's placement (Path classes at 64 tags).
 - The first run's outline was sized by the ratio of the synthesis totals. Its figures are in the tables, and its
   layout was not kept.
 - The pin generator's step that keeps the pitch moved no pin, so it has not been seen to act. Its order check

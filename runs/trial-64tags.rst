@@ -188,7 +188,9 @@ On the second run's placement at 64 tags, and on the 48-tag placement after the 
 - ``make equiv`` and ``make equiv-place``: the synthesized and the placed netlists are equivalent to the RTL at
   both levels.
 - At 48 tags the floorplan and placement DEFs are byte-equal to those of the release 2.1 build, and the tree and
-  route DEFs too, with the route stage split in two and the stages on 6 threads.
+  route DEFs too, with the route stage split in two and the stages on 6 threads. ``make final`` on 8 threads at
+  commit 40b2abd rebuilt the 48-tag layout from synthesis to the final stage with a final DEF byte-equal to
+  release 2.1's (sha256 43234e119e5d).
 
 What was not checked
 --------------------

@@ -749,7 +749,8 @@ Timing at 64 tags
 
 The trial placement met setup at SS with +90.5 ps, and the global route with +57.1 ps on ``ctl_inv_valid`` into
 the reconciler's ``held`` count, as at 48 tags. Every per-tag class keeps at least +130 ps at placement (runs, Path
-classes at 64 tags). The classes that lose most against release 2.1 have causes in the RTL that the first timing
+classes at 64 tags). Routed as a trial, the level passed the sign-off command's timing with +51.8 ps of setup at
+SS and +14.0 ps of hold at FF (Trial floorplan and placement at 64 tags). The classes that lose most against release 2.1 have causes in the RTL that the first timing
 work of release 3.0 takes up, each with equal port traces at both tag counts:
 
 - The tracker decodes its span tag from the Translation Request's header register at the north pins, 107 um

@@ -50,6 +50,7 @@ path classes, 64 run 1  placement    -1.0 ps   -1.0 ps  -         -             
 64 second run, c43bfdb  placement    +90.5 ps  0        -7.3 ps   -             -         53.2% util   trial-64tags
 64 second run, c43bfdb  global route +57.1 ps  0        +12.5 ps  3 edges adj.  -         56.2% util   trial-64tags
 path classes, 64 run 2  placement    +90.4 ps  0        -         -             -         53.2% util   path-classes-64tags
+64 routed, 2bccf56      sign-off     +51.8 ps  0        +14.0 ps  3 edges adj.  0         56.4% util   trial-64tags
 48 rebuilt, c43bfdb     global route +61.3 ps  0        +12.2 ps  5 edges adj.  -         56.3% util   trial-64tags
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 

@@ -163,6 +163,34 @@ In the second run the same path has +69.8 ps. The class therefore rests on where
 serves registers on opposite edges, not on the floorplan, and it is the one to watch at the level's first full
 pass. The second run's outline was chosen for its utilization, and its better timing is partly that placement.
 
+Routed beyond the trial
+-----------------------
+
+With no overflow over the real capacity and setup met at the global route, the second run was routed and taken
+through the final stage at commit 2bccf56 (``make final LEVEL=dumai_ats_64tags`` on 8 threads, final DEF sha256
+c030b0a26e9b), and the sign-off command timed it (``signoff run signoff/dumai_ats_64tags.toml --only
+slack,clocks``). The router's own figures come from its extraction, the sign-off figures from the command's.
+
+================================== ================================================================
+figure                             64 tags, second run, routed
+================================== ================================================================
+detailed route                     0 violations, 0 antenna violations
+final stage                        1,054 hold buffers, 56.4% utilization, 0 DRC violations
+clock trees at SS                  mean arrival of ``clk`` 6.5 ps before ``reg_clk``
+final stage WNS, hold WNS          +49.2 ps at SS, +14.4 ps (router's extraction)
+sign-off setup, ``func``, SS       +51.8 ps, ``scan_in[15]`` into the register block's scan input, then
+                                   +52.1 ps on ``ctl_inv_valid`` into ``held[3]`` and +63.3 ps on
+                                   ``rst_n`` into ``cache_inv_valid``
+sign-off hold, FF                  +14.0 ps, a scan link in the tracker's ``cpl_tag``
+sign-off ``shift`` setup, SS       +5.60 ns
+sign-off slack group               PASS, 36 of 36 items
+================================== ================================================================
+
+So the level meets 1 GHz with the RTL of release 2.1 on its first routed layout, before any of the planned
+fixes. This is not a sign-off of the level: the outline is a trial, no other group of the command ran (DRC, LVS,
+power, IR drop and the rest), and paths through the macros are estimates on their typical-only views. The
+``ctl_inv_valid`` class lost 75.7 ps from placement to sign-off, where release 2.1 lost 97.6 ps.
+
 Picture
 -------
 

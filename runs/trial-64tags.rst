@@ -1,5 +1,5 @@
-64-tag trial: outline, floorplan and placement
-==============================================
+Trial floorplan and placement at 64 tags
+========================================
 
 The level ``dumai_ats_64tags`` is the block of release 2.1 with ``DUMAI_ATS_TAGS`` at 64: the same RTL, constraints
 and flow, on a 1.3:1 outline of its own at 56% utilization. This trial gave it that outline, its floorplan and

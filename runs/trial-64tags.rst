@@ -184,11 +184,14 @@ sign-off setup, ``func``, SS       +51.8 ps, ``scan_in[15]`` into the register b
 sign-off hold, FF                  +14.0 ps, a scan link in the tracker's ``cpl_tag``
 sign-off ``shift`` setup, SS       +5.60 ns
 sign-off slack group               PASS, 36 of 36 items
+sign-off clocks group              PASS, 16 of 16 items: port registers within 8.1 ps of the tree's
+                                   mean at SS (at most 50), the trees' means 289.3 ps (``clk``) and
+                                   293.3 ps (``reg_clk``) at SS
 ================================== ================================================================
 
 So the level meets 1 GHz with the RTL of release 2.1 on its first routed layout, before any of the planned
 fixes. This is not a sign-off of the level: the outline is a trial, no other group of the command ran (DRC, LVS,
-power, IR drop and the rest), and paths through the macros are estimates on their typical-only views. The
+power, IR drop and the rest; the two groups took 27.6 minutes), and paths through the macros are estimates on their typical-only views. The
 ``ctl_inv_valid`` class lost 75.7 ps from placement to sign-off, where release 2.1 lost 97.6 ps.
 
 Picture

@@ -190,9 +190,10 @@ sign-off clocks group              PASS, 16 of 16 items: port registers within 8
 ================================== ================================================================
 
 So the level meets 1 GHz with the RTL of release 2.1 on its first routed layout, before any of the planned
-fixes. This is not a sign-off of the level: the outline is a trial, no other group of the command ran (DRC, LVS,
-power, IR drop and the rest; the two groups took 27.6 minutes), and paths through the macros are estimates on their typical-only views. The
-``ctl_inv_valid`` class lost 75.7 ps from placement to sign-off, where release 2.1 lost 97.6 ps.
+fixes. This is not a sign-off of the level. The outline is a trial, no other group of the command ran (DRC, LVS,
+power, IR drop and the rest), and paths through the macros are estimates on their typical-only views. The two
+groups took 27.6 minutes. The ``ctl_inv_valid`` class lost 75.7 ps from placement to sign-off, where release 2.1
+lost 97.6 ps.
 
 Picture
 -------

@@ -41,9 +41,10 @@ release 2.0, d111113    sign-off     +65.2 ps  0        +9.4 ps   1 edge adj.   
 2.1 record, 08b6ecf     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 2.1 record, de395f4     sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
 release 2.1, 3f70337    sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-2.1
+bench, 64 tags, bbcd4ac bench        -         -        -         -             -         -            bench-64tags
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The sign-off
 rows of releases 2.0 and 2.1 ran some of the command's groups, and their records say which. The final row of
 2.1 is timed by the router's own extraction. The bench at 1 GHz
-(bench-1ghz) ran no layout.
+(bench-1ghz) and the bench at 64 tags (bench-64tags) ran no layout.

@@ -104,7 +104,18 @@ names = [
 reason = "fixed fields of the Translation Request (format, AT, byte enables, reserved bits) and the reserved bits of its OHC-A"
 
 # OUTLINE
-# Fixed from the level's first full pass, when its die joins the specification's limits
+# Fixed at the RTL freeze of release 3.0: a 160.92 um core height at 56% utilization and a 1.3:1 die, within the
+# specification's die area
+
+[[goal]]
+figure = "die_width_um"
+min = 214.812
+max = 214.812
+
+[[goal]]
+figure = "die_height_um"
+min = 165.24
+max = 165.24
 
 # FAULTS
 # Synthesis must stop on the 256x64 shape, whose views the run-time kit no longer holds. The message names the

@@ -164,8 +164,10 @@ $(RESULTS)/6_final.gds: $(STAMPS)/6_final_gds.sum
 # HAND-OFF VIEWS
 # Each view is written from the final database in a session of its own: the Liberty view and parasitics of each
 # corner, the constraints of each mode, then the abstract. The written constraints are read back alone, and each
-# Liberty view is timed against the block's own timing at its corner.
+# Liberty view is timed against the block's own timing at its corner. Both levels' views carry the top module's
+# name, dumai_ats, in their own level's folder.
 VIEWS := $(RESULTS)/views
+VIEW_TOP := dumai_ats
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEWS_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds flow/views.tcl \
@@ -185,13 +187,13 @@ $(STAMPS)/views.sum: $(VIEWS_INPUTS) FORCE
 define write_views
 	rm -rf $(1)/views
 	@mkdir -p $(1)/views $(1)/logs
-	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
-	cp $(1)/6_final.v $(1)/views/$(DESIGN).v
+	cp $(1)/6_final.gds $(1)/views/$(VIEW_TOP).gds
+	cp $(1)/6_final.v $(1)/views/$(VIEW_TOP).v
 	for view in $(VIEW_CORNERS) $(VIEW_MODES) abstract; do \
 		VIEW=$$view RESULTS_DIR=$(1) $(call layout_stage,flow/views.tcl) > $(1)/logs/views_$$view.log 2>&1 \
 			|| { tail -n 30 $(1)/logs/views_$$view.log; exit 1; }; \
 	done
-	test -s $(1)/views/$(DESIGN).lef
+	test -s $(1)/views/$(VIEW_TOP).lef
 	status=0; \
 	for mode in $(VIEW_MODES); do \
 		VIEW_MODE=$$mode RESULTS_DIR=$(1) $(call compare_views,sdc) > $(1)/logs/views_sdc_$$mode.log 2>&1 || status=1; \
@@ -395,28 +397,52 @@ ci-checks:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS)
 
 # SIGN-OFF
-# Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks. The
-# command's verdict does not stop the own checks, and the target passes only on SIGNOFF PASS with every own check
-# passed. SIGNOFF_FLAGS narrows the command's run between layouts (--only slack,electrical), and PARTIAL then
-# counts too. make release runs the same with the release bars, under which the figures must lie within the
-# record in runs/signoff.csv, since a release can't write it.
+# Every stage from a clean checkout to GDS and views, the sign-off command and the project's own checks, for both
+# levels side by side on part of the cores each, after the kit that they share is built. The command's verdict
+# does not stop the own checks, and a level passes only on SIGNOFF PASS with every own check passed.
+# SIGNOFF_FLAGS narrows the command's run between layouts (--only slack,electrical), and PARTIAL then counts too;
+# SIGNOFF_LEVELS narrows the levels. make release runs the same with the release bars, under which the figures
+# must lie within the record in runs/signoff.csv, since a release can't write it. make signoff-level signs off
+# the level that LEVEL names alone.
 SIGNOFF_FLAGS :=
+SIGNOFF_LEVELS := $(CI_LEVELS)
+SIGNOFF_THREADS := 7
 SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
 RELEASE_CHECKS := check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown \
-	test-kit-check test-output-arc-check test-views worst-paths test-worst-paths path-classes test-path-classes memory-map test-memory-map
+	test-views worst-paths test-worst-paths path-classes test-path-classes memory-map test-memory-map \
+	port-trace test-port-trace equiv
 
-.PHONY: release
+.PHONY: release signoff-level $(addprefix signoff-level-,$(CI_LEVELS))
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-signoff:
+signoff: kit
+	status=0; \
+	$(MAKE) -k -j 2 --output-sync=recurse $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || status=1; \
+	$(MAKE) -k test-kit-check test-output-arc-check || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+		echo "signoff: $$level $$(tail -n 1 build/$$level/logs/signoff.log 2>/dev/null)"; \
+		grep -E '^signoff-level: ' build/$$level/logs/signoff_level.log 2>/dev/null \
+			|| echo "signoff-level: $$level ended without a status"; \
+	done; \
+	echo "signoff: status $$status"; \
+	exit $$status
+
+$(addprefix signoff-level-,$(CI_LEVELS)):
+	@mkdir -p build/$(patsubst signoff-level-%,%,$@)/logs
+	$(MAKE) -k -j 1 -o $(KIT).manifest LEVEL=$(patsubst signoff-level-%,%,$@) LAYOUT_THREADS=$(SIGNOFF_THREADS) \
+		SIMULATION_THREADS=3 SIGNOFF_JOBS=$(SIGNOFF_THREADS) signoff-level \
+		> build/$(patsubst signoff-level-%,%,$@)/logs/signoff_level.log 2>&1; \
+	status=$$?; cat build/$(patsubst signoff-level-%,%,$@)/logs/signoff_level.log; exit $$status
+
+signoff-level:
 	@mkdir -p $(LOGS)
 	status=0; \
 	$(MAKE) gds $(VIEWS)/work/compared image || status=1; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; \
 	$(MAKE) -k $(RELEASE_CHECKS) || status=1; \
 	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) ' || status=1; \
-	echo "signoff: status $$status"; \
+	echo "signoff-level: $(LEVEL) status $$status"; \
 	exit $$status
 
 # PROTOCOL MODELS

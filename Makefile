@@ -498,9 +498,14 @@ test-scan-shift: $(SCAN_NETLIST)
 # $(1) case name
 case_rtl = $(addprefix $(CHECKS)/cases/$(1)/,$(notdir $(RTL)))
 
+# The level's tag count, and the other level's, which the fixed tags case forces on the package
+LEVEL_TAGS := $(if $(filter dumai_ats,$(LEVEL)),48,64)
+OTHER_TAGS := $(if $(filter dumai_ats,$(LEVEL)),64,48)
+
 # FS1 and FS2 wired to each other's place, which the ports can't see, and the invalidation run alone, which leaves
 # rows of every fragment macro unwritten at either tag count. Testbench defines that are not an object stop the
-# check before any run.
+# check before any run. A package that fixes the other level's tag count takes the testbench along with it, so
+# its run passes and writes every row, and only the comparison with the design file's define rejects it.
 test-memory-map: $(RTL)
 	rm -rf $(CHECKS)/cases/memory_map_swapped_banks
 	@mkdir -p $(CHECKS)/cases
@@ -520,6 +525,14 @@ test-memory-map: $(RTL)
 	$(call expect_failure,memory_map_swapped_banks,^memory_map: FAIL .*FS2 row,\
 		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_swapped_banks_run "+test=errors" \
 		$(call case_rtl,memory_map_swapped_banks))
+	python3 tests/cases/design_with_changed_defines.py stated_tags $(CHECKS)/cases/design_stated_tags.json
+	rm -rf $(CHECKS)/cases/memory_map_fixed_tags
+	tclsh tests/cases/memory_map_fixed_tags.tcl $(CHECKS)/cases/memory_map_fixed_tags $(OTHER_TAGS) $(RTL)
+	$(call expect_failure,memory_map_fixed_tags,\
+		^memory_map: FAIL the testbench ran with $(OTHER_TAGS) tags. but .*design_stated_tags.json sets DUMAI_ATS_TAGS to $(LEVEL_TAGS)$$,\
+		DESIGN_FILE=$(CHECKS)/cases/design_stated_tags.json \
+		$(call simulation_check,sim_memory_map) $(CHECKS)/cases/memory_map_fixed_tags_run "+test=errors" \
+		$(call case_rtl,memory_map_fixed_tags))
 
 # Every port of the block in every bench run, cycle for cycle, against the release 1.1 RTL with the trial clk-domain
 # copy of AGE_LIMIT and the tag count of the level. The reference is a copy of tests/trace/rtl_1.1 with those two

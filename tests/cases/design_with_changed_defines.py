@@ -2,6 +2,7 @@
 
 list_value: the RTL's tag count as a list of one number. bench_list: the testbench's defines as a list of words.
 bench_other_value: the testbench's tag count other than the RTL's. other_tags: both at the other level's count.
+stated_tags: both at the level's own count, stated also where the level's file leaves the default of 48.
 """
 import json
 import os
@@ -19,6 +20,9 @@ elif fault == "bench_list":
 elif fault == "bench_other_value":
     design["defines"] = {"DUMAI_ATS_TAGS": tags}
     design["bench"]["defines"] = {"DUMAI_ATS_TAGS": other}
+elif fault == "stated_tags":
+    design["defines"] = {"DUMAI_ATS_TAGS": tags}
+    design["bench"]["defines"] = {"DUMAI_ATS_TAGS": tags}
 elif fault == "other_tags":
     design["defines"] = {"DUMAI_ATS_TAGS": other}
     design["bench"]["defines"] = {"DUMAI_ATS_TAGS": other}

@@ -43,6 +43,12 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# A case from tests/cases changes the rectangles as read, and its pins go to the stage folder, never to the flow's file
+if {[info exists env(CHECK_CASE)]} {
+    source $env(CHECK_CASE)
+    set pin_file $results_dir/pin_positions_case.txt
+}
+
 # Each signal port of the design with its edge and its centre along that edge in release 1.0
 set edges {}
 foreach bterm [$block getBTerms] {
@@ -130,13 +136,18 @@ dict for {edge pins} $edges {
         set tracks [layer_tracks $layer $horizontal]
         set target [nearest_track $tracks [expr {round($centre * $scale)}]]
         if {[dict exists $placed $layer] && [dict exists $closest $layer]} {
-            set earliest [expr {[dict get $placed $layer] + [dict get $closest $layer]}]
+            lassign [dict get $placed $layer] before before_target
+            set earliest [expr {$before_target + [dict get $closest $layer]}]
             if {$target < $earliest} {
+                set scaled $target
                 set target [first_track_from $tracks $earliest]
                 incr moved
+                puts [format "scale_pin_positions: %s %s %s moved %.3f um from %.3f to %.3f um, %.3f um after %s" \
+                    $edge $layer $name [expr {double($target - $scaled) / $microns}] [expr {double($scaled) / $microns}] \
+                    [expr {double($target) / $microns}] [expr {double($target - $before_target) / $microns}] $before]
             }
         }
-        dict set placed $layer $target
+        dict set placed $layer [list $name $target]
         dict set rectangles $name [list $edge $layer $centre $target]
     }
     puts [format "scale_pin_positions: %-5s %4d pins scaled by %.5f, %d moved on to keep the pitch, closest %s" \

@@ -100,6 +100,28 @@ pin-positions: $(RESULTS)/1_synth.v
 		|| { tail -n 30 $(LOGS)/pin_positions.log; exit 1; }
 	grep -E '^scale_pin_positions: ' $(LOGS)/pin_positions.log
 
+# The case draws scan_out[2] 0.360 um (7.5 M4 tracks) above scan_out[4] on the east edge. Scaled to the 64-tag edge
+# and put on tracks, the two land 7 tracks apart, so the pitch step must move scan_out[2] on by one track to 0.384 um.
+PIN_CASE_LOG := $(LOGS)/case_pin_positions_close_pair.log
+PIN_CASE_ROWS := -e 'scan_out[4] M4 214.728 124.464 214.812 124.488' -e 'scan_out[2] M4 214.728 124.848 214.812 124.872'
+
+.PHONY: test-pin-positions
+
+test-pin-positions: $(RESULTS)/1_synth.v
+	@test $(LEVEL) = dumai_ats_64tags || { echo "test-pin-positions: the case holds 64-tag positions, not $(LEVEL)'s"; exit 1; }
+	@mkdir -p $(LOGS)
+	rm -f $(RESULTS)/pin_positions_case.txt
+	CHECK_CASE=tests/cases/pin_positions_close_pair.tcl $(call layout_stage,scripts/scale_pin_positions.tcl) \
+		> $(PIN_CASE_LOG) 2>&1 || { tail -n 30 $(PIN_CASE_LOG); exit 1; }
+	grep -E '^scale_pin_positions: ' $(PIN_CASE_LOG)
+	grep -q -E '^scale_pin_positions: east +33 pins .* 1 moved on to keep the pitch, closest M4 0\.360 um' $(PIN_CASE_LOG) \
+		&& test $$(grep -c -E '^scale_pin_positions: [a-z]+ M[0-9] .* moved ' $(PIN_CASE_LOG)) -eq 1 \
+		&& grep -q -x -F 'scale_pin_positions: east M4 scan_out[2] moved 0.048 um from 124.812 to 124.860 um, 0.384 um after scan_out[4]' \
+			$(PIN_CASE_LOG) \
+		&& test $$(grep -c -x -F $(PIN_CASE_ROWS) $(RESULTS)/pin_positions_case.txt) -eq 2 \
+		|| { echo "test-pin-positions: the pitch step did not move scan_out[2] one track on to 0.384 um"; exit 1; }
+	@echo "test-pin-positions: the pitch step moved scan_out[2] one M4 track on to 0.384 um after scan_out[4]"
+
 # LAYOUT
 # Each stage reads the previous stage's database and writes its own database and DEF.
 # $(1) stage file name, $(2) input files, $(3) stage script

@@ -390,8 +390,9 @@ doc/layout_64tags_placed.png: build/dumai_ats_64tags/3_place.odb flow/image.py f
 # CI
 # The sign-off groups that CI runs on every landing, and the checks of each level. Both levels run side by side
 # on part of the cores each, after the kit that they share is built, and each level's output is printed whole when
-# it ends. The levels take the kit as built, since two makes would write its checksum at once. Every part runs
-# even after another has failed, so one landing shows all that fails.
+# it ends. The levels take the kit as built, since two makes would write its checksum at once. The kit, output
+# arc and pin scaling cases follow. Every part runs even after another has failed, so one landing shows all that
+# fails.
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_LEVELS := dumai_ats dumai_ats_64tags
 CI_THREADS := 7
@@ -404,6 +405,7 @@ ci: kit
 	status=0; \
 	$(MAKE) -k -j 2 --output-sync=recurse $(addprefix ci-level-,$(CI_LEVELS)) || status=1; \
 	$(MAKE) -k test-kit-check test-output-arc-check || status=1; \
+	$(MAKE) -k -o $(KIT).manifest LEVEL=dumai_ats_64tags test-pin-positions || status=1; \
 	echo "ci: status $$status"; \
 	exit $$status
 
@@ -442,6 +444,7 @@ signoff: kit
 	status=0; \
 	$(MAKE) -k -j 2 --output-sync=recurse $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || status=1; \
 	$(MAKE) -k test-kit-check test-output-arc-check || status=1; \
+	$(MAKE) -k -o $(KIT).manifest LEVEL=dumai_ats_64tags test-pin-positions || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 		echo "signoff: $$level $$(tail -n 1 build/$$level/logs/signoff.log 2>/dev/null)"; \
 		grep -E '^signoff-level: ' build/$$level/logs/signoff_level.log 2>/dev/null \

@@ -53,12 +53,16 @@ path classes, 64 run 1  placement    -1.0 ps   -1.0 ps  -         -             
 path classes, 64 run 2  placement    +90.4 ps  0        -         -             -         53.2% util   path-classes-64tags
 64 routed, 2bccf56      sign-off     +51.8 ps  0        +14.0 ps  3 edges adj.  0         56.4% util   trial-64tags
 48 rebuilt, c43bfdb     global route +61.3 ps  0        +12.2 ps  5 edges adj.  -         56.3% util   trial-64tags
+failing cases, dde0756  simulation   -         -        -         -             -         -            failing-cases-64tags
+freeze fix cells        synthesis    -         -        -         -             -         -            freeze-fix-cells
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The global route
 rows are after the route stage's repairs on global routes, without detailed routing. The sign-off
 rows of releases 2.0 and 2.1 ran some of the command's groups, and their records say which. The final row of
 2.1 is timed by the router's own extraction. The bench at 1 GHz (bench-1ghz), the bench at 64 tags (bench-64tags)
-and the own simulation checks at both tag counts (port-trace-64tags) ran no layout. The path-class rows are the
+and the own simulation checks at both tag counts (port-trace-64tags) ran no layout, nor did the failing cases of
+the refill bound and the memory map check (failing-cases-64tags) and the synthesis reruns around the freeze fix
+(freeze-fix-cells). The path-class rows are the
 class report's whole design, on release 2.1's layout with the parasitics of its sign-off record run and on the
 64-tag trial placements.

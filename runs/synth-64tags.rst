@@ -36,7 +36,9 @@ Against 6b952f0
 
 The plan expected about 71,400 cells at 64 tags, from 6b952f0's 71,146 and the changes since. The count is
 1,962 lower. To find where, we synthesized each later commit that changed the RTL with the tag count set to 64
-in a scratch copy, with the same synthesis and settings as above:
+in a scratch copy. The 7e36eb0 and 3ce909f rows reproduce only with each commit's own synthesis settings
+(``clk`` at 1,111 ps, full adders allowed), not with the settings above as first written here; the freeze-fix-cells
+record gives the reruns with both:
 
 =========== ======================================================= ============ ============
 commit      change                                                  64 tags      48 tags
@@ -51,8 +53,10 @@ commit      change                                                  64 tags     
 
 Counts are by unit. 6b952f0 reproduces exactly with today's synthesis, so the tool did not change the figure.
 The change of 3ce909f took 2,369 cells off at 64 tags against 179 at 48, most of it in the reconciler (-891),
-the coalescer (-434), the tag table (-363) and the dispatcher (-261). We did not trace which per-tag structure
-synthesis simplified. The later changes added 456 cells at 64 tags.
+the coalescer (-434), the tag table (-363) and the dispatcher (-261). The later changes added 456 cells at 64
+tags, and these rows too may mix the RTL's changes with the settings'. The freeze-fix-cells record traces the
+2,369 cells: no structure was merged, and the netlist before the fix at 64 tags is an outlier form of synthesis
+(about 2,000 cells above four other seeds of the same RTL).
 
 Planned size
 ------------

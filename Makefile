@@ -327,6 +327,17 @@ check-final: final
 	$(call run_check,check_vt_share,$(call layout_stage,scripts/check_vt_share.tcl))
 	$(call run_check,check_clock_tree,$(call layout_stage,scripts/check_clock_tree.tcl))
 
+# The same measures on the routed database, before the final stage corrects the roots' balance on extracted wires.
+# They are recorded, not judged, so the target needs every figure and ignores the verdicts.
+.PHONY: clock-tree-route
+
+clock-tree-route: $(RESULTS)/5_route.odb
+	@mkdir -p $(LOGS)
+	CLOCK_STAGE=route $(call layout_stage,scripts/check_clock_tree.tcl) > $(LOGS)/clock_tree_route.log 2>&1; \
+		grep -E '^check_clock_tree: (pass|FAIL) ' $(LOGS)/clock_tree_route.log | sed 's/^check_clock_tree: /clock_tree_route: /'; \
+		test $$(grep -c -E '^check_clock_tree: (pass|FAIL) +(slow|fast) +(mean arrival|port registers) ' \
+			$(LOGS)/clock_tree_route.log) -eq 4 || { tail -n 30 $(LOGS)/clock_tree_route.log; exit 1; }
+
 # The moved pin case names the positions that the level's pins keep, as the flow's settings give them
 PIN_ORIGIN := $(if $(filter dumai_ats,$(LEVEL)),release 1.0,the 64-tag outline)
 
@@ -432,7 +443,7 @@ SIGNOFF_FLAGS :=
 SIGNOFF_LEVELS := $(CI_LEVELS)
 SIGNOFF_THREADS := 7
 SIGNOFF_VERDICT := $(if $(findstring --only,$(SIGNOFF_FLAGS)),(PASS|PARTIAL),PASS)
-RELEASE_CHECKS := check-final test-final-checks scan-shift test-scan-shift reset-unknown test-reset-unknown \
+RELEASE_CHECKS := check-final test-final-checks clock-tree-route scan-shift test-scan-shift reset-unknown test-reset-unknown \
 	test-views worst-paths test-worst-paths path-classes test-path-classes memory-map test-memory-map \
 	port-trace test-port-trace equiv
 

@@ -3,7 +3,16 @@ source scripts/port_registers.tcl
 
 # The two trees start at their own ports and meet on single-cycle paths, so their mean arrivals at the registers
 # must stay within 20 ps of each other at every corner. Insertion and skew of each tree are reported beside it.
-read_db $results_dir/6_final.odb
+# CLOCK_STAGE=route measures the routed database before the final stage's root correction.
+set stage final
+if {[info exists env(CLOCK_STAGE)]} {
+    set stage $env(CLOCK_STAGE)
+}
+set databases {route 5_route final 6_final}
+if {![dict exists $databases $stage]} {
+    error "check_clock_tree: no stage $stage"
+}
+read_db $results_dir/[dict get $databases $stage].odb
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
     foreach lib [corner_libs $corner] {
@@ -14,9 +23,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $results_dir/reports/check_clock_tree.spef
+set spef $results_dir/reports/check_clock_tree[expr {$stage eq "final" ? "" : "_$stage"}].spef
+write_spef $spef
 foreach corner $timing_corners {
-    read_spef -corner $corner $results_dir/reports/check_clock_tree.spef
+    read_spef -corner $corner $spef
 }
 if {[info exists env(CHECK_CASE)]} {
     source $env(CHECK_CASE)

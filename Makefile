@@ -394,6 +394,10 @@ $(RESULTS)/3_place.png: $(RESULTS)/3_place.odb flow/image.py flow/setup.tcl
 doc/layout.png: $(RESULTS)/6_final.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,960,readme_image)
 
+# The routed 64-tag block at the head of the README
+doc/layout_64tags.png: build/dumai_ats_64tags/6_final.odb flow/image.py flow/setup.tcl
+	$(call draw_layout,$@,960,layout_64tags_image,build/dumai_ats_64tags/6_final.def)
+
 # The placed 64-tag trial of its run record
 doc/layout_64tags_placed.png: build/dumai_ats_64tags/3_place.odb flow/image.py flow/setup.tcl
 	$(call draw_layout,$@,960,layout_64tags_placed_image,build/dumai_ats_64tags/3_place.def)

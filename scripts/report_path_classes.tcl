@@ -151,7 +151,9 @@ set per_tag_classes [list \
     "dispatcher tag select" [list -from [registers_of {u_dispatcher.output_select[*}] -to $data_ends]]
 
 # Other classes
-# The slot clock gates are the coalescer's 512 waiter slots, which do not grow with the tag count
+# The slot clock gates are the coalescer's 512 waiter slots, which do not grow with the tag count. The core reset
+# reaches the reconciler's cache-side valid register through a clear term shared with its north port registers,
+# so its slack rests on where that gate is placed.
 set other_classes [list \
     "register-block event counters" [list -to [data_pins [registers_of {u_register_block.counter*}]]] \
     "reg_clk to clk, age limit" [list -from [matched u_register_block.age_value*/CLK [get_pins -quiet u_register_block.age_value*/CLK]] -to $core_clock_ends] \
@@ -161,6 +163,8 @@ set other_classes [list \
     "coalescer open-window count" [list -to [data_pins [registers_of {u_coalescer.open_windows*}]]] \
     "slot clock-gate enables" [list -to [matched *slot_gate*/ENA [get_pins -quiet -hierarchical *slot_gate*/ENA]]] \
     "ctl_inv_valid input" [list -from [get_ports ctl_inv_valid]] \
+    "core reset into cache_inv_valid" [list -from [get_ports rst_n] \
+        -to [data_pins [registers_of {u_invalidation_reconciler.cache_inv_valid*}]]] \
     "controller inputs" [list -from [get_ports ctl_* -filter "direction == input"]] \
     "controller outputs" [list -to [get_ports ctl_* -filter "direction == output"]] \
     "cache inputs" [list -from [get_ports cache_* -filter "direction == input"]] \

@@ -475,12 +475,13 @@ $(addprefix signoff-level-,$(CI_LEVELS)):
 		> build/$(patsubst signoff-level-%,%,$@)/logs/signoff_level.log 2>&1; \
 	status=$$?; cat build/$(patsubst signoff-level-%,%,$@)/logs/signoff_level.log; exit $$status
 
-signoff-level:
+# The kit is built first, and the makes inside take it as built, since a level beside this one may be reading it
+signoff-level: kit
 	@mkdir -p $(LOGS)
 	status=0; \
-	$(MAKE) gds $(VIEWS)/work/compared image || status=1; \
+	$(MAKE) -o $(KIT).manifest gds $(VIEWS)/work/compared image || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; \
-	$(MAKE) -k $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) -k -o $(KIT).manifest $(RELEASE_CHECKS) || status=1; \
 	tail -n 1 $(LOGS)/signoff.log | grep -q -E '^SIGNOFF $(SIGNOFF_VERDICT) ' || status=1; \
 	echo "signoff-level: $(LEVEL) status $$status"; \
 	exit $$status

@@ -19,6 +19,26 @@ dumai_ats,synth_cells,61548
 dumai_ats,timed_endpoints,121460
 dumai_ats,translations_per_kcycle_per_tag,7.86875
 dumai_ats,wire_length_um,600693
+dumai_ats_64tags,bench_busy_fill_cycles,11
+dumai_ats_64tags,bench_busy_reissue_cycles,16
+dumai_ats_64tags,bench_cpl_to_fill_cycles,7
+dumai_ats_64tags,bench_pair_wait_cycles,4
+dumai_ats_64tags,bench_stream_holds,305
+dumai_ats_64tags,bench_tags,64
+dumai_ats_64tags,bench_translations_per_kcycle,503.6
+dumai_ats_64tags,cell_area_um2,15683.5
+dumai_ats_64tags,core_area_um2,33872.4
+dumai_ats_64tags,die_area_um2,35495.5
+dumai_ats_64tags,excepted_endpoints,0
+dumai_ats_64tags,exceptions,1
+dumai_ats_64tags,hold_slack_ns,0.014306
+dumai_ats_64tags,period_ns,1
+dumai_ats_64tags,power_mw,63.8732
+dumai_ats_64tags,setup_slack_ns,0.034544
+dumai_ats_64tags,synth_cells,69184
+dumai_ats_64tags,timed_endpoints,133364
+dumai_ats_64tags,translations_per_kcycle_per_tag,7.86875
+dumai_ats_64tags,wire_length_um,685314
 dumai_ats_eco1,bench_busy_fill_cycles,11
 dumai_ats_eco1,bench_busy_reissue_cycles,11
 dumai_ats_eco1,bench_cpl_to_fill_cycles,7

@@ -55,6 +55,11 @@ path classes, 64 run 2  placement    +90.4 ps  0        -         -             
 48 rebuilt, c43bfdb     global route +61.3 ps  0        +12.2 ps  5 edges adj.  -         56.3% util   trial-64tags
 failing cases, dde0756  simulation   -         -        -         -             -         -            failing-cases-64tags
 freeze fix cells        synthesis    -         -        -         -             -         -            freeze-fix-cells
+64 first pass, b3a6259  final        +49.1 ps  0        +14.5 ps  -             0         56.4% util   full-pass-64tags
+64 root moved, b403332  final        +31.8 ps  0        +14.9 ps  2 edges adj.  0         56.6% util   full-pass-64tags
+48 record, f45727b      sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   full-pass-64tags
+64 record, e3ca229      sign-off     +34.5 ps  0        +14.3 ps  2 edges adj.  0         56.6% util   full-pass-64tags
+path classes, 3.0       final        +34.6 ps  0        +14.3 ps  -             -         -            path-classes-64tags
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The global route
@@ -63,6 +68,6 @@ rows of releases 2.0 and 2.1 ran some of the command's groups, and their records
 2.1 is timed by the router's own extraction. The bench at 1 GHz (bench-1ghz), the bench at 64 tags (bench-64tags)
 and the own simulation checks at both tag counts (port-trace-64tags) ran no layout, nor did the failing cases of
 the refill bound and the memory map check (failing-cases-64tags) and the synthesis reruns around the freeze fix
-(freeze-fix-cells). The path-class rows are the
-class report's whole design, on release 2.1's layout with the parasitics of its sign-off record run and on the
-64-tag trial placements.
+(freeze-fix-cells). The path-class rows are the class report's whole design, on release 2.1's layout with the
+parasitics of its sign-off record run, on the 64-tag trial placements, and on the final layouts of release 3.0's
+record runs (the 64-tag level's figures).

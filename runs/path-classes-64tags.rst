@@ -261,3 +261,65 @@ Open points:
   of ``cache_inv_valid`` hangs behind the buffers of the register's internal loads, 55 um north of the pin.
 - The d526def column comes from the trial's first floorplan, before it was committed, and holds for that
   database only.
+
+Full pass of release 3.0
+------------------------
+
+The report has one class more since then: the core reset into the reconciler's ``cache_inv_valid`` register
+(from ``rst_n`` to that register's data pin), whose slack rests on where the clear term that it shares with the
+north port registers is placed. It gave +121.5 ps on the 64-tag placement of commit b403332, timed with ideal
+clocks.
+
+``make path-classes`` ran on both levels' final layouts in the record runs of release 3.0 (48 tags at commit
+f45727b, the layout of release 2.1; 64 tags at commit e3ca229, the level's signed-off layout), with the parasitics
+of each level's whole sign-off run:
+
+====================================== ========== ========== ========== ==========
+class                                  48 tags,   48 tags,   64 tags,   64 tags,
+                                       SS         FF         SS         FF
+====================================== ========== ========== ========== ==========
+tag table free tag                     +78.6      +67.4      +211.6     +54.4
+tag table reissue tag                  +155.1     +58.1      +143.8     +58.7
+allocated tag decode                   +219.9     +86.5      +218.6     +90.6
+per-tag clock-gate enables             +219.9     +104.3     +218.6     +112.0
+tag table DONE queue and states        +171.3     +42.6      +165.8     +38.1
+tag table DONE queue                   +163.6     +43.5      +165.8     +41.6
+tag table states                       +267.4     +33.1      +202.5     +31.3
+invalidation match                     +148.8     +43.3      +136.8     +39.2
+invalidation match, tags               +167.5     +43.3      +136.8     +39.2
+invalidation match, windows            +148.8     +64.5      +146.5     +57.9
+invalidation snapshot and stale        +353.9     +31.9      +300.8     +29.7
+tracker page-map read                  +156.7     +48.8      +144.7     +50.5
+tracker completion tag decode          +157.3     +30.9      +192.8     +28.2
+dispatcher tag select                  +203.1     +91.0      +170.2     +68.7
+register-block event counters          +85.6      +34.2      +104.1     +31.8
+``reg_clk`` to ``clk``, age limit      +635.9     +19.0      +557.3     +55.4
+``reg_clk`` to ``clk``, other          +332.2     +19.0      +271.2     +48.2
+``clk`` to ``reg_clk``                 +220.5     +45.6      +299.9     +35.2
+tracker address-error count            +166.6     +100.7     +194.4     +90.9
+coalescer open-window count            +144.9     +89.5      +156.9     +58.6
+slot clock-gate enables                +167.4     +68.0      +141.4     +68.3
+``ctl_inv_valid`` input                +68.7      +31.8      +59.1      +39.6
+core reset into ``cache_inv_valid``    +87.5      +94.3      +51.9      +120.0
+controller inputs                      +68.7      +22.5      +46.6      +24.9
+controller outputs                     +160.4     +30.0      +144.8     +29.0
+cache inputs                           +233.7     +22.8      +160.2     +19.6
+cache outputs                          +179.2     +30.7      +203.1     +25.9
+AXI4-Lite ports                        +756.8     +12.8      +740.8     +15.7
+whole design                           +60.9      +11.2      +34.6      +14.3
+====================================== ========== ========== ========== ==========
+
+Slacks are in ps, setup at SS and hold at FF, in ``func`` mode. The 48-tag columns equal the release 2.1 final
+columns above, since the layout is the same, and the reset class reads +87.5 ps there.
+
+At 64 tags no class fails, so the RTL fixes planned at the causes above were not made (design specification,
+Release 3.0). The per-tag classes keep at least +136.8 ps of setup, the invalidation match through its 64 tag
+comparators being the thinnest, and the free-tag encoder, the thinnest per-tag class at 48 tags, keeps +211.6 ps.
+The thinnest classes are the whole design (+34.6 ps, the scan input into its chain's first flop that the full-pass
+record describes), the controller inputs (+46.6 ps), the core reset into ``cache_inv_valid`` (+51.9 ps) and
+``ctl_inv_valid`` into the ``held`` count (+59.1 ps). The reset class lost 35.6 ps against 48 tags. Its worst path
+runs from the pin's input buffer through two inverters to the shared clear gate (``_4040_``, an AND2), a repair
+buffer and the register's own gate, and carries three hold buffers (117 ps of the 349 ps from the pin). We did not
+place its stages on the layout at this pass. Its fix stays planned: a registered reset copy of its own for that
+register. The report reads the whole design 0.1 ps
+above the sign-off command's +34.5 ps.

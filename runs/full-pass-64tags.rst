@@ -14,15 +14,16 @@ the whole sign-off run 8 and 7 cores.
 Power grid over the whole core
 ------------------------------
 
-On the trial the M9 straps kept release 1.0's 21.6 um pitch. Ten pairs of 1.6 um straps with 1.6 um between them,
-from 2.16 um inside the core's west edge, end 0.11 um inside the 48-tag core's east edge, but 9.1 um short of
-the 64-tag core's, which is 9.0 um wider. The reconciler's east cells there had no strap above them.
+On the trial the M9 straps kept release 1.0's 21.6 um pitch. Ten pairs of 1.6 um straps, the first centred 2.16 um
+inside the core's west edge, end 0.91 um inside the 48-tag core's east edge, but 9.9 um short of the 64-tag
+core's, which is 9.0 um wider. The reconciler's east cells there had no strap above them.
 
-The M9 pitch is now a setting of each level (``flow/setup.tcl``). The 64-tag level takes 22.4 um, 280 M9 tracks,
-the whole multiple of the track that spreads the ten pairs furthest without passing the east edge less the west
-offset: the last pair ends 1.93 um inside the east edge, against 2.16 um at the west. The M8 straps (21.6 um
-pitch, horizontal) already end 2.76 um below the 64-tag core's north edge, and the M7 straps 2.6 um inside its
-east edge, so they keep their pitch. The 48-tag level keeps 21.6 um and its final DEF is unchanged.
+The M9 pitch is now a setting of each level (``flow/setup.tcl``). The 64-tag level takes 22.4 um (280 M9
+tracks), and its last strap ends 2.73 um inside the east edge, where the first strap's edge stands 1.36 um inside
+the west edge (final DEF). A pitch of 281 or 282 tracks would also fit, ending 2.0 and 1.3 um inside. The M8
+straps (21.6 um pitch, horizontal) already reach within 3.56 um of the 64-tag core's north edge and the M7 straps
+within 2.85 um of its east edge, so they keep their pitch. The 48-tag level keeps 21.6 um, and its final DEF is
+unchanged.
 
 The sign-off command's IR drop group found the block's VDD and VSS over ten pin shapes each on M9 at 64 tags,
 one for every strap.

@@ -40,8 +40,8 @@ core area        31,007 um2                33,421 um2                33,872 um2
 taps             141 um2                   145 um2                   146 um2
 ================ ========================= ========================= =========================
 
-The second run's outline is the level's outline in ``flow/setup.tcl``. It stays a trial outline until the level's
-first full pass fixes it.
+The second run's outline is the level's outline in ``flow/setup.tcl``. The RTL freeze of release 3.0 fixed it, and
+the level's full pass signed it off (Full pass at 64 tags).
 
 Floorplan
 ---------

@@ -671,7 +671,8 @@ Release 3.0: the 64-tag level
 Release 3.0 adds the block at the planned tag count as a second level, ``dumai_ats_64tags``, built from the same
 RTL, testbench, constraints and flow with 64 tags in place of 48. It gives one translation every two cycles, about
 500 per 1,000 cycles at 1 GHz against 378 with 48 tags, and it uses every row of the ten macros. The level
-``dumai_ats`` stays as release 2.1 built it, and release 2.1 stays buildable from its commit.
+``dumai_ats`` keeps the final layout of release 2.1, and release 2.1 stays buildable from its commit. ``make
+signoff`` and ``make release`` sign off both levels.
 
 ==================================== ================================ ================================
 item                                 ``dumai_ats``                    ``dumai_ats_64tags``
@@ -680,13 +681,24 @@ tags                                 48                               64
 design file                          ``design.json``                  ``designs/dumai_ats_64tags.json``
 sign-off configuration               ``signoff/dumai_ats.toml``       ``signoff/dumai_ats_64tags.toml``
 build                                ``make TARGET``                  ``make TARGET LEVEL=dumai_ats_64tags``
-core height, rows                    154.0 um, 570                    160.92 um, 596 (trial)
-die                                  205.794 x 158.32 um              214.812 x 165.24 um (trial)
+core height, rows                    154.0 um, 570                    160.92 um, 596
+die                                  205.794 x 158.32 um              214.812 x 165.24 um
 pins                                 release 1.0's rectangles         1.0's, spread over the longer
                                                                       edges (``flow/pin_positions_64tags.txt``)
+M9 strap pitch                       21.6 um                          22.4 um
+hand-off views                       ``build/dumai_ats/views/``       ``build/dumai_ats_64tags/views/``
 ==================================== ================================ ================================
 
-Top module, ports, clocks, resets, modes, port prefixes and macro instances are the same at both levels.
+Top module, ports, clocks, resets, modes, port prefixes and macro instances are the same at both levels, so the
+views of both levels carry the module name ``dumai_ats``, each in its level's build folder.
+
+The figures of the signed-off layouts below come from the record run of release 3.0 (runs, Full pass at 64 tags,
+Record runs). ``make signoff SIGNOFF_FLAGS=--record`` at commit f45727b signed off the 48-tag level on release
+2.1's final layout (final DEF sha256 43234e119e5d), with the figures of release 2.1. In that run the 64-tag
+level's sign-off stopped at its start, because its output folder held files that the command had not written. The
+level was then signed off alone with the same command at commit e3ca229, which builds the same layout (final DEF
+sha256 06cb1131a4f4). Both levels gave SIGNOFF PASS with 29 checks passed, and every own check of the 64-tag
+level passed.
 
 Tag count
 ~~~~~~~~~
@@ -712,14 +724,17 @@ standard cells at synthesis    10,857.9 um2   12,089.5 um2   +11.3%
 
 The reconciler's range copies and compares (+4,233 cells), the tracker's owed bytes and page maps (+1,457), the tag
 table (+1,230) and the dispatcher (+489) carry the growth. The standard-cell area grows less than the count, since
-most added cells are small compare and multiplexer cells. The cell ceiling stays at 100,000.
+most added cells are small compare and multiplexer cells. The cell ceiling stays at 100,000. The record run of
+release 3.0 synthesized the same 69,184 cells and placed 85,072, so layout added about 15,900 at 64 tags against
+about 12,000 at 48.
 
 Throughput
 ~~~~~~~~~~
 
 A tag's round does not change with the tag count, so the rate grows with it. The workload run at 64 tags gave
 503.6 translations per 1,000 cycles, 7.87 per tag as at 48, and the latency run 7 cycles from completion to fill
-(Bench at 64 tags). The utilization table under Throughput is at 64 tags.
+(Bench at 64 tags). The bench of the record run of release 3.0 gave the same figures on the RTL. The utilization
+table under Throughput is at 64 tags.
 
 Outline
 ~~~~~~~
@@ -728,9 +743,22 @@ The outline scales release 2.1's 13,951 um2 of routed standard cells by their gr
 the macros), which gives 15,533 um2. With the 3,357 um2 of macros and 145 um2 of taps at 56% that asks for a core
 of 33,993 um2, and a die at 1.3:1 with the 2.16 um margin has a core of (1.3 (h + 4.32) - 4.32) h for a core
 height h, so h is 161.2 um. A first trial sized from the synthesis totals, which include the macros, took 159.84
-um and reached 56.6% after the global route. The trial outline takes 596 rows (160.92 um), where the die is 1.3:1
-on whole sites, and reached 56.2% (Trial floorplan and placement at 64 tags). The outline is fixed from the level's
-first full pass, when its die joins the specification's limits.
+um and reached 56.6% after the global route. The second trial took 596 rows (160.92 um), where the die is 1.3:1
+on whole sites, and reached 56.2% (Trial floorplan and placement at 64 tags).
+
+The outline was fixed at the RTL freeze of release 3.0:
+
+============ ======================== =========== ===========================================================
+item         size                     area        notes
+============ ======================== =========== ===========================================================
+die          214.812 x 165.24 um      35,496 um2  1.3000:1, 9.018 um wider and 6.92 um taller than at 48 tags
+core         210.492 x 160.92 um      33,872 um2  596 rows of 0.27 um
+utilization                                       56.6% routed (floorplan check, record run of release 3.0)
+============ ======================== =========== ===========================================================
+
+The die area is within the specification's die area goal of 35,496 um2 for the level, and the sign-off
+configuration holds the die's width and height as goals, so a run on another outline fails. In the record run of
+release 3.0 the goals group passed on all three.
 
 Floorplan
 ~~~~~~~~~
@@ -741,30 +769,167 @@ does not grow. The 9.0 um of added width therefore lies east of the columns, whe
 table grow beside the channel's top and around the regfiles. The stack keeps its base above the south port
 registers, so the 7.0 um of added height goes to the north band (55.1 um against 48.1 um). Every pin keeps
 release 1.0's edge, layer, size and order, and its centre is scaled along the edge by the ratio of the edge
-lengths onto a track of its layer (``make pin-positions``). The power grid keeps its stripes and pitches over the
-larger core.
+lengths onto a track of its layer (``make pin-positions``). On the final layout the floorplan check found none of
+the 1,705 signal pins off its place in the level's pin file, and the 1,283 port registers within 8.2 um of their
+pins. The power grid keeps its stripes and pitches over the larger core, except the M9 straps (Power grid at 64
+tags).
+
+Power grid at 64 tags
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of the 48-tag level (Power grid) with one setting per level, the pitch of the M9 straps that are
+the block's supply pins. Ten pairs of 1.6 um VSS and VDD straps, 1.6 um apart, start with the first strap's centre
+2.16 um inside the core's west edge. At 21.6 um the last pair ends 0.91 um inside the 48-tag core's east edge. On
+the 64-tag trial, whose core is 9.0 um wider, it ended 9.9 um short of the east edge, and the reconciler's
+east cells had no M9 strap above them (Trial floorplan and placement at 64 tags).
+
+The 64-tag level therefore takes 22.4 um, which is 280 tracks of M9. Its straps span the whole core width, and
+the last pair ends 2.73 um inside the east edge (final DEF of the record run of release 3.0). M8 and the layers
+below keep their pitches, and the 48-tag level keeps 21.6 um, so its layout does not change.
+
+The sign-off command's power and IR drop groups on the workload activity at the typical corner, in the record run
+of release 3.0:
+
+================================ ============================= =============================
+figure                           48 tags                       64 tags
+================================ ============================= =============================
+power                            61.0 mW                       63.9 mW
+of which macros                  45.4 mW                       45.4 mW
+of which clock trees             6.4 mW                        8.2 mW
+static drop on VDD               12.1 mV, 1.73%                10.9 mV, 1.56%
+static drop on VSS               11.4 mV, 1.62%                11.6 mV, 1.65%
+worst point, both rails          CTX1, (166.18, 100.32) um     CTX1, (166.18, 100.32) um
+================================ ============================= =============================
+
+The drop peaks over the context regfile CTX1 at both levels, at the same point, since the macros keep their
+places. It stays within the 2% (14 mV) allowed on each rail. Power and IR drop are estimates, because the macros'
+power is only what their typical-only Liberty views and the specification's macro figures give. We did not trace
+why the drop on VDD fell and that on VSS rose against 48 tags.
+
+Clock trees at 64 tags
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built and balanced as at 48 tags (Clocks), with one step added for the 64-tag level. Once the two
+trees are balanced, the first buffer of a clock port's tree moves beside its pin if it stands more than 20 um
+away, and the trees are balanced again.
+
+At 64 tags the tree builder put the ``clk`` tree's first buffer 85 um from the pin, so the port drove about 85 um
+of wire ahead of the tree. The Liberty views then read every ``clk`` port 2.5 to 3.05 ps apart from the block's
+own timing, and 1,317, 1,477 and 2,012 of the 3,406 checks failed at the slow, typical and fast corners. Which term
+of the timing model carries the difference was not traced. With the buffer beside the pin no check failed, and in
+the record run of release 3.0 the views agree with the block on every check at all three corners, within 1.74 ps.
+At 48 tags the ``clk`` tree's first buffer stands 10 um from the pin, so the 48-tag layout is unchanged (runs,
+Full pass at 64 tags, The clock roots beside their pins).
+
+The final stage balances the roots again on extracted wires when the mean arrivals of ``clk`` and ``reg_clk`` lie
+more than 13 ps apart at SS. ``make clock-tree-route`` takes the clock tree check's measures on the routed
+database before that correction, and ``make check-final`` on the final one. In the record run of release 3.0:
+
+=========================================== ================ ================ =============== ===============
+measure (clock tree check)                  48 tags, routed  48 tags, final   64 tags, routed 64 tags, final
+=========================================== ================ ================ =============== ===============
+mean arrival at SS, ``clk`` and ``reg_clk`` 299.5, 319.9 ps  299.5, 295.5 ps  284.7, 294.2 ps 284.7, 294.3 ps
+``clk`` less ``reg_clk`` at SS              -20.3 ps         +4.1 ps          -9.4 ps         -9.6 ps
+mean arrival at FF, ``clk`` and ``reg_clk`` 181.2, 189.0 ps  181.2, 174.8 ps  181.5, 172.2 ps 181.5, 172.3 ps
+``clk`` less ``reg_clk`` at FF              -7.8 ps          +6.4 ps          +9.3 ps         +9.2 ps
+port registers from their mean, SS          -9.0 to +12.4 ps -9.0 to +12.4 ps -8.4 to +9.0 ps -8.4 to +9.0 ps
+port registers from their mean, FF          -6.5 to +7.2 ps  -6.5 to +7.2 ps  -4.6 to +5.4 ps -4.6 to +5.5 ps
+=========================================== ================ ================ =============== ===============
+
+At 48 tags the routed trees stood 20.3 ps apart at SS, and the final stage took a balance buffer out of the
+``reg_clk`` tree, as in release 2.1. At 64 tags they stood 9.4 ps apart, within the 13 ps, and the final stage
+left the roots as they were. The check's 20 ps between the trees holds on both final layouts, and its 1,283 port
+registers lie within 12.4 ps of their clock's mean at both levels against the 50 ps allowed. The sign-off
+clocks group reads the ``clk`` port registers within 10.0 ps of the tree's mean at SS at 64 tags (12.4 ps at 48).
+
+Scan chains at 64 tags
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 64-tag netlist has 25,668 scan flops and 756 clock gates. The chains are stitched by the same rule, so each
+clock's chains are balanced to within one flop:
+
+=========== ============================ ============================
+clock       48 tags                      64 tags
+=========== ============================ ============================
+``clk``     15 chains of 1,544 or 1,545  15 chains of 1,701 or 1,702
+``reg_clk`` one chain of 144             one chain of 144
+=========== ============================ ============================
+
+At 64 tags chains 0, 2, 4, 5, 7, 9, 10, 12 and 14 hold 1,702 flops and the other ``clk`` chains 1,701. A full
+load takes 1,702 shift cycles, or 17.0 us at 100 MHz (derived). In the record run of release 3.0 the floorplan
+check found ``scan_en`` on all 26,424 test enables, and the shift simulation (``make scan-shift``) flushed all 16
+chains of the final netlist and checked every bit at ``scan_out``.
+
+Sign-off at 64 tags
+~~~~~~~~~~~~~~~~~~~
+
+The signed-off layouts in the record run of release 3.0, setup at SS 0.63 V 100 C with 5% OCV and hold at FF:
+
+======================================= ================== ================== ==================
+figure                                  limit              48 tags            64 tags
+======================================= ================== ================== ==================
+setup slack, ``func``, SS               >= 0 at 1.000 ns   +68.0 ps           +34.5 ps
+hold slack, FF                          >= 0               +11.2 ps           +14.3 ps
+``shift`` setup slack, SS               10 ns              +5.69 ns           +5.59 ns
+port registers from the tree's mean     <= 50 ps           12.4 ps            10.0 ps
+utilization (floorplan check)           56% +- 1           56.3%              56.6%
+SLVT share                              <= 25%             1.7%               1.9%
+translations per 1,000 cycles and tag   >= 7.8             7.87               7.87
+======================================= ================== ================== ==================
+
+At 64 tags sign-off names a scan input as the worst setup path: ``scan_in[1]`` into the first flop of its chain,
+the reconciler's ``g_slot[0].u_slot.request[25]``, a path of ten buffers and inverters and no logic. The worst
+path through logic follows at +46.7 ps, from ``ctl_ic_ready`` into the reconciler's ``held[3]``. The worst hold
+path is a scan link of the tracker's ``cpl_tag``, and the worst ``shift`` setup path is ``scan_en`` into a clock
+gate of the coalescer's waiter slots. Setup is 17.3 ps thinner than on the routed trial, where ``scan_in[15]``
+was the worst path at +51.8 ps. On the same flow the final stage read +49.1 ps in the router's timer before the
+``clk`` root's move and +31.8 ps after it (runs, Full pass at 64 tags). Every path that touches a macro is an
+estimate.
 
 Timing at 64 tags
 ~~~~~~~~~~~~~~~~~
 
-The trial placement met setup at SS with +90.5 ps, and the global route with +57.1 ps on ``ctl_inv_valid`` into
-the reconciler's ``held`` count, as at 48 tags. Every per-tag class keeps at least +130 ps at placement (runs, Path
-classes at 64 tags). Routed as a trial, the level passed the sign-off command's timing with +51.8 ps of setup at
-SS and +14.0 ps of hold at FF (Trial floorplan and placement at 64 tags). The classes that lose most against release 2.1 have causes in the RTL that the first timing
-work of release 3.0 takes up, each with equal port traces at both tag counts:
+No path class failed on the trial placement of the fixed outline, nor on the signed-off layout. The trial
+placement met setup at SS with +90.5 ps, and every per-tag class kept at least +130 ps there (runs, Path classes at
+64 tags). The RTL of release 2.1 was therefore frozen for release 3.0 with ``DUMAI_ATS_TAGS`` at 64, and no RTL
+fix was made.
 
-- The tracker decodes its span tag from the Translation Request's header register at the north pins, 107 um
-  from its page maps. A span-tag register of its own in the request builder puts the decode among the maps.
-- The dispatch tag's select fans out over the page-map array before a 64-term reduction. A second head-tag
-  register for the map read puts that decode among the maps.
-- The DONE queue's write runs through release 1.1's grant. The own-tag compare can come from registered inputs
-  a cycle earlier.
-- The core reset reaches the reconciler's cache-side valid register through one clear term that it shares with
-  the north port registers. A registered reset copy of its own puts the clear term at the register.
-- ``ctl_inv_valid`` arrives at half the period and then runs through the ``held`` count's add and subtract, ten
-  cells into ``held[3]``. It is the worst path at both tag counts, and in release 2.1 it lost 98 ps from
-  placement to the final layout. The count's next values one up and one down can be formed from the register
-  alone, so that the two transfers only select among them.
+On the signed-off layouts the class report, timed with the parasitics of the sign-off runs at SS, gives these
+thinnest classes:
+
+=================================== ========== ==========
+class                               48 tags    64 tags
+=================================== ========== ==========
+whole design                        +60.9 ps   +34.6 ps
+controller inputs                   +68.7 ps   +46.6 ps
+core reset into ``cache_inv_valid`` +87.5 ps   +51.9 ps
+``ctl_inv_valid`` input             +68.7 ps   +59.1 ps
+register-block event counters       +85.6 ps   +104.1 ps
+invalidation match, tags            +167.5 ps  +136.8 ps
+tag table reissue tag               +155.1 ps  +143.8 ps
+tracker page-map read               +156.7 ps  +144.7 ps
+tag table free tag                  +78.6 ps   +211.6 ps
+=================================== ========== ==========
+
+The report's timer reads output paths lower than sign-off does, so at 48 tags its whole design, a path to
+``scan_out[11]``, lies 7.1 ps below sign-off's worst path. At 64 tags it reads sign-off's worst path within
+0.1 ps.
+
+At 64 tags every per-tag class keeps at least +136.8 ps. The thinnest classes are port paths into the
+reconciler: the scan inputs, ``ctl_ic_ready`` and ``ctl_inv_valid`` into the ``held`` count, and the core reset
+into the cache-side valid register. That reset path failed the first trial placement by 1.0 ps. It has a class of
+its own, since its slack rests on where the placer puts the one clear gate that it shares with the north port
+registers, and it keeps +51.9 ps on the signed-off layout.
+
+The fixes planned at each cause on the trial stay plans. One would be made only for a class that fails at
+sign-off, with equal port traces at both tag counts and a new sign-off of both levels:
+
+- a span-tag register for the tracker in the request builder, so that the allocated tag is decoded among the
+  page maps,
+- a second head-tag register for the page-map read,
+- the DONE queue's own-tag compare from registered inputs a cycle earlier,
+- a registered copy of the core reset for the reconciler's cache-side valid register,
+- the ``held`` count's next values one up and one down formed from the register alone.
 
 Figures and the runs that measured them
 ---------------------------------------
@@ -790,8 +955,28 @@ power on the workload                                         55.7 mW (estimate)
 static IR drop                     within 14 mV a rail        10.9 mV, 1.56% (estimate)   whole sign-off run
 SLVT share                         at most 25%                1.9%                        first full pass
 scan chains on ``clk``             15 of about 1,200          15 of 1,542 or 1,543        first full pass
+cells at synthesis, 64 tags,       about 71,400               69,184                      first synthesis at 64
+release 3.0                                                                               tags
+outline, 64 tags                   1.3:1, core height         214.812 x 165.24 um,        trial floorplan and
+                                   161.2 um                   1.3000:1                    placement at 64 tags
+utilization, 64 tags               56%                        56.6%                       full pass at 64 tags
+translations per 1,000 cycles      7.87                       7.87                        bench at 64 tags, full
+and tag, 64 tags                                                                          pass at 64 tags
+setup slack, ``func``, SS,                                    +34.5 ps (estimate)         full pass at 64 tags
+64 tags
+hold slack, ``func``, FF, 64 tags                             +14.3 ps (estimate)         full pass at 64 tags
+clock latency and skew, 64 tags                               294 ps, 23.6 ps             full pass at 64 tags
+power on the workload, 64 tags                                63.9 mW (estimate)          full pass at 64 tags
+static IR drop, 64 tags            within 14 mV a rail        11.6 mV, 1.65% (estimate)   full pass at 64 tags
+SLVT share, 64 tags                at most 25%                1.9%                        full pass at 64 tags
+scan chains on ``clk``, 64 tags    15, balanced               15 of 1,701 or 1,702        full pass at 64 tags
 ================================== ========================== =========================== ==========================
 
 The whole sign-off run gave SIGNOFF PASS on the first full pass at 48 tags. It passed every bench run on the RTL
 and on the synthesized and final netlists, with 100% line and 99.7% branch coverage, and caught 26 of 30 mutants
 (18 of 20 in control logic).
+
+The rows for 64 tags are the level's figures in release 3.0, measured on its signed-off layout in the record run
+of release 3.0 unless the row names the trial or the bench. That run gave SIGNOFF PASS at both levels. At 64 tags
+it passed every bench run on the RTL and on the synthesized and final netlists, with 100% line and 99.8% branch
+coverage (426 of 427 branches), and caught 29 of 30 mutants (20 of 20 in control logic) and all five faults.

@@ -2,21 +2,29 @@ Dumai-ATS integration notes
 ===========================
 
 Dumai-ATS (``dumai_ats``) sits between the PCIe controller of the SmartNIC's x16 host port and the translation
-cache that the DMA engines share. It is one flat block on ASAP7 with 48 tags and ten SRAM macros. The controller
-lies to its north, the cache next to its south edge and the register master to its west. The ports and their
-behaviour are specified in the interface specification, and the block's sizes and budgets in the design
-specification. Here we give what the chip must provide and what it may rely on.
+cache that the DMA engines share. It is one flat block on ASAP7 with ten SRAM macros, built with 48 or with 64
+tags. The controller lies to its north, the cache next to its south edge and the register master to its west. The
+ports and their behaviour are specified in the interface specification, and the block's sizes and budgets in the
+design specification. Here we give what the chip must provide and what it may rely on.
 
-This is release 2.1 of the block's 1 GHz speed grade. It has the RTL and function of release 2.0, and a layout
-rebuilt from it with the same outline, macro set, power grid and supply pins. Every signal pin lies on the layer
-and rectangle that it had in release 1.0 (see Outline, pins and layers). Release 2.1 is commit 3f70337, and
-chip integration takes its views in the place of those of release 2.0.
+This is release 3.0 of the block's 1 GHz speed grade. It has two levels from one RTL, and a chip takes one of
+them:
 
-Unless a line says otherwise, the figures come from the record run of release 2.1, the whole sign-off run of
-commit de395f4, and from the final layout that it checked. Figures on paths through the macros, on power and on IR
+- ``dumai_ats``, the 48-tag block, is release 2.1 unchanged. It has the same RTL and the same final layout
+  (final DEF sha256 43234e119e5d), with the outline, macro set, power grid and supply pins of release 1.0, and
+  every signal pin on the layer and rectangle that it had in release 1.0 (see Outline, pins and layers). It drops
+  in where releases 1.0, 1.1, 2.0 and 2.1 stood.
+- ``dumai_ats_64tags``, the 64-tag block, is the same RTL with 64 tags on a larger outline of its own, with a third
+  more throughput (see The 64-tag block).
+
+Unless a line says otherwise, the figures of the 48-tag block come from the record run of release 2.1, the whole
+sign-off run of commit de395f4, and from the final layout that it checked. The record run of release 3.0 signed
+off the same layout again at commit f45727b and gave the same figures. The figures of the 64-tag block come from
+the record run of release 3.0, whose sign-off of that level ran at commit e3ca229 on the layout built at f45727b
+(design specification, Release 3.0: the 64-tag level). Figures on paths through the macros, on power and on IR
 drop are estimates, because both macros have typical timing views only (see Macro views).
 
-Against release 2.0 the chip sees these changes:
+Against release 2.0, release 2.1 brought these changes, and the 48-tag block keeps them:
 
 - The Liberty views agree with the block's own timing on every signal port at all three corners. The views of
   release 2.0 read the setup of ``ctl_ic_ready`` and ``ctl_inv_valid`` up to 9.4 ps better than the block, and
@@ -28,19 +36,189 @@ Against release 2.0 the chip sees these changes:
 
 Against release 1.1, release 2.0 brought ``clk`` at 1.000 ns and ``reg_clk`` at 2.000 ns with the same budgets,
 scan chains of 1,544 or 1,545 flops on ``clk``, and an AGE_LIMIT that applies two cycles later within the same
-bound. These stand in release 2.1.
+bound. These stand in release 3.0 at both levels.
 
 Releases 1.0 and 1.1 close the block at 900 MHz and still build from their release commits, 78034e6 for release
-1.0 and 70eb8c1 for both. Release 2.0 builds from d111113. On a checkout of 70eb8c1, ``make views`` writes release
-1.0's views into ``build/dumai_ats/views/``, and ``make eco-views`` release 1.1's into
-``build/dumai_ats_eco1/views/``, with its scan chain order in ``build/dumai_ats_eco1/scan_chains.txt``. The
+1.0 and 70eb8c1 for both. Release 2.0 builds from d111113 and release 2.1 from 3f70337. On a checkout of 70eb8c1,
+``make views`` writes release 1.0's views into ``build/dumai_ats/views/``, and ``make eco-views`` release 1.1's
+into ``build/dumai_ats_eco1/views/``, with its scan chain order in ``build/dumai_ats_eco1/scan_chains.txt``. The
 integration notes at those commits give their figures.
+
+The 64-tag block
+----------------
+
+The 64-tag block, ``dumai_ats_64tags``, is the RTL of the 48-tag block built with 64 tags. Its top module, ports,
+clocks, resets, modes, port budgets, drivers and loads, macros and interface rules are those of the 48-tag block,
+and the rest of these notes holds for it except where this section says otherwise. Both blocks' views name the
+module ``dumai_ats``, so a chip instantiates one block or the other.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+====== ===================================== =====================================
+item   48-tag block                          64-tag block
+====== ===================================== =====================================
+die    205.794 x 158.32 um, 32,581 um2       214.812 x 165.24 um, 35,496 um2
+core   201.474 x 153.9 um, 570 rows, 56.3%   210.492 x 160.92 um, 596 rows, 56.6%
+====== ===================================== =====================================
+
+The 64-tag block is 9.018 um wider and 6.92 um taller, and 1.3000:1. Its pins keep the 48-tag block's edges,
+layers, widths, depths and order along each edge, so the chip's routes reach the same edges in the same order. One
+rule spreads them over the longer edges. Each pin's centre is scaled along its edge by the ratio of the edge
+lengths (1.04382 on the north and south edges, 1.04371 on the west and east edges) and put on the nearest track of
+its layer, with pins of one layer at least 0.384 um apart. The rectangles are those of
+``flow/pin_positions_64tags.txt``, and on the final layout the floorplan check found none of the 1,705 signal pins
+off them. The clocks and resets stand 84.4 to 85.6 um up the west edge, on M6 and in the same order. The table
+under Outline, pins and layers gives each group's place at both levels.
+
+Views
+~~~~~
+
+``make views LEVEL=dumai_ats_64tags`` writes the views from the level's final layout into
+``build/dumai_ats_64tags/views/``, with the same views and file names as the 48-tag block (see Hand-off views).
+The layout writes the scan chain order to ``build/dumai_ats_64tags/scan_chains.txt``.
+
+In the record run of release 3.0 the comparison of the views with the block's own timing found all 3,406 checks
+in agreement at each corner. The largest difference is on the hold of ``scan_in[14]`` at the slow corner, where
+the views read 1.74 ps more slack than the block, and the same 299 ports have no timed path. Sign-off's extraction
+gave 105.03 pF of wire capacitance.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The clock rules, phase window and uncertainties are those of the 48-tag block (see Clocks). The chip's tree must
+balance the neighbours' port registers to this block's own insertion delay, which from the clock pins is:
+
+========= ====================== ======================
+corner    ``clk`` mean arrival   ``reg_clk`` mean arrival
+========= ====================== ======================
+slow      285.6 ps               293.8 ps
+typical   219.6 ps               217.1 ps
+fast      182.5 ps               172.1 ps
+========= ====================== ======================
+
+At the slow corner the 1,328 registers on ``clk`` port paths lie within 10.0 ps of their tree's mean, and the 88
+on ``reg_clk`` port paths within 1.2 ps, against the 50 ps allowed. At the typical and fast corners the ``clk``
+port registers lie within 7.9 and 6.9 ps. The clock skew is 23.6 ps, and the clock slew is at most 27.7 ps at
+typical. The ``clk`` tree's first buffer stands beside the ``clk`` pin, so the port drives no long wire ahead of
+the tree (design specification, Release 3.0, Clock trees at 64 tags).
+
+Port slacks
+~~~~~~~~~~~
+
+The budgets, drivers and loads are those of the 48-tag block, and the rows are read in the same way (see Port
+timing). Setup is at the slow corner and hold at the fast corner:
+
+=================== ===================== =================
+ports               setup, slow           hold, fast
+=================== ===================== =================
+``ctl_`` inputs     +46.7 ps              +24.8 ps
+``ctl_`` outputs    +185.9 ps             +53.7 ps
+``cache_`` inputs   +51.9 to +160.4 ps    +19.5 ps
+``cache_`` outputs  +234.6 ps             +50.9 ps
+``axi_`` inputs     +740.8 ps             +15.7 ps
+``axi_`` outputs    +762.3 ps             +56.2 ps
+``rst_n``           +51.9 ps              +26.2 ps
+``reg_rst_n``       +740.8 to +1,216 ps   +22.4 ps
+``scan_in``         +34.5 ps              +48.6 ps
+``scan_out``        +139.6 ps             +55.8 ps
+=================== ===================== =================
+
+Two rows give a range. The cache's ready reaches the reconciler's ``cache_inv_valid`` register, whose worst setup
+path comes from ``rst_n`` at +51.9 ps, and ``reg_rst_n`` reaches the register block's ``axi_rvalid`` and
+``axi_bvalid`` registers, whose worst setup paths come from ``axi_rready`` and ``axi_bready`` at +740.8 and
++748.0 ps. The controller inputs lose 21.3 ps against the 48-tag block, on ``ctl_ic_ready`` into the reconciler's
+count of held requests. The worst slack of any path was +34.5 ps for setup at the slow corner (``scan_in[1]`` into
+the first flop of its chain in the reconciler), +14.3 ps for hold at the fast corner (a scan link of the tracker,
+and +21.3 ps on a write into the waiter store bank WS2, an estimate) and +5.59 ns for setup in ``shift``. As for
+the 48-tag block, the chip takes the port figures from this table rather than from the views.
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+The supply pins are the M9 straps of the block's mesh, running north to south, at a pitch of their own:
+
+===== ======= ============================ ======= ========= ==================== ====================
+net   layer   straps                       width   pitch     first strap centre   extent in y
+===== ======= ============================ ======= ========= ==================== ====================
+VDD   M9      10                           1.6 um  22.4 um   x = 7.52 um          2.151 to 163.089 um
+VSS   M9      10                           1.6 um  22.4 um   x = 4.32 um          2.151 to 163.089 um
+===== ======= ============================ ======= ========= ==================== ====================
+
+The straps span the whole core width, and the last VDD strap ends 2.73 um inside the core's east edge. The grid
+below them is that of the 48-tag block, with the same layers, widths and pitches (see Power). The chip must
+connect every strap along its length, as for the 48-tag block.
+
+The sign-off power run on the bench's workload activity gives 63.9 mW at the typical corner:
+
+============================================= ========================= =========================
+figure                                        VDD                       VSS
+============================================= ========================= =========================
+current, 63.9 mW over 0.70 V                  91.2 mA                   91.2 mA
+static drop from the M9 pins                  10.9 mV, 1.56%            11.6 mV, 1.65%
+the block's limit                             14 mV, 2%                 14 mV, 2%
+worst point                                   CTX1, (166.18, 100.32) um CTX1, (166.18, 100.32) um
+============================================= ========================= =========================
+
+Of the 63.9 mW the macros take 45.4 mW, as in the 48-tag block (33.6 mW from their Liberty views and 11.8 mW
+from the specification's figures). The clock trees take 8.2 mW, the registers 7.5 mW and the logic 2.8 mW, and
+leakage is 1.3 mW of the total. Power and IR drop are estimates for the reasons given under Power, and the chip
+should plan with the whole 2% on each rail.
+
+Tags and throughput
+~~~~~~~~~~~~~~~~~~~
+
+The block uses tags 0 to 63 and has at most 64 Translation Requests outstanding. The STATUS register's count of
+tags in use (bits 6:0) reaches 64. In the record run of release 3.0 the bench's workload run gave 503.6
+translations per 1,000 cycles at 1 GHz, 7.87 per tag as at 48 tags, where the 48-tag block gives 377.7, and the
+latency run gave 7 cycles from completion to fill. Every row of the ten macros is in use.
+
+Scan chains
+~~~~~~~~~~~
+
+The design is full scan with 16 chains, stitched by the rule of the 48-tag block (see Scan):
+
+=============================== =========== ============== ====================
+chains                          clock       flops a chain  data at ``scan_out``
+=============================== =========== ============== ====================
+0, 2, 4, 5, 7, 9, 10, 12 and 14 ``clk``     1,702          unchanged
+1, 3, 6, 8, 11 and 13           ``clk``     1,701          inverted
+15                              ``reg_clk`` 144            unchanged
+=============================== =========== ============== ====================
+
+A full load takes 1,702 shift cycles, or 17.02 us at 100 MHz. ``scan_en`` reaches 26,424 test enables (25,668
+scan flops and 756 clock gates), and its change around a capture pulse at the shift period is timed as for the
+48-tag block:
+
+========= ============= ============
+corner    setup slack   hold slack
+========= ============= ============
+slow      5.594 ns      113.7 ps
+typical   6.018 ns      74.6 ps
+fast      6.260 ns      40.7 ps
+========= ============= ============
+
+At every corner the worst setup path ends at a clock gate of the coalescer's waiter slots
+(``u_coalescer.gen_window[5].window.gen_page[4].gen_slot[3].slot_gate``), and the worst hold path at a flop of
+the reconciler's range compare. The chip's rule for ``scan_en`` is that of the 48-tag block.
+
+Against the 48-tag block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is 9.018 um wider and 6.92 um taller, and the pins lie at other places along the same edges.
+- The M9 supply straps are 22.4 um apart, against 21.6 um.
+- The block has 64 tags and gives 503.6 translations per 1,000 cycles, against 377.7.
+- The ``clk`` tree is 15.6 ps shorter at the slow corner, and the port slacks differ, the worst setup by a scan
+  input at +34.5 ps against +68.0 ps on ``ctl_inv_valid``.
+- The power is 63.9 mW against 61.0 mW, and the worst static drop 1.65% on VSS against 1.73% on VDD.
+- A scan load takes 1,702 shift cycles, against 1,545.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final layout into ``build/dumai_ats/views/``, for release 2.1 as for
-release 1.0.
+``make views`` writes the 48-tag block's views from the final layout into ``build/dumai_ats/views/``, as in every
+release since 1.0, and ``make views LEVEL=dumai_ats_64tags`` the 64-tag block's into
+``build/dumai_ats_64tags/views/``, under the same file names.
 
 =========== ============================== ==========================================================================
 view        files                          contents
@@ -274,45 +452,47 @@ Each signal pin is a small rectangle at the die edge, 0.069 to 0.084 um deep. Pi
 The signal pins are those of release 1.0. The floorplan places each of them on the layer and rectangle that it had
 in release 1.0's final layout, and its check holds every pin to them. On the final layout of release 2.1 none of the
 1,705 signal pins is off its release 1.0 position or layer, so the chip's routes to the block stay as they were for
-releases 1.0 and 1.1. The table below gives where each group lies along its edge, read from the final DEF, in um
-from the die's lower left corner (x on the north and south edges, y on the west and east edges). A group without
-a layer in the table uses both layers of its edge, and the abstract gives every pin's layer and shape.
+releases 1.0 and 1.1. The table below gives where each group lies along its edge, in um from the die's lower left
+corner (x on the north and south edges, y on the west and east edges). The 48-tag column is read from the final
+DEF, and the 64-tag column from the level's pin file, which the floorplan check holds its final layout to. A group
+without a layer in the table uses both layers of its edge at both levels, and the abstract gives every pin's layer
+and shape.
 
-============================================================ ===== ==================================
-group                                                        edge  position (um)
-============================================================ ===== ==================================
-``ctl_inv_ohc``                                              north 4.0 to 180.7
-``ctl_inv_header``                                           north 6.0 to 157.3
-``ctl_inv_data``                                             north 27.5 to 179.1
-``ctl_inv_valid``, ``ctl_inv_ready``                         north 145.7 to 146.1
-``ctl_ic_header``                                            north 24.0 to 153.4
-``ctl_ic_valid``, ``ctl_ic_ready``                           north 147.7 to 153.8, on M5
-``ctl_tr_header``                                            north 25.5 to 188.4
-``ctl_tr_ohc``                                               north 64.3 to 191.8
-``ctl_tr_valid``, ``ctl_tr_ready``                           north 151.5
-``ctl_cpl_header``                                           north 30.2 to 201.4
-``ctl_cpl_data``                                             north 94.3 to 143.1
-``ctl_cpl_valid``, ``ctl_cpl_ready``, ``ctl_cpl_last``       north 88.9 to 89.3
-``cache_miss_data``                                          south 4.0 to 129.6
-``cache_miss_valid``, ``cache_miss_ready``                   south 55.1 to 58.2
-``cache_wake_valid``                                         south 88.5
-``cache_wake_source``, ``cache_wake_error``                  south 104.7 to 142.7
-``cache_wake_source_valid``                                  south 111.6 to 116.6
-``cache_fill_valid``                                         south 119.6 to 120.0
-``cache_fill_data``                                          south 130.4 to 189.1
-``cache_inv_done_valid``, ``cache_inv_done_slot``            south 157.3 to 158.8
-``cache_inv_valid``, ``cache_inv_ready``, ``cache_inv_slot`` south 162.6 to 164.2
-``cache_inv_data``                                           south 159.2 to 200.3
-``axi_wdata``, ``axi_wstrb``                                 west  4.0 to 153.4
-``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``               west  80.8 to 82.0, on M6, in this order
-``axi_awaddr``                                               west  113.5 to 153.8
-``axi_`` valid, ready and response signals                   west  116.9 to 123.5
-``axi_araddr``                                               west  123.5 to 154.2
-``axi_rdata``                                                west  125.0 to 132.7
-``scan_in``                                                  east  4.0 to 6.7
-``scan_en``                                                  east  84.3, on M4
-``scan_out``                                                 east  118.9 to 123.9
-============================================================ ===== ==================================
+============================================================ ===== ================================== ================
+group                                                        edge  position (um), 48 tags             64 tags
+============================================================ ===== ================================== ================
+``ctl_inv_ohc``                                              north 4.0 to 180.7                       4.2 to 188.6
+``ctl_inv_header``                                           north 6.0 to 157.3                       6.2 to 164.2
+``ctl_inv_data``                                             north 27.5 to 179.1                      28.7 to 187.0
+``ctl_inv_valid``, ``ctl_inv_ready``                         north 145.7 to 146.1                     152.1 to 152.5
+``ctl_ic_header``                                            north 24.0 to 153.4                      25.0 to 160.1
+``ctl_ic_valid``, ``ctl_ic_ready``                           north 147.7 to 153.8, on M5              154.1 to 160.5
+``ctl_tr_header``                                            north 25.5 to 188.4                      26.6 to 196.6
+``ctl_tr_ohc``                                               north 64.3 to 191.8                      67.2 to 200.2
+``ctl_tr_valid``, ``ctl_tr_ready``                           north 151.5                              158.1 to 158.2
+``ctl_cpl_header``                                           north 30.2 to 201.4                      31.5 to 210.3
+``ctl_cpl_data``                                             north 94.3 to 143.1                      98.4 to 149.3
+``ctl_cpl_valid``, ``ctl_cpl_ready``, ``ctl_cpl_last``       north 88.9 to 89.3                       92.8 to 93.2
+``cache_miss_data``                                          south 4.0 to 129.6                       4.2 to 135.3
+``cache_miss_valid``, ``cache_miss_ready``                   south 55.1 to 58.2                       57.6 to 60.8
+``cache_wake_valid``                                         south 88.5                               92.4
+``cache_wake_source``, ``cache_wake_error``                  south 104.7 to 142.7                     109.3 to 148.9
+``cache_wake_source_valid``                                  south 111.6 to 116.6                     116.4 to 121.7
+``cache_fill_valid``                                         south 119.6 to 120.0                     124.9 to 125.3
+``cache_fill_data``                                          south 130.4 to 189.1                     136.1 to 197.4
+``cache_inv_done_valid``, ``cache_inv_done_slot``            south 157.3 to 158.8                     164.2 to 165.8
+``cache_inv_valid``, ``cache_inv_ready``, ``cache_inv_slot`` south 162.6 to 164.2                     169.7 to 171.4
+``cache_inv_data``                                           south 159.2 to 200.3                     166.2 to 209.1
+``axi_wdata``, ``axi_wstrb``                                 west  4.0 to 153.4                       4.2 to 160.1
+``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``               west  80.8 to 82.0, on M6, in this order 84.4 to 85.6
+``axi_awaddr``                                               west  113.5 to 153.8                     118.4 to 160.5
+``axi_`` valid, ready and response signals                   west  116.9 to 123.5                     122.1 to 128.8
+``axi_araddr``                                               west  123.5 to 154.2                     128.8 to 160.9
+``axi_rdata``                                                west  125.0 to 132.7                     130.4 to 138.5
+``scan_in``                                                  east  4.0 to 6.7                         4.2 to 7.1
+``scan_en``                                                  east  84.3, on M4                        88.0
+``scan_out``                                                 east  118.9 to 123.9                     124.0 to 129.3
+============================================================ ===== ================================== ================
 
 Power
 -----
@@ -418,7 +598,8 @@ Controller duties
 -----------------
 
 - Every Translation Request gets exactly one terminal response. On a completion time-out the controller returns a
-  completion with an error status for the tag. The block uses tags 0 to 47 and has at most 48 requests outstanding.
+  completion with an error status for the tag. The 48-tag block uses tags 0 to 47 and has at most 48 requests
+  outstanding, and the 64-tag block tags 0 to 63 and at most 64.
 - The controller presents completions on ``ctl_cpl`` independently of back-pressure on ``ctl_inv``, with separate
   receive queues for completions and posted requests. An Invalidate Completion waits for the completions of the
   matching tags, so a controller that holds completions behind a refused Invalidate Request stalls every

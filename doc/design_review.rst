@@ -384,7 +384,8 @@ The plan of release 3.0, the 64-tag level on an outline of its own, was reviewed
 and the released design's documents, RTL, bench and records as the only input. The reading worked the change
 from 48 to 64 tags at 1 GHz through limits, errors, mode changes and budgets and found five minor faults, R24 to
 R28. The plan carries the fixes of four, and R25 was settled by keeping the cell ceiling. No target was eased.
-The rows name the runs of the release 3.0 groundwork.
+The rows name the runs of the release 3.0 groundwork and of the 64-tag level's full pass, whose record run signed
+off both levels.
 
 .. list-table::
    :header-rows: 1
@@ -407,13 +408,17 @@ The rows name the runs of the release 3.0 groundwork.
        160.92 um core (214.812 x 165.24 um die) and reached 53.2% placed and 56.2% after the global route, and
        the floorplan check passed on the placement (runs, Trial floorplan and placement at 64 tags). The 48-tag
        level keeps release 1.0's outline and pins, with floorplan and placement DEFs byte-equal to release 2.1's.
+       The outline was fixed at the RTL freeze of release 3.0 and joined the specification's limits as a goal. In
+       the record run of release 3.0 the signed-off layout routed at 56.6% on it, and the floorplan check and the
+       sign-off goals group passed (runs, Full pass at 64 tags).
    * - R25
      - low
      - A ceiling of 143,000 cells with the size check's factor of 1.5 would allow 214,500, three times the
        expected count, where 100,000 already allows 150,000.
      - The 64-tag level keeps the ceiling at twice the requirements' 50,000.
      - The size check on the 64-tag synthesis passed with 69,184 cells against the locked 100,000 (runs, First
-       synthesis at 64 tags).
+       synthesis at 64 tags). In the record run of release 3.0 the sign-off size check counted 69,048 cells,
+       buffers and ties aside, against the 150,000 that it allows (runs, Full pass at 64 tags).
    * - R26
      - low
      - The timing forecast named paths that do not grow with the tags (the reconciler's 4-bit ``held`` count and
@@ -424,18 +429,23 @@ The rows name the runs of the release 3.0 groundwork.
        keeps at least +130.3 ps, the free-tag encoder +130.3 ps against +111.6 ps at 48 tags, and the page-map
        read +145.2 ps (runs, Path classes at 64 tags). The report also showed that the slot clock-gate enables
        are the coalescer's waiter slots, which do not grow with the tags; the per-tag gates are a class of
-       their own.
+       their own. On the signed-off layout no class failed. The thinnest per-tag class is the invalidation match
+       on tags at +136.8 ps at SS, and the free-tag encoder has +211.6 ps against +78.6 ps at 48 tags (runs, Path
+       classes at 64 tags, and Full pass at 64 tags).
    * - R27
      - low
      - The specification's utilization table gave 900 MHz figures (a tag closing every 14.4 cycles) and four
        miss cycles a window, where the coalescer places one miss a cycle.
      - The table is at 1 GHz: a tag closes every 15.9 cycles and the miss side is 50% busy.
      - The workload run at 64 tags gave 503.6 translations per 1,000 cycles, 7.87 per tag as at 48 (runs, Bench
-       at 64 tags), so contention at 64 tags added nothing that the figure shows.
+       at 64 tags), so contention at 64 tags added nothing that the figure shows. The bench of the record run of
+       release 3.0 gave the same figures (runs, Full pass at 64 tags).
    * - R28
      - low
      - The frozen 1.1 reference of the port trace fixes 48 tags, so at 64 tags its traces differ from the RTL's.
      - The reference takes its tag count from the same define, through a patch whose record states the change.
      - Without the patch 5 of the 12 runs differ at 64 tags, each first at ``ctl_tr_valid``, not every run as the
        review expected. With it the port trace passes at both tag counts, 147,520 cycles at 48 and 154,032 at 64,
-       and the 48-tag reference traces are byte-equal to those before (runs, Simulation checks at 64 tags).
+       and the 48-tag reference traces are byte-equal to those before (runs, Simulation checks at 64 tags). In
+       the record run of release 3.0 the port trace passed at both levels, over 147,828 cycles at 48 tags and
+       154,452 at 64 (runs, Full pass at 64 tags).

@@ -60,6 +60,8 @@ freeze fix cells        synthesis    -         -        -         -             
 48 record, f45727b      sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   full-pass-64tags
 64 record, e3ca229      sign-off     +34.5 ps  0        +14.3 ps  2 edges adj.  0         56.6% util   full-pass-64tags
 path classes, 3.0       final        +34.6 ps  0        +14.3 ps  -             -         -            path-classes-64tags
+3.0 cand. 48, ba263d5  sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-3.0
+3.0 cand. 64, ba263d5  sign-off     +34.5 ps  0        +14.3 ps  2 edges adj.  0         56.6% util   release-3.0
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The global route

@@ -28,3 +28,33 @@ Release run
 levels side by side from synthesis to GDS and views, runs the sign-off command under the release bars at each, and
 runs every own check of both levels and the kit, output-arc and pin scaling cases. It exits 0 only with SIGNOFF
 PASS at both levels and every own check passed.
+
+Release run of the candidate
+----------------------------
+
+``make release`` on a clean clone of commit ba263d5, with an empty build folder and an empty ``HOME``, on this
+15-core machine, 62 minutes:
+
+.. code-block:: text
+
+   signoff: dumai_ats SIGNOFF PASS dumai_ats: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   signoff-level: dumai_ats status 0
+   signoff: dumai_ats_64tags SIGNOFF PASS dumai_ats_64tags: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   signoff-level: dumai_ats_64tags status 0
+   signoff: status 0
+
+- Both levels passed placement, size, design, structure, grid, crossings, lvs, equiv, parasitics, electrical,
+  slack, corners, bench, macros, power, rtl, coverage, ir, routing, gatesim, drc, mutants, exceptions,
+  constrained, clocks, sdc, goals, faults and record (22 of 22 figures within ``runs/signoff.csv`` at each level).
+  The lock group has no locked copy to compare in a clone outside the project's folder, so it reads not
+  applicable there; ``signoff lock`` passes in the project's folder.
+- The final DEFs equal the record runs' (sha256 43234e119e5d at 48 tags, 06cb1131a4f4 at 64), and so do the sign-off
+  figures that the README gives.
+- Every own check of both levels passed: floorplan (56.3% and 56.6%), SLVT (1.7% and 1.9%), clock trees (final
+  and routed), views (0 of 3,406 checks apart at each corner), scan shift through all 16 chains, four-state
+  reset, memory map, port trace (147,828 and 154,452 cycles), worst paths, path classes and equivalence, each
+  with its failing cases, and the kit, output-arc and pin scaling cases.
+
+The README of ba263d5 gave the port trace's cycle counts of the groundwork (147,520 and 154,032), measured before
+the bench's 64-tag changes. The commit tagged ``3.0`` corrects them and adds this section, and changes nothing
+that the build reads.

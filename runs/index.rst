@@ -60,8 +60,9 @@ freeze fix cells        synthesis    -         -        -         -             
 48 record, f45727b      sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   full-pass-64tags
 64 record, e3ca229      sign-off     +34.5 ps  0        +14.3 ps  2 edges adj.  0         56.6% util   full-pass-64tags
 path classes, 3.0       final        +34.6 ps  0        +14.3 ps  -             -         -            path-classes-64tags
-3.0 cand. 48, ba263d5  sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-3.0
-3.0 cand. 64, ba263d5  sign-off     +34.5 ps  0        +14.3 ps  2 edges adj.  0         56.6% util   release-3.0
+3.0 release 48, ba263d5 sign-off     +68.0 ps  0        +11.2 ps  5 edges adj.  0         56.3% util   release-3.0
+3.0 release 64, ba263d5 sign-off     +34.5 ps  0        +14.3 ps  2 edges adj.  0         56.6% util   release-3.0
+release rerun, bd1dc8b  sign-off     +34.5 ps  0        +14.3 ps  2 edges adj.  0         faults fail  release-3.0
 ======================= ============ ========= ======== ========= ============= ========= ============ ========================
 
 The placement rows are timed with ideal clocks, and their hold figures are before the clock tree. The global route
@@ -72,4 +73,5 @@ and the own simulation checks at both tag counts (port-trace-64tags) ran no layo
 the refill bound and the memory map check (failing-cases-64tags) and the synthesis reruns around the freeze fix
 (freeze-fix-cells). The path-class rows are the class report's whole design, on release 2.1's layout with the
 parasitics of its sign-off record run, on the 64-tag trial placements, and on the final layouts of release 3.0's
-record runs (the 64-tag level's figures).
+record runs (the 64-tag level's figures). The release rerun on bd1dc8b stands for both levels, which gave the
+release run's layouts, and it failed the faults group on a full disk.

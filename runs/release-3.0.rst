@@ -29,8 +29,8 @@ levels side by side from synthesis to GDS and views, runs the sign-off command u
 runs every own check of both levels and the kit, output-arc and pin scaling cases. It exits 0 only with SIGNOFF
 PASS at both levels and every own check passed.
 
-Release run of the candidate
-----------------------------
+Release run
+-----------
 
 ``make release`` on a clean clone of commit ba263d5, with an empty build folder and an empty ``HOME``, on this
 15-core machine, 62 minutes:
@@ -55,6 +55,23 @@ Release run of the candidate
   reset, memory map, port trace (147,828 and 154,452 cycles), worst paths, path classes and equivalence, each
   with its failing cases, and the kit, output-arc and pin scaling cases.
 
-The README of ba263d5 gave the port trace's cycle counts of the groundwork (147,520 and 154,032), measured before
-the bench's 64-tag changes. The commit tagged ``3.0`` corrects them and adds this section, and changes nothing
-that the build reads.
+Commit ba263d5 is release 3.0 and carries the tag ``3.0``. Its README gives the port trace's cycle counts of the
+groundwork (147,520 at 48 tags and 154,032 at 64), measured before the bench's 64-tag changes, where this run gave
+147,828 and 154,452. Every other figure of its README equals this run's. The main line corrects the two counts.
+
+Second release run
+------------------
+
+``make release`` ran again on a clean clone of commit bd1dc8b, which differs from ba263d5 only in the README's two
+cycle counts, this record and the run table. It built the same final layouts and passed every own check at both
+levels, but the sign-off command failed its faults group at both levels (28 passed; failed: faults), 48 minutes:
+
+.. code-block:: text
+
+   fail age_limit_three_cycles_late: no item of bench:run/test=registers went from pass to fail (error run: make
+   exited with 2: Vbench___024root__0.cpp:2009:90: fatal error: error writing to /tmp/ccfdi1hg.s: No space left on
+   device; ...)
+
+The machine's disk had filled up with the builds of earlier runs, and each faulted copy's bench failed to
+compile. After we cleared space, the faults group alone (``signoff run ... --only faults``, with an ``--out`` of
+its own, on the same clone) gave ``PASS  faults       5 of 5 items passed`` at both levels (428 s at 48 tags, 441 s at 64). This run is not a release run, and no tag points at bd1dc8b.
